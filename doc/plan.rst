@@ -1,0 +1,569 @@
+Write-merge unit plan
+=====================
+
+The write-merge unit (WMU) sits in one coherent home slice of the GPU.
+Clients send partial writes (64 bytes of data with a 64-bit byte mask) and 16-byte integer atomics over two credit-based flit links.
+The WMU collects them in line buffers, lays the home agent's snoop data under the bytes that clients wrote, returns atomic results to the NoC and writes merged lines back to the last-level cache (LLC).
+What is seen at the ports is specified in the Write-merge unit interface, which this plan does not repeat.
+
+The work is split by line address over eight banks.
+A bank is a hardened partition with 128 line buffers held in ten SRAM macros, and it completes one operation per cycle, even on a run of partial writes to one line.
+The top hashes each request to its bank, moves up to two requests per cycle from the client links to the banks, carries snoops up from the home agent's link, and collects results and writebacks.
+It also decodes the in-band configuration packets that set the hash and the bank enables.
+
+The design is built in ASAP7 at 1.2 GHz (the HBM3E pin rate of 9.6 Gb/s divided by eight).
+The banks stand in two columns of four on either side of the top's spine, with the east column mirrored, and the L2's 288-bit fill bus passes through each column with one register in every bank.
+
+Levels and instances
+--------------------
+
+One partition layout serves all eight bank instances.
+The top instantiates ``wmu_bank`` with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells
+     - macros
+   * - partition
+     - ``wmu_bank``
+     - ``u_bank_w0`` .. ``u_bank_w3`` (banks 0 to 3, west, north to south), ``u_bank_e0`` .. ``u_bank_e3`` (banks 4 to 7, east, mirrored)
+     - 26,000 (estimate)
+     - ten ``fakeregfile_128x64``
+   * - top
+     - ``wmu_top``
+     - one
+     - 18,000 of its own (estimate)
+     - the eight partitions
+
+Both cell counts are the estimates of the requirements, to be replaced by the first synthesis.
+The specification's limits plan twice each figure.
+The only sizing parameter is ``INGRESS_DEPTH`` of ``wmu_bank``, which is fixed at 3 (see `Credit loops`_).
+
+Clocks and modes
+----------------
+
+The core clock ``clk`` runs at 1.2 GHz (833.3 ps) in the functional, capture and MBIST modes.
+In shift, a 250 MHz tester clock arrives on four pins, one for each phase, and every partition and the top's own registers take one of them.
+No phase is made on chip by inversion or by a delay line, and the tester can park all four low during capture without a stray edge.
+The TAP runs on ``tck`` at 25 MHz, asynchronous to the other clocks.
+
+=====================================  ====================  ==========  ======================================  =========================
+SDC clock                              source port           period      edges                                   modes
+=====================================  ====================  ==========  ======================================  =========================
+``clk``                                ``clk``               833.3 ps    rising at 0                             func, capture, mbist
+``scan_clk_p0`` .. ``scan_clk_p3``     same names            4.0 ns      rising at 0, 1.0, 2.0 and 3.0 ns        shift (top)
+``clk`` of a partition                 ``clk``               4.0 ns      rising at 0                             shift (partition)
+``tck``                                ``tck``               40 ns       asynchronous to the others              every mode (top)
+=====================================  ====================  ==========  ======================================  =========================
+
+At partition level the shift clock is simply ``clk`` at 4.0 ns, because the phase matters only where partitions meet the top.
+
+========  =============  ===========  ===============================  ===============================================
+mode      ``test_mode``  ``scan_en``  registers clocked by             used for
+========  =============  ===========  ===============================  ===============================================
+func      0              0            ``clk``                          traffic
+mbist     0              0            ``clk``, TAP on ``tck``          the march test started from the TAP
+shift     1              1            their phase of the tester clock  loading and unloading the 36 chains
+capture   1              0            two pulses of ``clk``            launch and capture at 833.3 ps on every register
+========  =============  ===========  ===============================  ===============================================
+
+Every chain stays inside one partition or inside the top and does not cross a phase or a clock.
+Each column has one partition on each phase, and no two neighbours in a column share a phase.
+
+=====  ============  ============  ==============================
+phase  rising edge   partitions    also
+=====  ============  ============  ==============================
+0      0             w0, e2        the top's own scan flops
+1      1.0 ns        w1, e3
+2      2.0 ns        w2, e0
+3      3.0 ns        w3, e1
+=====  ============  ============  ==============================
+
+Resets
+------
+
+The core reset ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in the top (``wmu_rst_sync``).
+One register per partition, on that partition's branch clock, then drives the partition's synchronous ``rst_n``, and one register on the top's branch resets the top's own logic.
+Every functional flop uses a synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
+The synchronizer flops have an asynchronous clear and are kept off the chains.
+With ``test_mode`` high the reset that the registers see follows ``rst_n`` directly, so that the pattern generator controls it.
+
+The TAP reset ``trst_n`` is asynchronous and touches only the TAP, whose flops are not on chains.
+
+A few registers have no reset on purpose:
+
+* the fill-bus register, so that a WMU reset does not disturb L2 fills,
+* the MBIST start synchronizer and the register that sends ``mbist_start`` to the banks, so that a core reset makes no false start edge,
+* the data fields of buffers and queues, whose valid bits are reset.
+
+SRAM contents survive a reset.
+After ``rst_n`` each bank sweeps its 128 tag entries to free, one per cycle, before it gives the top any credit.
+
+Bank partition
+--------------
+
+Units
+~~~~~
+
+=======================  ===================================================================================
+unit                     job
+=======================  ===================================================================================
+``wmu_bank_ingress``     request buffer of ``INGRESS_DEPTH`` entries, head and issue pointers, credit return
+``wmu_bank_snoop_in``    two-entry snoop buffer and credit return, never blocked by requests
+``wmu_bank_lookup``      arbitration (snoop first when its queue has room), tag compare, forward, accept or wait, reset sweep
+``wmu_bank_merge``       masked writes to the data and byte-valid macros, snoop merge under valid bytes
+``wmu_bank_atomic``      four 32-bit lanes on one quarter
+``wmu_bank_out``         sequence stamp, result queue (four entries) and writeback-and-completion queue
+``wmu_mbist``            March C- with masked-write steps over the ten macros at once
+``wmu_fill_stage``       the 288-bit fill-bus register, with no reset
+``wmu_rf_128x64``        wrapper of one macro with its MBIST mux and enable gating
+``wmu_clock_gate``       ICG wrapper, test enable on ``scan_en``
+``wmu_sync``             two-flop synchronizer
+=======================  ===================================================================================
+
+The ten macros are ``fakeregfile_128x64`` (8.36 x 33.6 um, one read and one write port, both clocked by ``clk``).
+Macro m = 0 to 7 holds bytes 8m to 8m+7 of every line, with the byte mask expanded to the bit mask.
+Macro 8 holds the 64 byte-valid bits, written with data all ones under the byte mask, which needs no read-modify-write.
+Macro 9 holds the tag word: the line address in bits 39:0, the state (free, open, held) in bits 41:40 and the sequence number in bits 57:42.
+The line buffer index is line address bits 9:3, direct mapped.
+We use our own behavioural model of the macro, because the shipped one has the wrong ports.
+The macro's Liberty has no arc from the write port to the read data, so a read on the same edge as a write to the same word returns the old word, and our model does the same.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the cycle in which ``in_valid`` is high (cycle 0).
+The entry flops load at the end of that cycle straight from the ``in_`` pins.
+
+=====  ========  ==================================================================================================
+cycle  stage     work
+=====  ========  ==================================================================================================
+1      I         pick the snoop head or the ingress issue pointer, drive the SRAM read address (the index) and enables
+2      L         SRAM outputs, forward mux (M, then W, then SRAM), tag compare, state, accept or wait
+3      M         merge or atomic, new tag word, SRAM writes at the end of the cycle
+4      O (W)     sequence stamp into the output queues, the line written in M held for one more cycle
+5                bank output registers drive ``rsp_`` and ``wb_``
+=====  ========  ==================================================================================================
+
+An atomic that runs at its first lookup is on the ``rsp_`` port in cycle 5, inside the six-cycle limit of the requirements.
+
+Same-line forward
+~~~~~~~~~~~~~~~~~
+
+Reads are latched at the end of I and writes at the end of M.
+The operation one behind a same-index operation reads before that write lands, and the one two behind reads on the same edge as the write and gets the old word.
+L therefore compares its index with both M and W and takes the newer line, M first.
+The forward carries the whole line state: 512 data bits, 64 valid bits and the tag word.
+
+For example, take a write P to line A, an operation for another index, and then a snoop for A:
+
+=====  ==========  ==============  ====================================================
+cycle  P           other           snoop for A
+=====  ==========  ==============  ====================================================
+1      I
+2      L           I
+3      M (writes)  L               I (reads the old word on the edge that writes P)
+4      W           M               L (takes P's line from W)
+=====  ==========  ==============  ====================================================
+
+Without the W copy the snoop would lay its data over P's bytes.
+The forward is the bank's critical path: M register, merge or atomic, forward mux in L, and the L/M register, about 640 bits with fanout into nine SRAM write ports.
+Both index compares come from registers.
+The mux select is therefore early and only M's data arrives late.
+
+Accept, wait and squash
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress buffer keeps a head pointer (the oldest request not yet accepted) and an issue pointer (the next to issue).
+An entry is freed, and its credit returned through one register, only when L accepts the operation.
+When L rejects the head (its index is held by another line, or its atomic bytes are missing), the request that issued behind it is squashed in I and the issue pointer returns to the head.
+The head is issued again when the arbiter next picks it.
+A snoop in I is never squashed by a request's reject, and the snoop buffer frees its entry at I because a snoop never waits once issued.
+
+A waiting head stops its bank and, through in-order dispatch, its link.
+This is contention bounded by the home agent's snoop latency, and the interface states it.
+
+Line life and the hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The operation that opens a line writes the whole valid word, its mask for a write and zero for an atomic.
+Valid and data bits read or forwarded from a free entry count as zero.
+A reused buffer therefore does not carry the previous line's bytes.
+Writes set bytes and valid bits and add one to the sequence number.
+An atomic whose 16 bytes are valid runs at once.
+Otherwise it waits at the ingress head for the line's snoop data.
+
+When the snoop for a line arrives and the oldest request is an atomic for that line, the merged line is written with all bytes valid and held (state held), and nothing is sent.
+The atomic then runs, and in the next cycle the line is written back with its completion, whose sequence number counts the atomic.
+Without a waiting atomic the merged line is written back at once with its completion and the buffer is freed.
+Only one line can be held at a time, because the hold needs the single ingress head to be an atomic for that line.
+
+Output queues
+~~~~~~~~~~~~~
+
+An operation issues at I only when the queue that it will use has room, and the slot is reserved there.
+An atomic reserves a result slot and a snoop a writeback slot.
+The reservation is released on a squash, a reject, or when the operation turns out to need no slot.
+A snoop that holds a line keeps its writeback slot for the atomic that will complete the line.
+Because of the reservation, no stage after I ever stalls.
+
+Top units
+---------
+
+=======================  ===================================================================================================
+unit                     job
+=======================  ===================================================================================================
+``wmu_link_rx`` (x2)     client link receiver at the north end: port register, six-flit queue, configuration detect,
+                         bank select on entry, credit return, link activation
+``wmu_hash``             bank select from the line address by the configured hash, over the enabled banks
+``wmu_cfg``              hash select and bank enables, applied once every bank is idle and nothing is in flight
+``wmu_dispatch``         at mid-spine: up to two requests per cycle, at most one input per bank, per-bank request (0 to 3)
+                         and snoop (0 to 2) credit counters, order kept within a link, round-robin between links
+``wmu_bank_port`` (x8)   3:1 mux from the two request buses and the snoop bus onto one bank's ``in_`` pins
+``wmu_snp_rx``           snoop link receiver at the south end, six entries, one shared snoop bus up the spine
+``wmu_rsp_tx``           two result lanes, each a 4:1 round-robin over one half (banks 0, 1, 4, 5 and banks 2, 3, 6, 7)
+``wmu_wb_tx``            4:1 round-robin per half, then 2:1 onto the writeback and completion links
+``wmu_tap``              IEEE 1149.1 TAP with IDCODE, BYPASS, ``MBIST_CTRL`` and ``MBIST_STATUS``
+``wmu_mbist_ctl``        start bit across to ``clk``, done and the 80 fail bits back to ``tck``
+``wmu_clk_ctl`` (x5)     clock controllers, one per phase group and one for the top's registers
+``wmu_occ``              the shared capture controller
+``wmu_rst_sync``         reset synchronizer and bypass
+=======================  ===================================================================================================
+
+The two request buses run once down the spine from the north-end queue heads, and the snoop bus runs once up from the south end.
+The dispatcher sees only the heads' bank selects and the credits.
+It drives the select of each ``wmu_bank_port`` and pops the queues, and a dispatched flit is written into the bank's buffer at the end of the dispatch cycle with no register between.
+A returned bank credit is usable in the cycle it arrives.
+The path from a partition's credit register through the dispatcher to a partition's buffer crosses the spine twice in one cycle and is the top's key timing path.
+
+A snoop goes ahead of a request to the same bank in the same cycle, because the bank's ``in_`` port takes one flit per cycle.
+When a configuration applies, the bank select of every flit still queued in both client receivers and in the snoop receiver is computed again before dispatch resumes.
+Each link has an active handshake (``*_active_in``, ``*_active_out``), and both ends hold no credits while it is down.
+
+A writeback and its completion leave in the same cycle, on ``wb_`` and ``snp_cmp_``, and need a credit on both links.
+This keeps a completion from overtaking its writeback.
+
+Credit loops
+------------
+
+Request loop
+   A request is written into the bank at the end of its dispatch cycle (cycle 0), issues in I (cycle 1) and is accepted in L (cycle 2), where its entry frees.
+   The credit register pulses in cycle 3, and the dispatcher can send again in that cycle, so each entry is reused every three cycles.
+   With D entries a bank takes at most D requests in three cycles.
+   D = 3 sustains one per cycle, and D = 2 gives two in three, or 667 per 1000 cycles.
+   The requirements accept depth 2 only with no change in throughput, so ``INGRESS_DEPTH`` is 3.
+
+Bank snoop loop
+   A snoop frees its entry when it issues in I (cycle 1) and its credit pulses in cycle 2, where it is used at once.
+   The loop is two cycles, and two entries sustain one snoop per cycle.
+
+Client link loop
+   The client sends in cycle 0, the port register writes the flit into the queue at the end of cycle 1, and the head can be dispatched in cycle 2.
+   The credit leaves in cycle 3, and the client sends with it in cycle 4, or in cycle 5 if it registers credits before use.
+   Six entries cover the five-cycle loop with one to spare.
+   Three entries would carry 600 to 750 flits per 1000 cycles on each link.
+
+Snoop link loop
+   The snoop receiver has the same port register, queue and registered credit return as a client receiver, and the same four to five cycles and six entries apply.
+
+Results and writebacks
+   The WMU's senders count the credits that the far end returns and need no fixed depth there.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline comes from the standard-cell area of the first synthesis::
+
+   core area = (standard-cell area + 2,810 um2 of macros) / 0.53
+
+The ten macros take 10 x 8.36 x 33.6 = 2,810 um2.
+The plan assumes about 5,100 um2 of standard cells (26,000 cells at about 0.2 um2 each), which gives 15,000 um2, or about 120 um wide by 125 um tall.
+This is an estimate, to be replaced by the first synthesis.
+The height is held at 125 um and the width follows the formula.
+For example, 6,000 um2 of cells would give 133 x 125 um.
+
+A macro is 33.6 um tall with all its signal pins on one 33.6 um edge, so a column holds at most three (100.8 um).
+The macros stand upright in four columns of 3, 3, 2 and 2 (flips only, no rotation).
+The columns form two facing pairs, and in each pair the outer column is flipped so that both pin edges face a shared logic strip that holds the merge datapath for those macros.
+The MBIST engine sits beside the macros.
+
+The fill bus enters on the north edge and leaves on the south edge on M5, each bit at the same x on both edges, in a corridor about 20 um wide that the macro straps share.
+At the M5 pitch of 48 nm the corridor has 416 tracks, of which the 288 bits take 69%, and the straps use part of the rest.
+A macro column alone, at 8.36 um, is too narrow for the bus.
+The 288 flops of the fill register (about 105 um2) sit in a block of about 10 x 15 um in the corridor at mid-height.
+
+Logic fills the spine side in data-flow order: input buffers at the pins, lookup, merge in the strips beside the macros, and the output stage back at the pins.
+The partition routes up to M6.
+
+========================  ============  ===================  ===================================  =========================
+edge                      pins          layers               tracks (two thirds)                  use
+========================  ============  ===================  ===================================  =========================
+spine side (125 um)       about 1,390   M4 (48 nm pitch),    2,604 + 1,953 = 4,557 (3,038)        46% of the two thirds
+                                        M6 (64 nm pitch)
+north (fill in)           288           M5, in the corridor  416 in 20 um                         69% of the corridor
+south (fill out)          288           M5, in the corridor  416 in 20 um                         69% of the corridor
+========================  ============  ===================  ===================================  =========================
+
+The spine-side count is taken from the port list of the interface: 635 request and snoop inputs, 571 for writebacks and completions, 155 for results, and 27 for credits, ``idle``, clock, reset, MBIST and scan.
+
+Die
+~~~
+
+The die holds the west column, the spine and the east column, mirrored with MY.
+With 120 um partitions, a 100 um spine and 10 um edge channels the die is about 360 um wide, and four 125 um partitions with five 10 um channels make it about 550 um tall.
+Every channel, between partitions and at the die edge, is at most 12 um wide and holds repeaters, the fill-bus crossings and the grid.
+These sizes follow the partition estimate above and will be replaced by the first placement.
+
+The client links and the result link enter at the north end of the spine, and the snoop, completion and writeback links at the south end.
+The fill-bus ports sit above and below each column, in line with the corridor.
+Clock, reset, TAP and scan ports are on the north edge of the spine.
+The top routes up to M7, and repeaters sit in the spine and the channels.
+
+The spine width is set by the cut just below the north-end receivers:
+
+=================================  =================================  ===========
+wires                              runs                               count
+=================================  =================================  ===========
+two request buses                  south from the queue heads         1,266
+snoop bus                          north from the snoop receiver      553
+writebacks of the north half       south to the writeback link        570
+results of the south half          north to the result link           154
+credits, selects, MBIST, control   both ways                          about 150
+total                                                                 about 2,700
+=================================  =================================  ===========
+
+We budget 2,720 wires on M5 and M7.
+A 100 um spine has 2,083 M5 tracks and 1,562 M7 tracks, 3,645 in all, and the buses use 75% of them.
+Two thirds would take 4,080 tracks, or a 112 um spine.
+The missing 440 M7 tracks come from M7 over a strip of about 14 um on the spine side of each partition, which is free because the partitions stop at M6.
+The top's global route without overflow is the check.
+
+=======================  ============  ============  ==========================================
+top edge                 pins          layers        tracks in 100 um (two thirds)
+=======================  ============  ============  ==========================================
+north end of the spine   1,669         M5, M7        3,645 (2,430), 69% of the two thirds
+south end of the spine   1,171         M5, M7        3,645 (2,430), 48% of the two thirds
+above each column        288           M5            at the partitions' corridor
+below each column        288           M5            at the partitions' corridor
+=======================  ============  ============  ==========================================
+
+Clock structure
+---------------
+
+``clk`` enters at the north edge of the spine and runs down a trunk in the spine to five clock controllers (``wmu_clk_ctl``).
+Four branches each feed one phase group's two partitions, and the fifth clocks the top's own registers on phase 0.
+Each partition's ``clk`` pin is on its spine edge at mid-height.
+
+A controller passes ``clk`` when ``test_mode`` is low.
+With ``test_mode`` high it passes its tester phase clock ORed with ``clk`` gated by one shared capture enable.
+The controllers are built from kit cells (an ICG for the capture gate, an OR and a clock mux), so that case analysis on ``test_mode`` selects the path and synthesis leaves the clock alone.
+The capture enable comes from ``wmu_occ``, which synchronizes ``scan_en`` once and, after it falls, passes exactly two ``clk`` pulses (launch and capture) on the same edges to all five branches.
+The tester parks the four phase clocks low during capture, so no controller waits on a stopped clock.
+
+The top's tree reaches each partition's ``clk`` pin early by that partition's insertion delay, which is the same for all eight because they share one layout.
+The partition's registers then line up with the top's, and the dispatch and bank-output paths see little skew.
+The insertion delay is measured on the first partition clock tree and is not known yet.
+
+The macros need 55 ps of hold on their inputs (50 ps and the 10% derate).
+We meet it by clocking each macro from the same leaves as its launching registers, not with buffers.
+The macros' clock pins are taken off the tree builder's macro tree before clock-tree synthesis and joined to the register tree after it.
+A bank has 1,440 macro inputs (144 on each macro), and a few hold buffers on each would exceed the 8% hold-buffer budget.
+The first clock-tree run checks this with the hold-buffer share.
+
+Power grid
+----------
+
+The top has a bump array on a 50 um pitch, with VDD and VSS alternating along rows and columns.
+M9 (vertical) and M8 (horizontal) straps run under the bumps, and M7 straps come down to each partition's M6 supply pins.
+The sign-off sources are points along the M9 straps under each bump pad, not the whole top straps, and the measured drop therefore includes the spread from each bump.
+The M8 and M9 widths are set from a power-density estimate that includes the logic, before the first top run.
+The macros alone give 80 x 2.5 mW = 200 mW over about 0.2 mm2 in the functional peak, about 1 W/mm2.
+The logic's share is an estimate until the first power run.
+
+In a partition the grid is M1 rails tied up through M2 and M3 to M5 straps, with M6 straps as the block's supply pins.
+M5 straps over the macros reach their M4 supply pins.
+
+The limit of 3% holds at 1.25 times each workload.
+Static drop is linear in current, which makes it 3% / 1.25 = 2.4% at the workload itself.
+The drops of the two levels add, and we share the 2.4% out as 0.4% in the partition and 2.0% in the top.
+Each level is signed off at its share for both workloads.
+
+==================  =========================================================================================
+workload            definition
+==================  =========================================================================================
+functional peak     every bank merging full-mask writes under snoop fills every cycle, all ten SRAMs active at
+                    2.5 mW each
+shift               all chains at 250 MHz with half the scan flops toggling, SRAMs idle at 0.2 mW each
+==================  =========================================================================================
+
+Each workload is a bench run (``test=peak``, ``test=shift``) and a sign-off variant at both levels.
+At the top each partition counts with its own run's power.
+
+Scan
+----
+
+Scan is inserted by our own odb script, because ``scan_replace`` does not work on ASAP7.
+Plain flops are swapped for ``SDFH`` cells after floorplan, and the chains are stitched by location after global placement.
+The kit's ``SDFH`` cells have only an inverting output, and data inverts at every stage of a chain.
+SRAM read and write enables are held low while ``scan_en`` or ``test_mode`` is high, and clock gates take ``scan_en`` on their test enable.
+
+Each partition has four chains and the top four, 36 in all, on ``scan_in[35:0]`` and ``scan_out[35:0]``.
+Bank b (0 to 7, in the order w0 to w3, e0 to e3) uses bits 4b+3 to 4b, and the top's own chains use bits 35 to 32.
+A chain takes the phase of its partition from the phase table in `Clocks and modes`_.
+
+A chain's length is its level's flop count divided by four.
+The register widths of the interface give about 7,800 flops in a bank: the ingress buffer 1,900, the snoop buffer 1,100, the L, M and W registers about 2,600, the output queues 1,750, the fill register 288 and control about 200.
+That is about 1,950 flops per chain.
+In the top the receivers' queues dominate (about 8,900 flops in the two client receivers and 3,900 in the snoop receiver), which gives about 15,000 flops and 3,750 per chain.
+The top's chains are then the longest, and one load takes about 15 us at 250 MHz.
+All these counts are estimates, to be replaced by the first synthesis.
+Note that the top's flop estimate alone comes close to its 18,000-cell estimate, so the first synthesis is likely to correct that figure upwards.
+
+The chain and phase assignment is written by the scan script and committed as a hand-off table.
+
+MBIST
+-----
+
+The TAP starts a march on all 80 macros at once.
+Writing 1 to ``MBIST_CTRL`` crosses to ``clk`` through a synchronizer, and a register sends ``mbist_start`` to every bank.
+Each bank engine runs March C- with masked-write steps on its ten macros in parallel and reports done and ten sticky fail bits.
+The AND of the eight done bits crosses back to ``tck``, and ``MBIST_STATUS`` captures the 80 fail bits only while the synchronized done is high.
+
+An engine starts only on a 0-to-1 change of ``mbist_start``.
+Its edge-detect history resets to 1, and the synchronizer and the start register have no reset.
+A core reset with the start bit still set therefore does not start a march.
+A march overwrites every word, and a core reset is required afterwards before traffic.
+
+The march passes in simulation on the final netlists: in each level's bench (``test=mbist``) and in a flat simulation of both levels together.
+
+Budgets
+-------
+
+Every target of the requirements is listed here with the place where it is measured.
+Sign-off means the installed ``signoff`` command at the level named, and own script means one of the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - target
+     - figure
+     - measured by
+   * - core clock
+     - 833.3 ps at SS, 0.63 V, 100 C
+     - sign-off slack at both levels, in func, capture and mbist
+   * - hold
+     - at SS and FF, every mode
+     - sign-off slack at both levels
+   * - clock uncertainty
+     - 25 ps setup, 8 ps hold
+     - sign-off sdc at both levels
+   * - on-chip variation
+     - 5% derate
+     - sign-off sdc at both levels
+   * - client and result links
+     - 375 ps input and output delay
+     - sign-off sdc and slack, top
+   * - snoop link
+     - 330 ps
+     - sign-off sdc and slack, top
+   * - writeback link
+     - 415 ps
+     - sign-off sdc and slack, top
+   * - L2 fill bus
+     - 300 ps
+     - sign-off sdc and slack, top, and the flat timing script
+   * - scan ports
+     - 1.0 ns of the 4.0 ns shift cycle, against the chain's phase
+     - sign-off sdc and slack in shift, top
+   * - TAP ports
+     - 10 ns of the 40 ns ``tck`` cycle
+     - sign-off sdc and slack, top
+   * - clock crossings and asynchronous resets
+     - bounded at 833.3 ps
+     - sign-off constrained and crossings, top
+   * - partition port budgets
+     - from the top's floorplan
+     - sign-off at partition level, against the project's own budgets
+   * - fill-bus latency
+     - one register per partition, four per column
+     - bank and top benches
+   * - partition utilization
+     - 53%, as (standard cells + macros) / core area
+     - own floorplan check in CI, and the sign-off placement figure
+   * - channels
+     - at most 12 um
+     - own floorplan check in CI
+   * - routing layers
+     - partition M6, top M7, power on M8 and M9
+     - sign-off routing
+   * - Vt mix
+     - LVT free, SLVT at most 25% of cells
+     - own script, each level
+   * - hold buffers
+     - under 8% of cell area
+     - own script, each level
+   * - hold in shift
+     - every chain, all four phases
+     - sign-off slack in shift, flat timing script, scan shift simulation
+   * - static IR drop
+     - 0.4% partition and 2.0% top, at each workload
+     - sign-off ir, variants peak and shift, both levels
+   * - SRAM power for IR
+     - 2.5 mW active, 0.2 mW idle per macro
+     - sign-off power, set per variant
+   * - bank throughput
+     - at least 1000 operations per 1000 cycles
+     - bench goal ``bank_ops_per_kcycle`` (bank ``test=same_line``)
+   * - top throughput
+     - at least 2000 requests delivered per 1000 cycles
+     - bench goal ``top_ops_per_kcycle`` (top ``test=workload``)
+   * - atomic latency
+     - at most 6 cycles, ingress to bank output
+     - bench goal ``atomic_latency_cycles`` (bank bench)
+   * - ingress depth
+     - 3 (2 to 3 accepted with no change in throughput)
+     - fixed by the request loop, bank ``test=same_line``
+   * - cells
+     - 26,000 per bank, 18,000 in the top (estimates)
+     - sign-off size, against the specification's limits
+   * - MBIST
+     - passes on the final netlists
+     - sign-off gatesim (``test=mbist``), flat MBIST simulation
+   * - scan chains
+     - every chain shifts
+     - scan shift simulation through all 36 chains
+   * - known state after reset
+     - no control output unknown
+     - four-state Icarus run
+   * - flat timing
+     - across the hierarchy
+     - flat timing script
+
+The two throughput goals count traffic that needs at most one writeback per cycle, because the writeback link carries one line per cycle.
+
+Verification
+------------
+
+The specification and a Python transaction model come before the RTL.
+The self-checking testbenches, one for ``wmu_bank`` and one for ``wmu_top``, are written from the specification, not by the RTL's author.
+Their runs are listed with the findings they cover in the Write-merge unit design review.
+
+The line protocol is checked by two Murphi models before the RTL of the lookup and merge units is written.
+``model/wmu_messages.m`` holds the messages between clients, top, one bank, the home agent and the LLC, with independent credits on every link.
+``model/wmu_pipeline.m`` holds the bank pipeline cycle by cycle with its tables, the forward from M and W, the waits and the squash.
+``make model`` runs both outside CI.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.
+Until it is, the cell counts, the outlines and the chain lengths above are planning estimates.
+At freeze the outline from the first synthesis joins the specification's limits, and CI starts to run coverage.

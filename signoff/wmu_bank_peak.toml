@@ -1,0 +1,4 @@
+# Functional-peak IR workload: every SRAM active
+[power]
+workload = "test=peak"
+macro_mw.fakeregfile_128x64 = 2.5

@@ -1,0 +1,5 @@
+# Shift IR workload: chains at 250 MHz, SRAMs idle
+[power]
+workload = "test=shift,period_ns=4.0"
+mode = "shift"
+macro_mw.fakeregfile_128x64 = 0.2
