@@ -229,12 +229,16 @@ The writeback link carries one merged line per cycle and needs one writeback cre
 A completion for a written-back line leaves on ``snp_cmp_*`` in the same cycle as its line leaves on ``wb_*``, and needs a credit on both links.
 A completion with ``snp_cmp_nobuf`` set carries no line and needs only a completion credit.
 The LLC must order a received writeback ahead of any later read of that line.
+The system must make a writeback visible to reads of the LLC no later than the home agent receives its completion, because the two leave the WMU together on links whose delays it does not control.
 
 Snoop link
 ~~~~~~~~~~
 
 The home agent sends at most one snoop for a line until it has received that snoop's completion.
-It learns from the completion's sequence number which requests the merge covered: those whose count is at most ``snp_cmp_seq`` since the line opened.
+The sequence number of a completion is the number of the line's writes and atomics that the merge covered, counted since the buffer opened.
+An atomic's own position in that count is the sequence number of its result.
+Writes get no response and the two links' writes to one line are ordered freely, so the home agent learns how many of a line's requests were covered, not which.
+It knows that a line's requests are all covered once the sequence numbers of the line's completions add up to the number of requests it knows of for the line.
 A completion with ``snp_cmp_nobuf`` set says that no write or atomic was open for the line when the snoop was looked up.
 
 Configuration
