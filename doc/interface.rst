@@ -321,7 +321,7 @@ It goes ahead of any request that has not yet been looked up, so a snoop can ove
 If that request was the first for its line, the snoop finds no buffer and its completion says so.
 The home agent then snoops again once it sees that the write's buffer is open, which it learns from its own records of requests.
 
-A held line is written back, with its completion, in the cycle after the atomic that was waiting for it runs.
+A held line's writeback, with its completion, is offered on the bank's ``wb_`` port in the same cycle as the atomic's result on ``rsp_``.
 The completion's sequence number then counts the atomic.
 
 Throughput and latency
@@ -410,7 +410,7 @@ clk               in   1      clock of every register and SRAM in the bank
 rst_n             in   1      synchronous reset, active low
 in_valid          in   1      a request or snoop is written into the bank at the end of this cycle
 in_snoop          in   1      1 snoop, 0 request
-in_op             in   2      request opcode, write or atomic
+in_op             in   2      request opcode, 0 write or 1 atomic (2 and 3 never reach a bank and are taken as a write)
 in_aop            in   4      atomic operation
 in_quarter        in   2      atomic quarter
 in_addr           in   40     line address

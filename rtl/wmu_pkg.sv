@@ -59,6 +59,7 @@ package wmu_pkg;
   localparam int TAG_ADDR_LSB = 0;
   localparam int TAG_STATE_LSB = 40;
   localparam int TAG_SEQ_LSB = 42;
+  localparam int TAG_W = TAG_SEQ_LSB + SEQ_W;
 
   // Configuration packet fields in the data word
   localparam int CFG_HASH_BIT = 0;

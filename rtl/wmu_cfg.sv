@@ -1,0 +1,126 @@
+// Hash select and bank remap table, and the sequence that applies a configuration packet.
+// A packet at a link head stops request dispatch from both links until the banks are idle and
+// nothing is in flight in the top. It then applies and is popped. Snoops stop only for the apply
+// cycle and the one after it, in which the queue heads take their bank selects again.
+module wmu_cfg
+  import wmu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // Configuration packets at the link heads
+  input  logic [1:0]              head_config,
+  input  logic                    head_hash_0,
+  input  logic [BANKS-1:0]        head_enable_0,
+  input  logic                    head_hash_1,
+  input  logic [BANKS-1:0]        head_enable_1,
+  output logic [1:0]              config_pop,
+
+  // Emptiness
+  input  logic [BANKS-1:0]        bank_idle,
+  input  logic                    credits_full,
+  input  logic                    results_empty,
+  input  logic                    writebacks_empty,
+
+  // Configuration in force
+  output logic                    hash_select,
+  output logic [BANKS*BANK_W-1:0] remap,
+  output logic                    hold_requests,
+  output logic                    hold_snoops
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    APPLY,
+    SETTLE
+  } state_t;
+
+  state_t                  state;
+  logic                    source;
+  logic                    empty;
+  logic                    new_hash;
+  logic [BANKS-1:0]        new_enable;
+  logic [BANKS*BANK_W-1:0] new_remap;
+
+  // Sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      source <= 1'b0;
+      empty <= 1'b0;
+    end else begin
+      // A request sent in the cycle the packet was taken shows in the credit counters one
+      // cycle later, so emptiness is sampled only once the wait has begun.
+      empty <= (state == WAIT) & (&bank_idle) & credits_full & results_empty & writebacks_empty;
+      case (state)
+        IDLE: begin
+          if (head_config != 2'b00) begin
+            state <= WAIT;
+            source <= ~head_config[0];
+          end
+        end
+        WAIT: begin
+          if (empty) begin
+            state <= APPLY;
+          end
+        end
+        APPLY: begin
+          state <= SETTLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign hold_requests = state != IDLE;
+  assign hold_snoops = (state == APPLY) | (state == SETTLE);
+  assign config_pop = {(state == APPLY) & source, (state == APPLY) & ~source};
+
+  // Remap table of the packet, or the table in force when no bank is enabled
+  assign new_hash = source ? head_hash_1 : head_hash_0;
+  assign new_enable = source ? head_enable_1 : head_enable_0;
+
+  always_comb begin
+    logic [BANK_W:0] enabled;
+    logic [BANK_W:0] rank;
+    logic [BANK_W:0] slot;
+
+    enabled = '0;
+    rank = '0;
+    slot = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      enabled = enabled + {{BANK_W{1'b0}}, new_enable[bank]};
+    end
+
+    new_remap = remap;
+    if (enabled != '0) begin
+      for (int hash = 0; hash < BANKS; hash++) begin
+        slot = (BANK_W + 1)'(hash) % enabled;
+        rank = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (new_enable[bank] && rank == slot) begin
+            new_remap[hash*BANK_W +: BANK_W] = BANK_W'(bank);
+          end
+          rank = rank + {{BANK_W{1'b0}}, new_enable[bank]};
+        end
+      end
+    end
+  end
+
+  // Configuration registers, reset to hash 1 over all eight banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_select <= 1'b1;
+      for (int hash = 0; hash < BANKS; hash++) begin
+        remap[hash*BANK_W +: BANK_W] <= BANK_W'(hash);
+      end
+    end else if (state == APPLY) begin
+      hash_select <= new_hash;
+      remap <= new_remap;
+    end
+  end
+
+endmodule

@@ -1,0 +1,119 @@
+// Receive queue and credit return of one client request link. A flit goes from the
+// pins straight into the queue. Reserved flits are dropped there and their credit is returned at
+// once. A configuration packet is queued like a request and stays at the head until it applies.
+module wmu_link_rx
+  import wmu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // Client link
+  input  logic                    link_active,
+  input  logic                    active_in,
+  input  logic                    valid,
+  input  logic [1:0]              op,
+  input  logic [3:0]              aop,
+  input  logic [1:0]              quarter,
+  input  logic [ADDR_W-1:0]       addr,
+  input  logic [ID_W-1:0]         id,
+  input  logic [DATA_W-1:0]       data,
+  input  logic [MASK_W-1:0]       mask,
+  output logic                    credit,
+
+  // Configuration
+  input  logic                    hash_select,
+  input  logic [BANKS*BANK_W-1:0] remap,
+
+  // Queue head
+  output logic                    head_request,
+  output logic                    head_config,
+  output logic [BANKS-1:0]        head_bank,
+  output logic                    head_atomic,
+  output logic [3:0]              head_aop,
+  output logic [1:0]              head_quarter,
+  output logic [ADDR_W-1:0]       head_addr,
+  output logic [ID_W-1:0]         head_id,
+  output logic [DATA_W-1:0]       head_data,
+  output logic [MASK_W-1:0]       head_mask,
+  input  logic                    dispatch_pop,
+  input  logic                    config_pop
+);
+
+  // Flit layout in the queue
+  localparam int OP_LSB = 0;
+  localparam int AOP_LSB = OP_LSB + 2;
+  localparam int QUARTER_LSB = AOP_LSB + 4;
+  localparam int ADDR_LSB = QUARTER_LSB + 2;
+  localparam int ID_LSB = ADDR_LSB + ADDR_W;
+  localparam int DATA_LSB = ID_LSB + ID_W;
+  localparam int MASK_LSB = DATA_LSB + DATA_W;
+  localparam int FLIT_W = MASK_LSB + MASK_W;
+
+  logic              link_up;
+  logic              seen;
+  logic              push;
+  logic              drop;
+  logic              pop;
+  logic              head_valid;
+  logic [FLIT_W-1:0] head_flit;
+  logic [1:0]        head_op;
+  logic [2:0]        occupancy;
+
+  // Entry
+  assign seen = valid & link_up;
+  assign drop = seen & (op == OP_RESERVED);
+  assign push = seen & ~drop;
+
+  // Queue
+  assign pop = dispatch_pop | config_pop;
+
+  wmu_top_queue #(
+    .DEPTH   (LINK_DEPTH),
+    .WIDTH   (FLIT_W),
+    .ADDR_LSB(ADDR_LSB)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (push),
+    .push_data  ({mask, data, id, addr, quarter, aop, op}),
+    .pop        (pop),
+    .hash_select(hash_select),
+    .remap      (remap),
+    .head_valid (head_valid),
+    .head_data  (head_flit),
+    .head_bank  (head_bank),
+    .occupancy  (occupancy)
+  );
+
+  assign head_op = head_flit[OP_LSB +: 2];
+  assign head_atomic = head_op[0];
+  assign head_aop = head_flit[AOP_LSB +: 4];
+  assign head_quarter = head_flit[QUARTER_LSB +: 2];
+  assign head_addr = head_flit[ADDR_LSB +: ADDR_W];
+  assign head_id = head_flit[ID_LSB +: ID_W];
+  assign head_data = head_flit[DATA_LSB +: DATA_W];
+  assign head_mask = head_flit[MASK_LSB +: MASK_W];
+
+  // Reserved flits never enter, so bit 1 alone marks a configuration packet
+  assign head_request = head_valid & ~head_op[1];
+  assign head_config = head_valid & head_op[1];
+
+  // Credits
+  wmu_top_rx_credit #(
+    .DEPTH(LINK_DEPTH)
+  ) u_credit (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .link_active(link_active),
+    .active_in  (active_in),
+    .link_up    (link_up),
+    .push       (push),
+    .pop        (pop),
+    .drop       (drop),
+    .occupancy  (occupancy),
+    .credit     (credit)
+  );
+
+endmodule

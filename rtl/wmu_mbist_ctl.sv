@@ -1,0 +1,48 @@
+// MBIST start and status crossings between tck and clk
+module wmu_mbist_ctl
+  import wmu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      tck,
+
+  input  logic                      mbist_ctrl,
+  output logic                      mbist_start,
+
+  input  logic [BANKS-1:0]          bank_done,
+  input  logic [BANKS*MACROS-1:0]   bank_fail,
+  output logic [BANKS*MACROS:0]     mbist_status
+);
+
+  logic ctrl_seen;
+  logic all_done;
+  logic done_seen;
+
+  // Start into clk. Neither the synchronizer nor the start register is reset, so a core reset
+  // alone makes no rising edge at the engines.
+  wmu_sync u_start_sync (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .data_in (mbist_ctrl),
+    .data_out(ctrl_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    mbist_start <= ctrl_seen;
+  end
+
+  // Done back into tck
+  always_ff @(posedge clk) begin
+    all_done <= &bank_done;
+  end
+
+  wmu_sync u_done_sync (
+    .clk     (tck),
+    .rst_n   (1'b1),
+    .data_in (all_done),
+    .data_out(done_seen)
+  );
+
+  // The fail bits are stable while done is high, so they are read only then
+  assign mbist_status = {bank_fail & {(BANKS * MACROS){done_seen}}, done_seen};
+
+endmodule

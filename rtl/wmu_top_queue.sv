@@ -1,0 +1,130 @@
+// Receive queue of one link. Flits are written from the link pins straight into a ring of
+// entries, and the oldest moves on into a head register, so the dispatcher and the bus down the
+// spine start from flops. The head's bank select is hashed from the ring output as it loads and
+// again from the head itself in every other cycle, so a new configuration reaches a waiting
+// head one cycle after it applies. Each ring entry and the head have their own clock gate.
+module wmu_top_queue
+  import wmu_pkg::*;
+#(
+  parameter int DEPTH = LINK_DEPTH,
+  parameter int WIDTH = ADDR_W,
+  parameter int ADDR_LSB = 0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  input  logic                    push,
+  input  logic [WIDTH-1:0]        push_data,
+  input  logic                    pop,
+
+  input  logic                    hash_select,
+  input  logic [BANKS*BANK_W-1:0] remap,
+
+  output logic                    head_valid,
+  output logic [WIDTH-1:0]        head_data,
+  output logic [BANKS-1:0]        head_bank,
+  output logic [2:0]              occupancy
+);
+
+  localparam int RING = DEPTH - 1;
+  localparam logic [RING-1:0] FIRST_SLOT = {{(RING - 1){1'b0}}, 1'b1};
+
+  logic [RING-1:0]            write_slot;
+  logic [RING-1:0]            read_slot;
+  logic [2:0]                 buffered;
+  logic                       ring_busy;
+  logic                       head_load;
+  logic [RING-1:0][WIDTH-1:0] ring;
+  logic [WIDTH-1:0]           ring_out;
+  logic [BANKS-1:0]           ring_bank;
+  logic [BANKS-1:0]           current_bank;
+  logic                       head_clk;
+  logic [WIDTH-1:0]           head_inverted;
+
+  // Flow control
+  assign ring_busy = buffered != 3'd0;
+  assign head_load = (pop | ~head_valid) & ring_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      buffered <= 3'd0;
+      write_slot <= FIRST_SLOT;
+      read_slot <= FIRST_SLOT;
+    end else begin
+      head_valid <= (head_valid & ~pop) | ring_busy;
+      buffered <= buffered + {2'b00, push} - {2'b00, head_load};
+      if (push) begin
+        write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
+      end
+      if (head_load) begin
+        read_slot <= {read_slot[RING-2:0], read_slot[RING-1]};
+      end
+    end
+  end
+
+  assign occupancy = buffered + {2'b00, head_valid};
+
+  // Ring entries
+  for (genvar entry = 0; entry < RING; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    wmu_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (push & write_slot[entry]),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign ring[entry] = value;
+  end
+
+  always_comb begin
+    ring_out = '0;
+    for (int entry = 0; entry < RING; entry++) begin
+      ring_out = ring_out | ({WIDTH{read_slot[entry]}} & ring[entry]);
+    end
+  end
+
+  // Head register
+  wmu_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (head_load),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  // The head is stored inverted. The kit's flops have only an inverted output, so the head
+  // buses then leave the flops at their true value and the bank input muxes need no inverters.
+  always_ff @(posedge head_clk) begin
+    head_inverted <= ~ring_out;
+  end
+
+  assign head_data = ~head_inverted;
+
+  // Head bank select. Both candidates are hashed ahead of the late pop.
+  wmu_hash u_ring_hash (
+    .addr       (ring_out[ADDR_LSB +: ADDR_W]),
+    .hash_select(hash_select),
+    .remap      (remap),
+    .bank       (ring_bank)
+  );
+
+  wmu_hash u_head_hash (
+    .addr       (head_data[ADDR_LSB +: ADDR_W]),
+    .hash_select(hash_select),
+    .remap      (remap),
+    .bank       (current_bank)
+  );
+
+  always_ff @(posedge clk) begin
+    head_bank <= head_load ? ring_bank : current_bank;
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+// Link state and credit return of a receiver. The owed count is the number of free entries not
+// yet announced to the far end. While the link is down the far end holds no credit, and the count
+// follows the free entries. Once the link is up, one credit leaves per cycle until it is zero.
+module wmu_top_rx_credit
+  import wmu_pkg::*;
+#(
+  parameter int DEPTH = LINK_DEPTH
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       link_active,
+  input  logic       active_in,
+  output logic       link_up,
+
+  input  logic       push,
+  input  logic       pop,
+  input  logic       drop,
+  input  logic [2:0] occupancy,
+
+  output logic       credit
+);
+
+  localparam logic [2:0] ENTRIES = 3'(DEPTH);
+
+  logic       up_next;
+  logic [2:0] owed;
+  logic [2:0] releasing;
+  logic [2:0] occupancy_next;
+  logic       credit_next;
+
+  assign up_next = link_active & active_in;
+  assign releasing = owed + {2'b00, pop} + {2'b00, drop};
+  assign credit_next = link_up & up_next & (releasing != 3'd0);
+  assign occupancy_next = occupancy + {2'b00, push} - {2'b00, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up <= 1'b0;
+      credit <= 1'b0;
+      owed <= ENTRIES;
+    end else begin
+      link_up <= up_next;
+      credit <= credit_next;
+      if (up_next) begin
+        owed <= releasing - {2'b00, credit_next};
+      end else begin
+        owed <= ENTRIES - occupancy_next;
+      end
+    end
+  end
+
+endmodule
