@@ -99,7 +99,9 @@
       "+test=core_reset",
       "+test=tap_reset",
       "+test=mbist",
-      "+test=links"
+      "+test=links",
+      "+test=races",
+      "+test=sequences"
     ]
   },
   "spec": "doc/interface.rst",

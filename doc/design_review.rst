@@ -122,7 +122,7 @@ The status says how far the covering test or run has got.
      - Link 0 won every tie for a bank and could starve link 1.
      - lesser
      - Round-robin between the links.
-     - ``top test=workload`` (both links aimed at one bank)
+     - ``top test=links`` (both links aimed at one bank, longest gap 4 cycles)
      - test written, not yet run
    * - L3
      - The tag state lives in SRAMs that no reset clears, so stale lines survive a reset and an MBIST run.

@@ -195,7 +195,7 @@ Links
 Every external link is credit based.
 A sender may send one flit in a cycle for each credit it holds, and each credit pulse returns one credit.
 The WMU's receivers hold six client flits per client link and six snoops.
-The WMU's senders need no fixed depth at the far end: they count the credits that the far end returns.
+The WMU's senders need no fixed depth at the far end: they count the credits that the far end returns, up to 15 on each result lane, on the writeback link and on the completion link, so a far end must not offer more than 15.
 
 Link activation
 ~~~~~~~~~~~~~~~

@@ -1581,12 +1581,14 @@ module wmu_top_tb;
     bit [ADDR_W-1:0] moved [3];
     bit [BANKS-1:0] effective;
     int applied;
-    int nobuf_before;
+    bit [ADDR_W-1:0] absent [3];
     line_record held;
+    request packet;
     effective = (enables == '0) ? generation_enables[generation] : enables;
     generate_enable[k] = 1'b0;
     wait_cycles(1);
-    client[k].txq.push_back(make_config(k, hash_select, enables));
+    packet = make_config(k, hash_select, enables);
+    client[k].txq.push_back(packet);
     for (int i = 0; i < 3; i++) moved[i] = lane_change_address(hash_select, effective);
     client[k].txq.push_back(make_write(k, moved[0], '1));
     client[k].txq.push_back(make_atomic(k, moved[0], 4'(random32()), 2'(random32())));
@@ -1595,10 +1597,12 @@ module wmu_top_tb;
     client[k].txq.push_back(make_atomic(k, moved[2], AOP_SWAP, 2'(random32())));
     applied = configs_applied;
 
-    // Keep one open line from closing for a while; the packet must wait for it
-    while (client[k].txq.size() > 5) wait_cycles(1);
+    // Once every request ahead of the packet has left its link, the packet waits at the head. Keep
+    // one open line from closing for a while then: the packet must wait for it, and snoops must flow.
+    for (int t = 0; t < 1000 && configs_applied == applied &&
+         !(client[k].awaiting.size() > 0 && client[k].awaiting[0] == packet); t++) wait_cycles(1);
     held = null;
-    foreach (active_lines[a]) begin
+    if (configs_applied == applied) foreach (active_lines[a]) begin
       line_record rec;
       rec = lines[a];
       if (held == null && !rec.snoop_out && rec.pending0.size() + rec.pending1.size() > 0 &&
@@ -1606,18 +1610,17 @@ module wmu_top_tb;
            (rec.pending1.size() > 0 && rec.pending1[0].delivered_cycle >= 0)))
         held = rec;
     end
-    nobuf_before = nobuf_completions;
     for (int i = 0; i < 3; i++) begin
-      request snoop;
-      snoop = new();
-      snoop.addr = random_address();
-      snooper.txq.push_back(snoop);
+      absent[i] = random_address();
+      push_snoop(absent[i]);
     end
     if (held != null) begin
       held.hold = 1'b1;
       wait_cycles(120);
       if (configs_applied != applied) fail($sformatf("configuration applied while line %h was open", held.addr));
-      if (nobuf_completions < nobuf_before + 3) fail("snoops stopped while a configuration was waiting");
+      for (int i = 0; i < 3; i++)
+        if (!lines.exists(absent[i]) || lines[absent[i]].snoop_out || snooper.txq.size() > 0)
+          fail($sformatf("snoop of line %h did not complete while a configuration was waiting", absent[i]));
       held.hold = 1'b0;
     end else begin
       $display("note: no open line to hold at cycle %0d", cycle);
