@@ -49,7 +49,8 @@
       "+test=reset",
       "+test=mbist",
       "+test=peak",
-      "+test=shift +period_ns=4.0"
+      "+test=shift +period_ns=4.0",
+      "+test=models"
     ]
   },
   "spec": "doc/interface.rst",

@@ -321,6 +321,8 @@ It goes ahead of any request that has not yet been looked up, so a snoop can ove
 If that request was the first for its line, the snoop finds no buffer and its completion says so.
 The home agent then snoops again once it sees that the write's buffer is open, which it learns from its own records of requests.
 
+An atomic is looked up only when the bank's result queue has room for its result, so while results are held back a snoop can also overtake an atomic that would open its line.
+
 A held line's writeback, with its completion, is offered on the bank's ``wb_`` port in the same cycle as the atomic's result on ``rsp_``.
 The completion's sequence number then counts the atomic.
 
@@ -328,6 +330,7 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A bank completes one operation per cycle, including a run of writes to one line and any mix of writes and atomics whose bytes are valid.
+A snoop keeps its writeback slot until its writeback or completion leaves the bank, so with the output ready a bank sustains one operation per cycle while at most one operation in three is a snoop.
 With its output ready, an atomic that enters a bank's ingress buffer at the end of cycle 0 and runs at its first lookup is on the bank's ``rsp_`` port in cycle 5.
 
 Ordering
@@ -360,7 +363,7 @@ Core reset (``rst_n``)
    After its reset each bank writes every tag entry to free, which takes 128 cycles, and only then gives the top its three request and two snoop credits.
    The top's receivers accept flits as soon as their links are up, and hold them until the banks give credits.
    A core reset does not start a march, even when ``MBIST_CTRL`` is set: only a change of that bit from 0 to 1 does.
-   A core reset in the middle of a march stops the march, and the engines then report neither done nor fail until the next start.
+   A core reset in the middle of a march stops the march. A core reset also clears every engine's done and fail bits, so MBIST_STATUS must be read before it, and the engines report neither done nor fail until the next start.
 
 TAP reset (``trst_n``)
    Low puts the TAP in Test-Logic-Reset at once, clears ``MBIST_CTRL`` and selects IDCODE.

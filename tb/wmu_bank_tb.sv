@@ -280,6 +280,7 @@ module wmu_bank_tb;
   bit  mbist_level = 1'b0;
   bit  march_running = 1'b0;
   bit  march_done_seen = 1'b0;
+  bit  march_cleared = 1'b0;
   bit  done_allowed = 1'b0;
   bit  done_unchecked = 1'b0;
   bit  march_since_reset = 1'b0;
@@ -522,12 +523,16 @@ module wmu_bank_tb;
     return flit;
   endfunction
 
-  // About half of the compare-and-swap lanes are given the lane's expected old value
+  // About half of the compare-and-swap lanes are given the lane's expected old value. Some
+  // operand lanes are the complement of the old lane above a random bit, so that a carry
+  // from the low bits runs through the rest of the adder, and some equal the old lane above
+  // a random bit, so that the low end of the compare decides min and max.
   function automatic flit_t make_atomic(input logic [39:0] addr, input logic [3:0] aop, input logic [1:0] quarter);
     flit_t        flit;
     projection_t  line;
     logic [127:0] old;
     logic [511:0] operands;
+    logic [31:0]  low_bits;
     line = project_line(addr);
     old = 128'(line.data >> (128 * quarter));
     operands = random_line();
@@ -535,6 +540,14 @@ module wmu_bank_tb;
       if (chance(50)) operands[128 + 32*k +: 32] = old[32*k +: 32];
     end
     if (chance(25)) operands[127:0] = old ^ {4{32'h0000_0001 << below(32)}};
+    for (int k = 0; k < 4; k++) begin
+      low_bits = (32'h1 << below(32)) - 1;
+      case (below(4))
+        0: operands[32*k +: 32] = ~old[32*k +: 32] ^ (random32() & low_bits);
+        1: operands[32*k +: 32] = old[32*k +: 32] ^ (random32() & low_bits);
+        default: ;
+      endcase
+    end
     flit.snoop = 1'b0;
     flit.op = OP_ATOMIC;
     flit.aop = aop;
@@ -1175,7 +1188,11 @@ module wmu_bank_tb;
     if (!done_allowed && !done_unchecked && (mbist_done !== 1'b0 || mbist_fail !== '0)) begin
       bench_fail($sformatf("MBIST reports done %b fail %b with no march started since reset", mbist_done, mbist_fail));
     end
-    if (march_running) begin
+    if (march_running && !march_cleared) begin
+      check_quiet("during a march");
+      if (mbist_done === 1'b0 && mbist_fail === '0) march_cleared = 1'b1;
+      else if (cycle - march_start > 4) bench_fail("a new march did not clear MBIST done and fail");
+    end else if (march_running) begin
       check_quiet("during a march");
       if (mbist_done) begin
         march_running = 1'b0;
@@ -1267,6 +1284,7 @@ module wmu_bank_tb;
     // MBIST start, with a rising edge seen only out of reset
     if (mbist_level && !mbist_start && !reset_now) begin
       march_running = 1'b1;
+      march_cleared = 1'b0;
       done_unchecked = 1'b0;
       march_start = cycle;
       march_done_seen = 1'b0;

@@ -338,6 +338,17 @@
     end
     wait_cycles(50);
 
+    // A second march straight after the first clears done and fail at its start
+    mbist_level = 1'b1;
+    wait_cycles(4);
+    mbist_level = 1'b0;
+    start = cycle;
+    while (!march_done_seen) begin
+      @(posedge clk);
+      if (cycle - start > MARCH_CYCLES + 20) bench_fail("no MBIST done for the second march");
+    end
+    wait_cycles(20);
+
     // Traffic after the core reset that a march needs
     apply_reset(8);
     wait_ready();
