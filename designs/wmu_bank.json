@@ -62,7 +62,7 @@
   "flow": {
     "config": "flow/wmu_bank/config.mk",
     "sdc": [
-      "constraints/wmu_bank/func.sdc"
+      "constraints/wmu_bank/flow.sdc"
     ]
   },
   "goal": {

@@ -15,6 +15,43 @@ gds = "build/flow/wmu_bank/results/asap7/wmu_bank/base/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Port budgets of the partition, from the top's floorplan: time outside the bank in each cycle,
+# counted from the mean clock arrival (derivation in the plan, section Partition port budgets)
+[[timing.port]]
+name = ["in_*"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["rsp_*", "wb_*", "idle", "mbist_done", "mbist_fail*"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["l2f_*"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["rst_n", "mbist_start", "scan_en", "test_mode"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Modes
 [[mode]]
 name = "func"

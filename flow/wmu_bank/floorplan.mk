@@ -1,0 +1,21 @@
+# Outline
+# Core 113.4 x 117.99 um = 13,380 um2 = (4,276 um2 of cells at the first synthesis + 2,810 um2 of
+# macros) / 0.53. It sits 1.08 um inside the die, so that the grid's straps stop short of the pins.
+export DIE_AREA = 0 0 115.56 120.15
+export CORE_AREA = 1.08 1.08 114.48 119.07
+
+# Pins come from the footprint hook, so ORFS's pin placer leaves them where pins.tcl put them.
+export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
+
+# Macros, their row keep-out and the fill register block
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Power grid and scan flops
+export PDN_TCL = $(BANK_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,5 @@
+run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+001,wmu_bank,detailed placement failed (stand-in netlist),,,,,,,001-bank-stub-floorplan.rst
+002,wmu_bank,detailed placement,-99.8,-29907,-6.7,3370,,5182,002-bank-first-placement.rst
+003,wmu_bank,placement with setup repair,-37.7,-169,15.6,70,,5169,003-bank-channel-and-split-stacks.rst
+004,wmu_bank,placement with setup repair,-34.7,-134,15.6,85,,5144,004-bank-placement-without-routability.rst
