@@ -443,6 +443,31 @@ A march overwrites every word, and a core reset is required afterwards before tr
 
 The march passes in simulation on the final netlists: in each level's bench (``test=mbist``) and in a flat simulation of both levels together.
 
+Partition port budgets
+----------------------
+
+A bank's port budgets are the time that the top takes outside the bank in each cycle, counted from the mean clock arrival at the bank's registers.
+The cycle is 833.3 ps, or 808.3 ps after the 25 ps setup uncertainty, and every minimum delay is zero.
+The numbers below are the project's own and are kept in the bank's sign-off configuration.
+
+=============================================  =======  ==========  ==============================================================
+ports                                          budget   bank keeps  reason
+=============================================  =======  ==========  ==============================================================
+``in_*`` inputs                                600 ps   233 ps      written into the ingress or snoop buffer at the end of the dispatch cycle
+``in_req_credit``, ``in_snp_credit``           700 ps   133 ps      a register at the pin
+``rsp_*``, ``wb_*``, ``idle``, MBIST outputs   650 ps   183 ps      registered outputs
+``rsp_ready``, ``wb_ready``                    400 ps   433 ps      the bank's queue reload mux needs most of the cycle
+``l2f_in``, ``l2f_out``                        420 ps   388 ps      the register sits mid-slice, so each half of the bus gets half the cycle
+``rst_n``, ``mbist_start``                     300 ps   533 ps      a registered reset fans out to about 7,900 flops
+``scan_in``, ``scan_out`` in shift             1.5 ns   of 4.0 ns   the tester's 1.0 ns and 0.5 ns across the spine
+=============================================  =======  ==========  ==============================================================
+
+The two tight loops are in the top.
+A credit pulse leaves a bank 700 ps before the end of its cycle plus the 600 ps budget of ``in_*`` makes 1,300 ps, so the top has 1,300 - 808.3 = 491.7 ps for two spine crossings, the dispatch decision and the 3:1 bank port mux.
+The ready loop leaves the top 650 + 400 - 808.3 = 241.7 ps for the wire out and back and the 4:1 grant.
+Between two partitions of a column the fill bus has 420 + 420 = 840 ps, which covers the 12 um channel.
+At the die edge the locked 300 ps leaves the top 120 ps of wire on each side.
+
 Budgets
 -------
 
