@@ -123,6 +123,9 @@ module wmu_bank #(
   logic                 m_forward;
   logic [INDEX_W-1:0]   m_index;
   logic [DATA_W-1:0]    m_data;
+  logic [DATA_W-1:0]    m_base_data;
+  logic [QUARTER_W-1:0] m_atomic_data;
+  logic [3:0]           m_atomic_quarter;
   logic [MASK_W-1:0]    m_valid_word;
   logic [TAG_W-1:0]     m_tag;
   logic                 w_forward;
@@ -152,6 +155,7 @@ module wmu_bank #(
   logic                 lookup_busy;
   logic                 merge_busy;
   logic                 lines_open;
+  logic                 drained;
 
   // MBIST
   logic                 mbist_active;
@@ -249,6 +253,9 @@ module wmu_bank #(
     .m_forward          (m_forward),
     .m_index            (m_index),
     .m_data             (m_data),
+    .m_base_data        (m_base_data),
+    .m_atomic_data      (m_atomic_data),
+    .m_atomic_quarter   (m_atomic_quarter),
     .m_valid_word       (m_valid_word),
     .m_tag              (m_tag),
     .w_forward          (w_forward),
@@ -320,6 +327,9 @@ module wmu_bank #(
     .m_forward       (m_forward),
     .m_index         (m_index),
     .m_data          (m_data),
+    .m_base_data     (m_base_data),
+    .m_atomic_data   (m_atomic_data),
+    .m_atomic_quarter(m_atomic_quarter),
     .m_valid_word    (m_valid_word),
     .m_tag           (m_tag),
     .w_forward       (w_forward),
@@ -419,13 +429,15 @@ module wmu_bank #(
   );
 
   // Idle
-  // A flit written in this cycle already counts, so idle falls in the cycle after it.
+  // A flit written in this cycle already counts, so idle falls in the cycle after it. The write
+  // enters at the last gate, because in_valid arrives late in the cycle.
+  assign drained = lookup_ready & ingress_empty & snoop_empty & ~lookup_busy & ~merge_busy & ~lines_open & out_empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= lookup_ready & ~request_write & ~snoop_write & ingress_empty & snoop_empty
-            & ~lookup_busy & ~merge_busy & ~lines_open & out_empty;
+      idle <= drained & ~(request_write | snoop_write);
     end
   end
 

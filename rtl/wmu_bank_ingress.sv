@@ -61,8 +61,10 @@ module wmu_bank_ingress
   localparam logic [DEPTH-1:0] FIRST_SLOT = {{(DEPTH - 1){1'b0}}, 1'b1};
 
   logic [DEPTH-1:0]              tail_slot;
+  logic [DEPTH-1:0]              write_slot;
   logic [DEPTH-1:0]              head_slot;
   logic [DEPTH-1:0]              issue_slot;
+  logic                          arrived;
   logic [1:0]                    count;
   logic [1:0]                    pending;
   logic [ENTRY_W-1:0]            write_entry;
@@ -79,7 +81,7 @@ module wmu_bank_ingress
 
     wmu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (write & tail_slot[entry]),
+      .enable   (write & write_slot[entry]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
@@ -105,7 +107,7 @@ module wmu_bank_ingress
     end
   end
 
-  assign issue_valid = pending != 2'd0;
+  assign issue_valid = arrived | (pending != 2'd0);
   assign issue_atomic = issue_entry[ATOMIC_BIT];
   assign issue_aop = issue_entry[AOP_LSB +: 4];
   assign issue_quarter = issue_entry[QUARTER_LSB +: 2];
@@ -114,25 +116,29 @@ module wmu_bank_ingress
   assign issue_data = issue_entry[DATA_LSB +: DATA_W];
   assign issue_mask = issue_entry[MASK_LSB +: MASK_W];
 
-  assign head_valid = count != 2'd0;
+  assign head_valid = arrived | (count != 2'd0);
   assign head_atomic = head_entry[ATOMIC_BIT];
   assign head_addr = head_entry[ADDR_LSB +: ADDR_W];
 
-  assign empty = count == 2'd0;
+  assign empty = ~head_valid;
 
   // Pointers and counts
+  // The write only sets the arrived flag, and the tail and the counts take it a cycle later, to
+  // keep in_valid off the adders. The request still issues in the cycle after its write, because
+  // the issue and head valids look at the flag directly.
+  assign write_slot = arrived ? {tail_slot[DEPTH-2:0], tail_slot[DEPTH-1]} : tail_slot;
+
   // A reject makes every held request unissued again, which squashes the one issued behind the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_slot <= FIRST_SLOT;
       head_slot <= FIRST_SLOT;
       issue_slot <= FIRST_SLOT;
+      arrived <= 1'b0;
       count <= 2'd0;
       pending <= 2'd0;
     end else begin
-      if (write) begin
-        tail_slot <= {tail_slot[DEPTH-2:0], tail_slot[DEPTH-1]};
-      end
+      tail_slot <= write_slot;
       if (accept) begin
         head_slot <= {head_slot[DEPTH-2:0], head_slot[DEPTH-1]};
       end
@@ -141,11 +147,12 @@ module wmu_bank_ingress
       end else if (issue) begin
         issue_slot <= {issue_slot[DEPTH-2:0], issue_slot[DEPTH-1]};
       end
-      count <= count + {1'b0, write} - {1'b0, accept};
+      arrived <= write;
+      count <= count + {1'b0, arrived} - {1'b0, accept};
       if (reject) begin
-        pending <= count + {1'b0, write};
+        pending <= count + {1'b0, arrived};
       end else begin
-        pending <= pending + {1'b0, write} - {1'b0, issue};
+        pending <= pending + {1'b0, arrived} - {1'b0, issue};
       end
     end
   end

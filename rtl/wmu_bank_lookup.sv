@@ -48,6 +48,9 @@ module wmu_bank_lookup
   input  logic                    m_forward,
   input  logic [INDEX_W-1:0]      m_index,
   input  logic [DATA_W-1:0]       m_data,
+  input  logic [DATA_W-1:0]       m_base_data,
+  input  logic [QUARTER_W-1:0]    m_atomic_data,
+  input  logic [3:0]              m_atomic_quarter,
   input  logic [MASK_W-1:0]       m_valid_word,
   input  logic [TAG_W-1:0]        m_tag,
   input  logic                    w_forward,
@@ -112,7 +115,10 @@ module wmu_bank_lookup
   logic                select_m;
   logic                select_w;
   logic [DATA_W-1:0]   sram_data;
+  logic [DATA_W-1:0]   stored_data;
   logic [DATA_W-1:0]   line_data;
+  logic [DATA_W-1:0]   quarter_source;
+  logic                take_m_atomic;
   logic [MASK_W-1:0]   line_valid;
   logic [TAG_W-1:0]    line_tag;
   logic [1:0]          line_state;
@@ -219,7 +225,8 @@ module wmu_bank_lookup
     assign sram_data[64*macro +: 64] = read_data[macro];
   end
 
-  assign line_data = select_m ? m_data : (select_w ? w_data : sram_data);
+  assign stored_data = select_w ? w_data : sram_data;
+  assign line_data = select_m ? m_data : stored_data;
   assign line_valid = select_m ? m_valid_word : (select_w ? w_valid_word : read_data[VALID_MACRO]);
   assign line_tag = select_m ? m_tag : (select_w ? w_tag : read_data[TAG_MACRO][TAG_W-1:0]);
 
@@ -318,7 +325,11 @@ module wmu_bank_lookup
   assign lm_old_data = line_data;
 
   // The atomic's quarter is picked here, where the select is early, to keep it off M's path.
-  assign lm_old_quarter = line_data[QUARTER_W*l_quarter +: QUARTER_W];
+  // M's atomic result is the latest signal of the forward, so it skips the quarter mux and
+  // enters at the last gate. The other quarters of M's line come from the merge without it.
+  assign quarter_source = select_m ? m_base_data : stored_data;
+  assign take_m_atomic = select_m & m_atomic_quarter[l_quarter];
+  assign lm_old_quarter = take_m_atomic ? m_atomic_data : quarter_source[QUARTER_W*l_quarter +: QUARTER_W];
   assign lm_data_write = write_accept | snoop_hold;
   assign lm_atomic_run = atomic_run;
   assign lm_atomic_store = atomic_run & hit_open;

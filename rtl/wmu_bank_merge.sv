@@ -47,6 +47,9 @@ module wmu_bank_merge
   output logic                    m_forward,
   output logic [INDEX_W-1:0]      m_index,
   output logic [DATA_W-1:0]       m_data,
+  output logic [DATA_W-1:0]       m_base_data,
+  output logic [QUARTER_W-1:0]    m_atomic_data,
+  output logic [3:0]              m_atomic_quarter,
   output logic [MASK_W-1:0]       m_valid_word,
   output logic [TAG_W-1:0]        m_tag,
   output logic                    w_forward,
@@ -96,6 +99,7 @@ module wmu_bank_merge
   // Merge
   logic [3:0]           quarter_select;
   logic [QUARTER_W-1:0] atomic_value;
+  logic [DATA_W-1:0]    base;
   logic [DATA_W-1:0]    merged;
   logic [MASK_W-1:0]    changed;
 
@@ -171,9 +175,8 @@ module wmu_bank_merge
 
     assign atomic_byte = quarter_select[QUARTER];
 
-    assign merged[8*byte_index +: 8] = (m_atomic_run & atomic_byte) ? atomic_value[8*OFFSET +: 8]
-                                     : (m_take[byte_index] ? m_op_data[8*byte_index +: 8]
-                                                           : m_old_data[8*byte_index +: 8]);
+    assign base[8*byte_index +: 8] = m_take[byte_index] ? m_op_data[8*byte_index +: 8] : m_old_data[8*byte_index +: 8];
+    assign merged[8*byte_index +: 8] = (m_atomic_run & atomic_byte) ? atomic_value[8*OFFSET +: 8] : base[8*byte_index +: 8];
 
     assign changed[byte_index] = (m_data_write & m_take[byte_index]) | (m_atomic_store & atomic_byte);
   end
@@ -205,6 +208,9 @@ module wmu_bank_merge
   assign m_forward = m_tag_write;
   assign m_index = m_index_reg;
   assign m_data = merged;
+  assign m_base_data = base;
+  assign m_atomic_data = atomic_value;
+  assign m_atomic_quarter = quarter_select & {4{m_atomic_run}};
   assign m_valid_word = m_new_valid;
   assign m_tag = m_new_tag;
 

@@ -24,7 +24,9 @@ module wmu_bank_snoop_in
   localparam int ENTRY_W = ADDR_W + DATA_W;
 
   logic [SNOOP_DEPTH-1:0]              tail_slot;
+  logic [SNOOP_DEPTH-1:0]              write_slot;
   logic [SNOOP_DEPTH-1:0]              head_slot;
+  logic                                arrived;
   logic [1:0]                          count;
   logic [SNOOP_DEPTH-1:0][ENTRY_W-1:0] stored;
   logic [ENTRY_W-1:0]                  head_entry;
@@ -36,7 +38,7 @@ module wmu_bank_snoop_in
 
     wmu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (write & tail_slot[entry]),
+      .enable   (write & write_slot[entry]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
@@ -50,25 +52,28 @@ module wmu_bank_snoop_in
 
   // Head
   assign head_entry = head_slot[1] ? stored[1] : stored[0];
-  assign head_valid = count != 2'd0;
+  assign head_valid = arrived | (count != 2'd0);
   assign head_addr = head_entry[DATA_W +: ADDR_W];
   assign head_data = head_entry[DATA_W-1:0];
-  assign empty = count == 2'd0;
+  assign empty = ~head_valid;
 
   // Pointers and count
+  // As in the ingress buffer, the tail and the count take a write one cycle late from the arrived flag.
+  assign write_slot = arrived ? {tail_slot[0], tail_slot[1]} : tail_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_slot <= 2'b01;
       head_slot <= 2'b01;
+      arrived <= 1'b0;
       count <= 2'd0;
     end else begin
-      if (write) begin
-        tail_slot <= {tail_slot[0], tail_slot[1]};
-      end
+      tail_slot <= write_slot;
       if (issue) begin
         head_slot <= {head_slot[0], head_slot[1]};
       end
-      count <= count + {1'b0, write} - {1'b0, issue};
+      arrived <= write;
+      count <= count + {1'b0, arrived} - {1'b0, issue};
     end
   end
 
