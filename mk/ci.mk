@@ -1,26 +1,42 @@
-# Landing checks: lock, design, bench and mutants of both levels, the model tests,
-# the bank through global placement with its floorplan check, and early sign-off of every level
+# Landing checks. Two groups run side by side: the function checks of both levels with the
+# model tests, and the layout group (the bank through global placement with its floorplan and
+# scan check and early sign-off, then the top's synthesis and early sign-off on its netlist).
 CI_OUT := build/ci
-CI_STEPS := ci-lock ci-bank-function ci-top-function ci-model-test ci-bank-place ci-bank-early ci-top-early
+CI_FUNCTION := ci-bank-function ci-top-function ci-model-test
+CI_LAYOUT := ci-bank-place ci-bank-early ci-top-synth-early
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-function ci-layout ci-bank-function ci-top-function ci-model-test ci-top-synth-early
 ci:
-	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.status
-	@for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo pass > $(CI_OUT)/$$step.status; \
-	  else echo fail > $(CI_OUT)/$$step.status; echo "CI step $$step failed"; fi; \
-	done
-	@passed=$$(grep -l pass $(CI_OUT)/*.status | wc -l); failed=$$(grep -l fail $(CI_OUT)/*.status | wc -l); \
-	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@passed=$$(grep -l pass $(CI_OUT)/*.status | wc -l); failed=$$(grep -L pass $(CI_OUT)/*.status | wc -l); \
+	  grep -H . $(CI_OUT)/*.status | sed 's|$(CI_OUT)/||; s|\.status:| |'; \
+	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(CI_FUNCTION) $(CI_LAYOUT))
 
-ci-lock:
-	signoff lock
+# Each step runs even when an earlier one failed, and leaves its verdict in a status file.
+define ci_steps
+	@for step in $(1); do \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then echo pass > $(CI_OUT)/$$step.status; \
+	  else echo fail > $(CI_OUT)/$$step.status; fi; \
+	  echo "$$step: $$(cat $(CI_OUT)/$$step.status)"; tail -4 $(CI_OUT)/$$step.log; \
+	done
+endef
+
+ci-function:
+	$(call ci_steps,$(CI_FUNCTION))
+
+ci-layout:
+	$(call ci_steps,$(CI_LAYOUT))
 
 ci-bank-function:
-	signoff run signoff/wmu_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/bank-function
+	signoff run signoff/wmu_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/bank-function
 
 ci-top-function:
-	signoff run signoff/wmu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+	signoff run signoff/wmu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top-function
 
 ci-model-test:
-	/usr/bin/python3 -m pytest -q tests/model
+	PYTHONDONTWRITEBYTECODE=1 /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model
+
+# The top is not placed in CI: its early sign-off reads the synthesized netlist.
+ci-top-synth-early: top-synth
+	signoff run signoff/wmu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(CI_OUT)/top-early

@@ -8,9 +8,9 @@ patience = 4
 variant = "peak"
 
 [files]
-synth = "build/flow/wmu_top/results/asap7/wmu_top/base/1_2_yosys.v"
-odb = "build/flow/wmu_top/results/asap7/wmu_top/base/6_final.odb"
-gds = "build/flow/wmu_top/results/asap7/wmu_top/base/6_final.gds"
+synth = "build/flow_top/results/asap7/wmu_top/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/wmu_top/base/6_final.odb"
+gds = "build/flow_top/results/asap7/wmu_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
