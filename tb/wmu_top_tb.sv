@@ -168,6 +168,7 @@ module wmu_top_tb;
   real watchdog_ns;
   bit started;
   int scan_step;
+  bit shift_clocks_on;
   int errors;
   int cycle;
   bit [63:0] random_state;
@@ -330,15 +331,11 @@ module wmu_top_tb;
     return (bank >> 1) & 1;
   endfunction
 
-  // A line address for a bank and index under a hash and enables
-  function automatic bit [ADDR_W-1:0] make_address(int bank, int index, bit select, bit [BANKS-1:0] enables);
+  // A line address for a hash value and index
+  function automatic bit [ADDR_W-1:0] hashed_address(bit [2:0] h, int index, bit select);
     bit [ADDR_W-1:0] addr;
-    bit [2:0] choices [$];
-    bit [2:0] h;
     bit [31:0] upper;
     bit [31:0] lower;
-    for (int c = 0; c < 8; c++) if (remap(c[2:0], enables) == bank) choices.push_back(c[2:0]);
-    h = choices[random_range(0, choices.size() - 1)];
     upper = random32();
     lower = random32();
     addr = {upper[7:0], lower};
@@ -347,6 +344,13 @@ module wmu_top_tb;
     if (select) addr[2:0] = h ^ hash_of(addr, 1'b1);
     else addr[2:0] = h;
     return addr;
+  endfunction
+
+  // A line address for a bank and index under a hash and enables
+  function automatic bit [ADDR_W-1:0] make_address(int bank, int index, bit select, bit [BANKS-1:0] enables);
+    bit [2:0] choices [$];
+    for (int c = 0; c < 8; c++) if (remap(c[2:0], enables) == bank) choices.push_back(c[2:0]);
+    return hashed_address(choices[random_range(0, choices.size() - 1)], index, select);
   endfunction
 
   function automatic bit [QUARTER_W-1:0] atomic_new(bit [3:0] aop, bit [QUARTER_W-1:0] old, bit [DATA_W-1:0] operands);
@@ -996,7 +1000,9 @@ module wmu_top_tb;
     return r;
   endfunction
 
-  // Compare values of a compare-and-swap are often taken from what the line should hold, so that some succeed
+  // Compare values of a compare-and-swap are often taken from what the line should hold, so that some succeed.
+  // Min and max operands often differ from it only below a random bit, so that the compare is
+  // decided low in the word.
   function automatic request make_atomic(int link, bit [ADDR_W-1:0] addr, bit [3:0] aop, bit [1:0] quarter);
     request r;
     line_record rec;
@@ -1005,6 +1011,13 @@ module wmu_top_tb;
     r.quarter = quarter;
     rec = line_of(addr);
     if (aop == AOP_CAS && chance(60)) r.data[QUARTER_W +: QUARTER_W] = rec.shadow[QUARTER_W*quarter +: QUARTER_W];
+    if (aop >= AOP_SMIN && aop <= AOP_UMAX && chance(60)) begin
+      for (int k = 0; k < 4; k++) begin
+        bit [31:0] low_bits;
+        low_bits = (32'h1 << random_range(0, 31)) - 32'h1;
+        r.data[32*k +: 32] = rec.shadow[QUARTER_W*quarter + 32*k +: 32] ^ (random32() & low_bits);
+      end
+    end
     rec.shadow[QUARTER_W*quarter +: QUARTER_W] = atomic_new(aop, rec.shadow[QUARTER_W*quarter +: QUARTER_W], r.data);
     return r;
   endfunction
@@ -1239,10 +1252,16 @@ module wmu_top_tb;
     while (!tap_ready) @(negedge tck);
   endtask
 
+  // Shifting past the register shows its length: tdi must come out 32 shifts later
   task automatic tap_read_idcode();
+    bit [127:0] data_in;
     bit [127:0] out;
-    tap_dr(32, {4{random32()}}, out);
+    data_in = {random32(), random32(), random32(), random32()};
+    tap_dr(64, data_in, out);
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE read %h, expected %h", out[31:0], IDCODE));
+    if (out[63:32] !== data_in[31:0])
+      fail($sformatf("IDCODE register is not 32 bits long: shifted in %h, out after 32 shifts %h",
+                     data_in[31:0], out[63:32]));
   endtask
 
   task automatic tap_check_bypass(bit [IR_W-1:0] code);
@@ -1253,6 +1272,15 @@ module wmu_top_tb;
     tap_dr(20, data_in, out);
     if (out[0] !== 1'b0 || out[19:1] !== data_in[18:0])
       fail($sformatf("instruction %b does not select a one-bit bypass: in %h out %h", code, data_in[19:0], out[19:0]));
+  endtask
+
+  // Five TMS-high clocks reach Test-Logic-Reset from any state
+  task automatic tap_reset_by_tms();
+    bit out;
+    repeat (5) tap_step(1'b1, 1'b0, out);
+    if (!tap_abort && tap_state != TLR) fail($sformatf("TAP model in state %s after five TMS-high clocks",
+                                                       tap_state.name()));
+    tap_idle(1);
   endtask
 
   // The release comes 5 ns before a falling edge of tck, so that the first rising edge after it
@@ -1284,6 +1312,17 @@ module wmu_top_tb;
     done = out[0];
     fails = out[BANKS*MACROS:1];
     if (!done && fails != '0) fail($sformatf("MBIST fail bits %h read before done", fails));
+  endtask
+
+  // Length of MBIST_STATUS, with that instruction already selected
+  task automatic status_length();
+    bit [127:0] data_in;
+    bit [127:0] out;
+    data_in = {random32(), random32(), random32(), random32()};
+    tap_dr(BANKS*MACROS + 1 + 24, data_in, out);
+    if (out[BANKS*MACROS + 1 +: 24] !== data_in[23:0])
+      fail($sformatf("MBIST_STATUS is not %0d bits long: shifted in %h, out after %0d shifts %h", BANKS*MACROS + 1,
+                     data_in[23:0], BANKS*MACROS + 1, out[BANKS*MACROS + 1 +: 24]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1466,17 +1505,23 @@ module wmu_top_tb;
     $display("FIGURE steady_end_ns %0d", int'(window_end_ns));
   endtask
 
-  // Scan shift: tester phases a quarter period apart, half of the chain inputs toggling each cycle
+  // Scan shift: tester phases a quarter period apart, half of the chain inputs toggling each cycle.
+  // Then captures with the tester clocks stopped.
   task automatic test_shift();
+    bit [FILL_W-1:0] shifted_west;
+    bit [FILL_W-1:0] shifted_east;
+    bit [FILL_W-1:0] capture_west;
+    bit [FILL_W-1:0] capture_east;
     test_mode = 1'b1;
     scan_en = 1'b1;
+    shift_clocks_on = 1'b1;
     for (int p = 0; p < 4; p++) begin
       fork
         automatic int phase = p;
         begin
           #(0.5 + phase * 1.0);
           forever begin
-            scan_clock[phase] = 1'b1;
+            scan_clock[phase] = shift_clocks_on;
             #2.0;
             scan_clock[phase] = 1'b0;
             #2.0;
@@ -1497,6 +1542,35 @@ module wmu_top_tb;
     window_start_ns = $realtime;
     wait_cycles(500);
     window_end_ns = $realtime;
+
+    // With scan_en high the tester phases are the only clocks, so once they stop the fill bus
+    // holds whatever its inputs do
+    shift_clocks_on = 1'b0;
+    wait_cycles(4);
+    shifted_west = l2f_w_out;
+    shifted_east = l2f_e_out;
+    do capture_west = random_fill();
+    while (capture_west == l2f_w_out);
+    do capture_east = random_fill();
+    while (capture_east == l2f_e_out);
+    l2f_w_in = capture_west;
+    l2f_e_in = capture_east;
+    wait_cycles(16);
+    if (l2f_w_out !== shifted_west || l2f_e_out !== shifted_east)
+      fail("the fill bus moved in shift with the tester clocks stopped");
+
+    // Every fall of scan_en gives at least one capture clock, so four captures carry a held
+    // input through all four registers of each column. The outputs are judged only after that,
+    // because the fill bus is never reset.
+    for (int capture = 0; capture < 4; capture++) begin
+      wait_cycles(4);
+      scan_en = 1'b0;
+      wait_cycles(8);
+      scan_en = 1'b1;
+    end
+    wait_cycles(4);
+    if (l2f_w_out !== capture_west) fail("l2f_w_out did not take l2f_w_in through four captures");
+    if (l2f_e_out !== capture_east) fail("l2f_e_out did not take l2f_e_in through four captures");
     $display("FIGURE steady_start_ns %0d", int'(window_start_ns));
     $display("FIGURE steady_end_ns %0d", int'(window_end_ns));
   endtask
@@ -1630,6 +1704,31 @@ module wmu_top_tb;
     if (configs_applied == applied) fail("configuration packet never applied");
   endtask
 
+  // With no other traffic, one open line in one bank must hold back a configuration packet that
+  // keeps the hash and the enables
+  task automatic wait_for_each_bank();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit [ADDR_W-1:0] line;
+      int link;
+      int applied;
+      link = bank % 2;
+      line = make_address(bank, random_range(0, PROBE_INDEX_FIRST - 1), generation_hash[generation],
+                          generation_enables[generation]);
+      line_of(line).hold = 1'b1;
+      client[link].txq.push_back(make_write(link, line, random_mask()));
+      wait_cycles(bank == 0 ? 200 : 20);
+      applied = configs_applied;
+      client[link].txq.push_back(make_config(link, generation_hash[generation], '0));
+      wait_cycles(60);
+      if (configs_applied != applied)
+        fail($sformatf("configuration applied while bank %0d had line %h open", bank, line));
+      line_of(line).hold = 1'b0;
+      for (int t = 0; t < 500 && configs_applied == applied; t++) wait_cycles(1);
+      if (configs_applied == applied)
+        fail($sformatf("configuration did not apply after bank %0d closed line %h", bank, line));
+    end
+  endtask
+
   task automatic probe_quietly(int probes);
     generate_enable = 2'b00;
     while (client[0].txq.size() > 0 || client[1].txq.size() > 0) wait_cycles(1);
@@ -1647,19 +1746,21 @@ module wmu_top_tb;
     set_snoop_policy(2, 12, 0, 5);
     set_sinks(4, 1, 3);
     start_core();
+    wait_for_each_bank();
     traffic_on = 1'b1;
-    wait_until_cycle(450);
-    change_config(0, 1'b0, 8'b0000_0101);
-    probe_quietly(6);
+    wait_cycles(300);
+    change_config(0, 1'b0, 8'b0100_0011);
+    probe_quietly(8);
     wait_cycles(300);
     change_config(1, 1'b1, 8'b0000_0000);
-    probe_quietly(6);
+    probe_quietly(8);
     wait_cycles(300);
     change_config(0, 1'b1, 8'b1111_1111);
-    probe_quietly(4);
+    probe_quietly(8);
     wait_cycles(200);
     drain();
-    if (configs_applied != 3) fail($sformatf("%0d configurations applied, expected 3", configs_applied));
+    if (configs_applied != BANKS + 3)
+      fail($sformatf("%0d configurations applied, expected %0d", configs_applied, BANKS + 3));
   endtask
 
   // Core reset in mid-traffic, then an access in the first cycle that each link allows
@@ -1719,6 +1820,7 @@ module wmu_top_tb;
       check_first_access($sformatf("core reset %0d", round + 1));
     end
     wait_until_cycle(2300);
+    for (int t = 0; t < 3000 && !idcode_done; t++) wait_cycles(1);
     drain();
     if (!idcode_done) fail("IDCODE read across the core reset did not finish");
   endtask
@@ -1726,6 +1828,7 @@ module wmu_top_tb;
   // TAP reset in mid-traffic; the core must not notice
   task automatic test_tap_reset();
     bit [127:0] out;
+    bit step_out;
     traffic_kind = KIND_RANDOM;
     random_pool(40, 4);
     atomic_percent = 20;
@@ -1756,6 +1859,16 @@ module wmu_top_tb;
         tap_reset_pulse();
       end
     join
+    tap_read_idcode();
+
+    // Test-Logic-Reset by TMS alone selects IDCODE too, from Run-Test/Idle and from Shift-DR
+    tap_ir(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_read_idcode();
+    tap_ir(IR_MBIST_STATUS);
+    tap_step(1'b1, 1'b0, step_out);
+    repeat (8) tap_step(1'b0, 1'b0, step_out);
+    tap_reset_by_tms();
     tap_read_idcode();
     wait_cycles(100);
     drain();
@@ -1796,6 +1909,7 @@ module wmu_top_tb;
     mbist_status(BANKS*MACROS + 1, done, fails);
     if (!done) fail($sformatf("MBIST march not done %0d cycles after its start", scan_at - started_at));
     if (fails != '0) fail($sformatf("MBIST fail bits %h", fails));
+    status_length();
 
     // Core reset with the start bit still set: no new march, and traffic works
     wait_cycles(5);
@@ -1803,6 +1917,13 @@ module wmu_top_tb;
     tap_idle(55);
     mbist_status(BANKS*MACROS + 1, done, fails);
     if (done) fail("MBIST done after a core reset with no new start");
+
+    // Writing 1 over a set start bit is no change, so no march starts
+    mbist_write(1'b1);
+    tap_ir(IR_MBIST_STATUS);
+    tap_idle(45);
+    mbist_status(BANKS*MACROS + 1, done, fails);
+    if (done) fail("MBIST march started by writing 1 to MBIST_CTRL while it held 1");
     traffic_on = 1'b1;
     wait_cycles(400);
     drain();
@@ -1839,33 +1960,41 @@ module wmu_top_tb;
     drain();
   endtask
 
-  // Both links to one bank, then to different banks, then with reserved flits and a client link reset
+  // Both links to one bank, each bank in turn, then to different banks, then with reserved flits
+  // and a client link reset
   task automatic test_links();
     int share0;
     int share1;
+    int shared_total;
     traffic_kind = KIND_RANDOM;
-    pool_addr.delete();
-    pool_owner.delete();
-    for (int i = 0; i < 32; i++) add_pool_line(3, 4 * i, i % 2);
     atomic_percent = 0;
     zero_mask_percent = 0;
     full_mask_percent = 20;
     set_snoop_policy(3, 6, 0, 0);
     set_sinks(8, 1, 1);
     start_core();
-    traffic_on = 1'b1;
-    open_window(300, 600);
-    wait_until_cycle(window_end);
-    share0 = client[0].window_sent;
-    share1 = client[1].window_sent;
-    print_window("same_bank_ops_per_kcycle");
-    $display("links to one bank: %0d and %0d requests, longest gaps %0d and %0d cycles",
-             share0, share1, client[0].max_gap, client[1].max_gap);
-    if (share0 - share1 > 12 || share1 - share0 > 12)
-      fail($sformatf("links to one bank are not served in turn: %0d and %0d requests", share0, share1));
-    if (client[0].max_gap > 24 || client[1].max_gap > 24)
-      fail($sformatf("a link waited %0d cycles for a bank it shares", client[0].max_gap > client[1].max_gap ?
-                     client[0].max_gap : client[1].max_gap));
+    wait_until_cycle(220);
+    shared_total = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pool_addr.delete();
+      pool_owner.delete();
+      for (int i = 0; i < 16; i++) add_pool_line(bank, 4 * i + bank % 4, i % 2);
+      for (int k = 0; k < 2; k++) client[k].txq.delete();
+      traffic_on = 1'b1;
+      open_window(cycle + 30, 100);
+      wait_until_cycle(window_end);
+      share0 = client[0].window_sent;
+      share1 = client[1].window_sent;
+      shared_total += share0 + share1;
+      $display("links to bank %0d: %0d and %0d requests, longest gaps %0d and %0d cycles",
+               bank, share0, share1, client[0].max_gap, client[1].max_gap);
+      if (share0 - share1 > 8 || share1 - share0 > 8)
+        fail($sformatf("links to bank %0d are not served in turn: %0d and %0d requests", bank, share0, share1));
+      if (client[0].max_gap > 24 || client[1].max_gap > 24)
+        fail($sformatf("a link waited %0d cycles for bank %0d, which it shares", client[0].max_gap > client[1].max_gap ?
+                       client[0].max_gap : client[1].max_gap, bank));
+    end
+    $display("FIGURE same_bank_ops_per_kcycle %0d", shared_total * 1000 / (BANKS * 100));
 
     traffic_kind = KIND_SLOTS;
     slot_lines = 4;
@@ -1877,7 +2006,7 @@ module wmu_top_tb;
       client[k].txq.delete();
       slot_position[k] = 0;
     end
-    open_window(1100, 600);
+    open_window(cycle + 200, 600);
     wait_until_cycle(window_end);
     print_window("two_bank_ops_per_kcycle");
 
@@ -1886,11 +2015,11 @@ module wmu_top_tb;
     atomic_percent = 20;
     reserved_percent = 10;
     set_snoop_policy(2, 12, 0, 5);
-    wait_until_cycle(2000);
+    wait_cycles(300);
     client[1].active_in = 1'b0;
     wait_cycles(20);
     client[1].active_in = 1'b1;
-    wait_until_cycle(2400);
+    wait_cycles(380);
     drain();
   endtask
 
@@ -1940,6 +2069,7 @@ module wmu_top_tb;
   // Bank probes. A line held open at one index blocks that index in its bank only, so a write and
   // an atomic to another line at the same index give a result at once exactly when the line's bank
   // has no blocker. Three rounds, one for each bit of the bank number, pin down every probe's bank.
+  // Successive probes take successive hash values, so eight probes check the whole remap table.
   task automatic probe_banks(int probes);
     bit [ADDR_W-1:0] blocker [BANKS];
     bit [BANKS-1:0] enables;
@@ -1947,6 +2077,8 @@ module wmu_top_tb;
     for (int k = 0; k < BANK_W; k++) begin
       bit [BANKS-1:0] blocked;
       int index;
+      bit [2:0] first_hash;
+      first_hash = 3'(random32());
       blocked = '0;
       for (int b = 0; b < BANKS; b++) if (enables[b] && b[k]) blocked[b] = 1'b1;
       if (blocked == '0 || blocked == enables) continue;
@@ -1964,8 +2096,7 @@ module wmu_top_tb;
         bit [ADDR_W-1:0] probe;
         int bank;
         request atomic;
-        probe = random_address();
-        probe[9:3] = index[6:0];
+        probe = hashed_address(first_hash + 3'(j), index, generation_hash[generation]);
         bank = bank_of(probe, generation);
         line_of(probe).hold = 1'b1;
         client[0].txq.push_back(make_write(0, probe, '1));
