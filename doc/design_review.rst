@@ -10,7 +10,7 @@ Every fix below is in the Write-merge unit plan and the Write-merge unit interfa
 Bank bench runs are named ``bank test=NAME`` and top bench runs ``top test=NAME``.
 The two Murphi models run with ``make model``.
 Sign-off checks are named as the ``signoff`` command reports them, at the level given.
-The status says how far the covering test or run has got.
+The status says how far the covering test or run has got, from the bench runs of ``signoff run --only design,bench`` at both levels, ``make model`` and the layout runs recorded in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The status says how far the covering test or run has got.
        L compares its index with M and W and takes the newer line, M first.
        The forward carries the valid and tag words too, and the SRAM model returns the old word on a same-edge read.
      - ``bank test=hazard`` (same-index operations at distance 1, 2 and 3), ``model/wmu_pipeline.m``
-     - test written, not yet run
+     - passes on the RTL; pipeline model passes, and fails without the W compare
    * - R2
      - With two entries freed at I, an atomic that L decides must wait has already left the buffer, and its two credits have brought in two later requests.
        The atomic is lost or reordered.
@@ -43,7 +43,7 @@ The status says how far the covering test or run has got.
        ``INGRESS_DEPTH`` is fixed at 3, because depth 2 changes throughput.
      - ``bank test=same_line`` (goal ``bank_ops_per_kcycle`` at least 1000), ``model/wmu_pipeline.m``.
        A build at depth 2 that records its rate has no test yet.
-     - test written, not yet run
+     - passes on the RTL (1000 operations per 1000 cycles); depth 2 measured at 667 by the depth-2 script
    * - R3
      - A client link's credit loop (client, port register, queue, dispatch, registered credit, client) is four to five cycles against three queue entries.
        Each link then carries 600 to 750 flits per 1000 cycles and the top at most 1,500.
@@ -51,14 +51,14 @@ The status says how far the covering test or run has got.
      - Six-flit queue per client link at the north end.
        The top's cell estimate is corrected at the first synthesis.
      - ``top test=workload`` (goal ``top_ops_per_kcycle`` at least 2000, with clients that register returned credits)
-     - test written, not yet run
+     - passes on the RTL (2000 requests per 1000 cycles)
    * - R4
      - Both links send atomics on valid bytes to different banks every cycle.
        One result arbiter grants one result per cycle, the queues fill, and the top settles at 1,000 per 1000 cycles.
      - serious
      - The result link has two lanes, one for each half of the banks, each with its own credits.
      - ``top test=atomics``
-     - test written, not yet run
+     - passes on the RTL (1933 requests and 1784 results per 1000 cycles)
    * - R5
      - The LLC withholds writeback credits.
        Bank 2's snoop waits on its full writeback queue while bank 6 completes snoops for absent lines, both reach a one-input completion arbiter in the same cycle, and one completion is dropped.
@@ -68,7 +68,7 @@ The status says how far the covering test or run has got.
        A snoop issues at I only when its output queue has room.
        The top sends the line and the completion under their own credits.
      - ``bank test=backpressure``, ``top test=credits``
-     - test written, not yet run
+     - passes on the RTL
    * - R6
      - The top's registers sat on the raw ``clk`` trunk, so in shift they saw no phase-0 edge and in capture they ran many cycles while the partitions got two pulses.
        Four controllers that each synchronized ``scan_en`` could pulse a cycle apart, inverted phases parked high during capture, and a glitch-free switch waited on a stopped tester clock.
@@ -78,7 +78,7 @@ The status says how far the covering test or run has got.
        One capture controller (``wmu_occ``) gives the same two pulses to all five branches, and ``test_mode`` alone selects the clock source.
      - ``top test=shift``, the scan shift simulation through all 36 chains, sign-off slack and clocks in shift and capture at both levels.
        A capture simulation that counts two pulses on every branch has no test yet.
-     - test written, not yet run
+     - top shift run and the capture pulse check pass on the RTL and the synthesized netlist; the bank chains pass the scan shift check; top chains and sign-off timing in shift and capture not yet run
    * - R7
      - Two upright stacks of five macros are 168 um tall in a 120 um partition.
        Placed side by side, the macros face each other's backs and 1,680 signal pins lose access.
@@ -86,14 +86,14 @@ The status says how far the covering test or run has got.
      - Four columns of 3, 3, 2 and 2 in two facing pairs around shared logic strips.
        The partition is about 120 x 125 um and the die about 360 x 550 um.
      - CI floorplan check (macro positions, orientation, legality), sign-off placement and macros on the first placed partition
-     - not yet run
+     - the floorplan check passes on the placed bank; sign-off placement and macros not yet run
    * - R8
      - With a dedicated bus per bank, the cut below the north end needs about 9,580 wires against 2,916 M5 and M7 tracks in an 80 um spine.
      - serious
      - Link queues at the north end, two request buses run once down the spine, one shared snoop bus, a 3:1 mux beside each partition's single ``in_`` port, and results and writebacks arbitrated 4:1 in each half.
        About 2,720 wires in a 100 um spine, with M7 over the partitions' spine-side strips.
      - Global route of the top with no overflow, kept as a run record
-     - not yet run
+     - not yet run (the top is being placed)
    * - R9
      - The 80 macros at 2.5 mW draw 1.1 W/mm2 over 0.18 mm2 from the SRAMs alone.
        With one feed point per bump and each rail on alternate bumps, the top alone could drop about 2.7%, more than the whole 2.4% (the sign-off tool's closing notes give that figure for ASAP7 at 1.6 W/mm2 and a 50 um bump pitch).
@@ -110,57 +110,57 @@ The status says how far the covering test or run has got.
      - A 20 um M5 corridor through the partition, shared with the macro straps, and a 10 x 15 um register block at mid-height.
        The register has no reset, so a WMU reset does not disturb L2 fills.
      - Sign-off ``routing`` of the partition, fill-bus paths in the flat timing script
-     - not yet run
+     - fill corridor placed in the channel between the macro pairs; routing and flat timing not yet run
    * - L1
      - One waiting request stops its bank and, through in-order dispatch, its link, for as long as the snoop takes.
      - lesser
      - No fix.
        Parking space for waiting requests would cost more than the ingress buffer, and the interface states the stall as contention.
      - ``bank test=conflict`` (measures the stall and shows that nothing is lost)
-     - test written, not yet run
+     - passes on the RTL
    * - L2
      - Link 0 won every tie for a bank and could starve link 1.
      - lesser
      - Round-robin between the links.
      - ``top test=links`` (both links aimed at one bank, longest gap 4 cycles)
-     - test written, not yet run
+     - passes on the RTL
    * - L3
      - The tag state lives in SRAMs that no reset clears, so stale lines survive a reset and an MBIST run.
      - lesser
      - Each bank sweeps its tags to free after reset, before any credit.
        A core reset is required after MBIST.
      - ``bank test=reset``, ``top test=core_reset`` (each with an access in the first cycle after reset)
-     - test written, not yet run
+     - passes on the RTL
    * - L4
      - A start bit left set restarted the march after a core-only reset.
      - lesser
      - The engine starts on a rising edge of its start input (see S4 for the reset values).
      - ``bank test=mbist``, ``top test=mbist``
-     - test written, not yet run
+     - passes on the RTL
    * - L5
      - A snoop overtakes a request for its own line that is still in the ingress buffer, and finds no buffer.
      - lesser
      - The completion says no buffer, with sequence number 0, and the home agent snoops again once it knows that the line is open.
      - ``model/wmu_messages.m``, ``bank test=hazard``
-     - test written, not yet run
+     - passes on the RTL
    * - L6
      - A configuration waited for "every bank empty", which the plan did not define.
      - lesser
      - Empty means no open line, nothing in the buffers, pipeline or output queues of any bank, and nothing in flight in the top.
      - ``top test=config``
-     - test written, not yet run
+     - passes on the RTL
    * - L7
      - After a reset of one end alone, the external credit counters disagree.
      - lesser
      - First fixed by resetting the far ends' counters with ``rst_n``, then replaced by the link activation of S5.
      - ``top test=core_reset``, ``top test=links``
-     - test written, not yet run
+     - passes on the RTL
    * - L8
      - Meeting the 55 ps SRAM input hold with a few buffers on each of 1,440 inputs per bank would exceed the 8% hold-buffer budget.
      - lesser
      - Each macro is clocked from the same leaves as its launching registers.
      - Hold-buffer share script at the first clock-tree run
-     - not yet run
+     - first clock tree: macros clocked from their registers' leaves, 70 macro inputs short by at most 14 ps before repair; the hold-buffer share was 8.05% and is not yet under 8%
    * - S1
      - Line A opens buffer 5 with bytes 0 to 7 valid, is written back and freed.
        Line B then opens buffer 5 with a write to bytes 8 to 15.
@@ -169,7 +169,7 @@ The status says how far the covering test or run has got.
      - The operation that opens a line writes the whole valid word (its mask for a write, zero for an atomic).
        Valid bits read or forwarded from a free entry count as zero.
      - ``bank test=conflict`` (reopened buffer), ``model/wmu_messages.m``
-     - test written, not yet run
+     - passes on the RTL
    * - S2
      - The completion of line A reaches the home agent while A's writeback still waits for an LLC credit.
        The home agent's next snoop of A carries the line without that writeback's bytes, and the next merge writes the stale bytes back over a client's write.
@@ -178,14 +178,14 @@ The status says how far the covering test or run has got.
        The LLC orders a received writeback ahead of later reads of the line (an integration rule).
        The message model includes the LLC with independent credits.
      - ``top test=credits``, ``model/wmu_messages.m``
-     - test written, not yet run
+     - passes on the RTL
    * - S3
      - A configuration packet changes the hash while requests behind it wait in the link queues with bank selects computed on entry.
        Those requests go to the banks of the old configuration, and one line can then be open in two banks.
      - serious
      - When a configuration applies, the bank select of every flit queued in both client receivers and in the snoop receiver is computed again before dispatch resumes.
      - ``top test=config``
-     - test written, not yet run
+     - passes on the RTL
    * - S4
      - The core reset required after MBIST clears the start register and the edge history while ``MBIST_CTRL`` is still 1.
        The engines see a new rising edge and restart the march under live traffic.
@@ -193,7 +193,7 @@ The status says how far the covering test or run has got.
      - The start synchronizer and its register to the banks have no reset, and each engine's edge-detect history resets to 1.
        Only a new 0-to-1 change of the start bit starts a march.
      - ``bank test=mbist``, ``top test=mbist``
-     - test written, not yet run
+     - passes on the RTL
    * - S5
      - A core reset of the WMU alone empties its queues while a client still holds credits from before the reset.
        The client sends flits for which there is no room, or each end waits for credits that the other will not return.
@@ -201,4 +201,4 @@ The status says how far the covering test or run has got.
      - Every external link has an active handshake (``*_active_in``, ``*_active_out``).
        While a link is down both ends clear their credits and send nothing, and once it is up each receiver announces its free entries.
      - ``top test=core_reset``
-     - test written, not yet run
+     - passes on the RTL
