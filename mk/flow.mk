@@ -1,4 +1,4 @@
-# Bank partition through global placement (ORFS), its floorplan check and early sign-off
+# Bank partition (ORFS) to GDS, its ECO step, hand-off views, floorplan check and early sign-off
 FLOW_HOME ?= /opt/orfs/flow
 include flow/wmu_bank/sources.mk
 
@@ -17,9 +17,14 @@ BANK_FLOORPLAN_INPUTS = $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/1_synth.sdc 
   flow/wmu_bank/plan.tcl flow/wmu_bank/pins.tcl flow/wmu_bank/macros.tcl flow/wmu_bank/pdn.tcl flow/common/scan_swap.tcl
 BANK_PLACE_INPUTS = $(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/2_floorplan.sdc flow/wmu_bank/place.mk \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
+BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc flow/wmu_bank/cts.mk flow/wmu_bank/layers.tcl \
+  flow/wmu_bank/cts_pre.tcl flow/wmu_bank/cts_post.tcl constraints/wmu_bank/flow.sdc constraints/wmu_bank/common.sdc
+BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc flow/wmu_bank/route.mk
+BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.sdc
+BANK_FINAL_INPUTS = $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.sdc
 
 # A stage runs again only when the content of its inputs has changed.
-# $(1) stage, $(2) inputs, $(3) output, $(4) ORFS targets
+# $(1) stage, $(2) inputs, $(3) output, $(4) ORFS targets, $(5) a command after them
 define bank_stage
 	@mkdir -p $(BANK_STAMPS)
 	@set -o pipefail; hash=$$(sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
@@ -28,12 +33,13 @@ define bank_stage
 	else \
 	  rm -f $(BANK_STAMPS)/$(1); \
 	  start=$$(date +%s); \
-	  $(BANK_ORFS) $(4) && echo $$hash > $(BANK_STAMPS)/$(1) && \
+	  $(BANK_ORFS) $(4) && $(or $(5),true) && echo $$hash > $(BANK_STAMPS)/$(1) && \
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BANK_WORK)/stage_times.txt; \
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-report bank-early bank-ci ci-bank-place ci-bank-early
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-handoff bank-check \
+  bank-report bank-early bank-ci ci-bank-place ci-bank-early
 
 bank-synth:
 	$(call bank_stage,synth,$(BANK_SYNTH_INPUTS),$(BANK_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -41,8 +47,51 @@ bank-synth:
 bank-floorplan: bank-synth
 	$(call bank_stage,floorplan,$(BANK_FLOORPLAN_INPUTS),$(BANK_RESULTS)/2_floorplan.odb,do-floorplan)
 
+# ORFS leaves the repaired placement beside 3_place.odb, which the clock tree reads, so it is copied over.
 bank-place: bank-floorplan
-	$(call bank_stage,place,$(BANK_PLACE_INPUTS),$(BANK_PLACED),do-place do-3_6_place_repair_timing)
+	$(call bank_stage,place,$(BANK_PLACE_INPUTS),$(BANK_PLACED),do-place do-3_6_place_repair_timing,cp $(BANK_PLACED) $(BANK_RESULTS)/3_place.odb)
+
+bank-cts: bank-place
+	$(call bank_stage,cts,$(BANK_CTS_INPUTS),$(BANK_RESULTS)/4_cts.odb,do-cts)
+
+bank-grt: bank-cts
+	$(call bank_stage,grt,$(BANK_GRT_INPUTS),$(BANK_RESULTS)/5_1_grt.odb,do-5_1_grt)
+
+bank-route: bank-grt
+	$(call bank_stage,route,$(BANK_ROUTE_INPUTS),$(BANK_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+bank-final: bank-route
+	$(call bank_stage,final,$(BANK_FINAL_INPUTS),$(BANK_RESULTS)/6_final.gds,do-finish do-gds)
+
+# Timing ECO on the routed database, written as 7_eco.odb
+bank-eco: bank-final
+	$(call bank_stage,eco,$(BANK_RESULTS)/6_final.odb flow/wmu_bank/eco.tcl,$(BANK_RESULTS)/7_eco.odb,run RUN_SCRIPT=$(CURDIR)/flow/wmu_bank/eco.tcl RUN_LOG_NAME_STEM=7_eco,test $(BANK_RESULTS)/7_eco.odb -nt $(BANK_RESULTS)/6_final.odb)
+
+# Hand-off views for the top from the final database: abstract, GDS, netlist, parasitics and
+# constraints, and a timing view per corner, each written in a session of its own.
+BANK_VIEWS_DIR := build/views/wmu_bank
+bank-handoff: bank-final
+	@rm -rf $(BANK_VIEWS_DIR)/new && mkdir -p $(BANK_VIEWS_DIR)/new
+	@set -e; macros=$$($(BANK_ORFS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p'); \
+	rules=$$($(BANK_ORFS) print-RCX_RULES | sed -n 's/^RCX_RULES: //p'); \
+	for pair in slow:WC fast:BC typical:TC; do \
+	  corner=$${pair%%:*}; libs=$$($(BANK_ORFS) print-$${pair##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z]*_NLDM_LIB_FILES: //p'); \
+	  test -n "$$libs" -a -n "$$macros" || { echo "bank-handoff: no Liberty files for $$corner"; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $$macros" RCX_RULES=$$rules BANK_ODB=$(BANK_RESULTS)/6_final.odb \
+	    VIEWS_DIR=$(BANK_VIEWS_DIR)/new PROJECT_DIR=$(CURDIR) \
+	    openroad -no_splash -exit -threads 6 flow/wmu_bank/views.tcl > $(BANK_VIEWS_DIR)/new/$$corner.log 2>&1 || \
+	    { tail -20 $(BANK_VIEWS_DIR)/new/$$corner.log; exit 1; }; \
+	  grep -q 'cell ("wmu_bank")' $(BANK_VIEWS_DIR)/new/wmu_bank_$$corner.lib || { echo "bank-handoff: no cell in the $$corner view"; exit 1; }; \
+	done; \
+	grep -q '^END wmu_bank' $(BANK_VIEWS_DIR)/new/wmu_bank.lef || { echo "bank-handoff: abstract incomplete"; exit 1; }
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS_DIR)/new/wmu_bank.gds
+	cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS_DIR)/new/wmu_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_VIEWS_DIR)/new/wmu_bank.spef
+	cp $(BANK_RESULTS)/6_final.sdc $(BANK_VIEWS_DIR)/new/wmu_bank.sdc
+	echo "$(BANK_RESULTS)/6_final.odb $$(date -r $(BANK_RESULTS)/6_final.odb '+%F %T')" > $(BANK_VIEWS_DIR)/new/source.txt
+	@# The finished set replaces the old one at once, so a reader never sees half of it.
+	mv -f $(BANK_VIEWS_DIR)/new/* $(BANK_VIEWS_DIR)/ && rmdir $(BANK_VIEWS_DIR)/new
+	@echo "bank-handoff: views of $(BANK_RESULTS)/6_final.odb in $(BANK_VIEWS_DIR)"
 
 # Floorplan and scan targets on the placed bank, and the flow constraints as the flow read them
 BANK_LOGS := $(BANK_WORK)/logs/asap7/wmu_bank/base
@@ -50,7 +99,7 @@ bank-check: bank-place
 	@mkdir -p $(BANK_WORK)/check
 	@! grep -E 'STA-[0-9]+\].* not found|unconstrained endpoints' $(BANK_LOGS)/1_synth.log $(BANK_LOGS)/2_1_floorplan.log \
 	  || { echo "bank-check: the flow constraints name missing objects or leave endpoints unconstrained"; exit 1; }
-	@set -o pipefail; ODB=$(BANK_PLACED) SYNTH_STAT=$(BANK_WORK)/reports/asap7/wmu_bank/base/synth_stat.txt MAX_ROUTING_LAYER=$$($(BANK_ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
+	@set -o pipefail; ODB=$(BANK_PLACED) MAX_ROUTING_LAYER=$$($(BANK_ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
 	  openroad -no_splash -exit -threads 6 scripts/check_floorplan.tcl 2>&1 | tee $(BANK_WORK)/check/check_floorplan.log
 
 # Timing at the slow corner, congestion and a picture of the placed bank

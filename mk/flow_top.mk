@@ -52,7 +52,7 @@ TOP_SYNTH_INPUTS = $(addprefix rtl/,$(TOP_RTL)) constraints/wmu_top/flow.sdc con
   constraints/wmu_top/core_ports.sdc flow/wmu_top/config.mk flow/wmu_top/sources.mk rtl/wmu_bank.sv
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(BANK_VIEWS)/wmu_bank.lef $(BANK_VIEWS)/wmu_bank_slow.lib \
   flow/wmu_top/floorplan.mk flow/wmu_top/plan.tcl flow/wmu_top/pins.tcl flow/wmu_top/macros.tcl flow/wmu_top/pdn.tcl \
-  flow/wmu_top/scan_swap.tcl flow/common/scan_swap.tcl
+  flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/wmu_top/place.mk flow/wmu_top/scan_stitch.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 
@@ -83,11 +83,19 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_PLACED),do-place do-3_6_place_repair_timing,cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_PLACED))
 
-# Slow-corner timing, path classes, congestion and a picture of the placed top
+# Slow-corner timing by unit and by interface, congestion, the nets across the spine and two pictures
+TOP_REPORT := $(CURDIR)/$(TOP_WORK)/report
 top-report: top-place
-	@mkdir -p $(TOP_WORK)/report
-	ODB=$(TOP_PLACED) SDC=$(TOP_RESULTS)/3_place.sdc OUT=$(CURDIR)/$(TOP_WORK)/report \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl 2>&1 | tee $(TOP_WORK)/report/report_place.log
+	@mkdir -p $(TOP_REPORT)
+	@set -o pipefail; ODB=$(CURDIR)/$(TOP_PLACED) SDC=$(CURDIR)/$(TOP_RESULTS)/3_place.sdc OUT=$(TOP_REPORT) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl 2>&1 | tee $(TOP_REPORT)/report_place.log
+	@set -o pipefail; ODB=$(CURDIR)/$(TOP_PLACED) SDC=$(CURDIR)/$(TOP_RESULTS)/3_place.sdc OUT=$(TOP_REPORT) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wmu_top/report_paths.tcl 2>&1 | tee $(TOP_REPORT)/report_paths.log
+	ODB=$(TOP_PLACED) OUT=$(TOP_REPORT)/spine_cut.txt \
+	  openroad -no_splash -exit -threads $(TOP_THREADS) flow/wmu_top/spine_cut.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$(TOP_PLACED) OUT=$(TOP_REPORT)/units.png \
+	  openroad -no_splash -exit -threads $(TOP_THREADS) flow/wmu_top/picture.tcl
+	@test -s $(TOP_REPORT)/units.png -a -s $(TOP_REPORT)/path_interfaces.txt || { echo "top-report: a report is missing"; exit 1; }
 
 # Bump feed points for the IR sign-off, as lines for the [power] table of each variant
 top-bumps: top-floorplan

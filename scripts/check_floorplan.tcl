@@ -1,10 +1,11 @@
-# Floorplan and scan targets of the bank partition, checked on a placed database.
-# Usage: openroad -exit scripts/check_floorplan.tcl, with ODB (the placed database), SYNTH_STAT (the
-# synthesis statistics) and MAX_ROUTING_LAYER (the flow's setting) in the environment.
+# Floorplan and scan targets of the bank partition, checked on a placed or later database.
+# Usage: openroad -exit scripts/check_floorplan.tcl, with ODB (a placed or later database) and
+# MAX_ROUTING_LAYER (the flow's setting) in the environment.
 # Every failed item prints FAIL; the session exits 1 if any did.
 
 set utilization_target 53.0
-set utilization_tolerance 2.0
+set utilization_tolerance 1.0
+set placement_growth 5.4
 set halo_x 1.0
 set halo_y 0.5
 set spine_prefixes {clk rst_n in_ rsp_ wb_ idle mbist_ scan_ test_mode}
@@ -25,37 +26,25 @@ proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnits
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Utilization: the core is sized for 53% with the synthesized cell area and the macros, which
-# holds the floorplan to the netlist. Scan, port buffers and repair then add area, so the placed
-# figure is only reported.
-set synth_area ""
-set stat [open $::env(SYNTH_STAT)]
-foreach line [split [read $stat] "\n"] {
-  regexp {Chip area for module .*: ([0-9.]+)} $line -> synth_area
-  if {[regexp {^\s+\d+\s+([0-9.]+)\s+fakeregfile_128x64} $line -> macro_liberty_area]} { set synth_macros $macro_liberty_area }
-}
-close $stat
+# Utilization: cells, taps and macros over the core, as sign-off measures it on the final database.
+# A database without a clock tree has neither the tree nor the hold buffers, so it is held to the
+# target less the growth from placement to global route that run 006 measured.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set macro_area 0
-set placed_area 0
+set used_area 0
 set macros {}
+set tree 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  set placed_area [expr {$placed_area + $area}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-    set macro_area [expr {$macro_area + $area}]
-  }
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} continue
+  set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} { lappend macros $inst }
+  if {[string match clkbuf* [$inst getName]]} { set tree 1 }
 }
-if {$synth_area eq "" || ![info exists synth_macros]} {
-  verdict 0 utilization "no cell area in $::env(SYNTH_STAT)"
-} else {
-  set utilization [expr {100.0 * ($synth_area - $synth_macros + $macro_area) / $core_area}]
-  verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% of %.0f um2 at synthesis (target %.0f%%, tolerance %.0f points), %.1f%% placed" \
-      $utilization $core_area $utilization_target $utilization_tolerance [expr {100.0 * $placed_area / $core_area}]]
-}
+set utilization [expr {100.0 * $used_area / $core_area}]
+set expected [expr {$tree ? $utilization_target : $utilization_target - $placement_growth}]
+verdict [expr {abs($utilization - $expected) <= $utilization_tolerance}] utilization \
+  [format "%.1f%% of %.0f um2 %s (%.1f%% expected, tolerance %.1f points)" \
+    $utilization $core_area [expr {$tree ? "with the clock tree" : "placed"}] $expected $utilization_tolerance]
 
 # Macros: ten, placed and fixed inside the core, flips only, no overlap
 set bad {}

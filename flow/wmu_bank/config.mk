@@ -23,8 +23,17 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 833.3
 
+# Corners
+# Repair sees both corners, each with the macro's one view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(BANK_FLOW)/layers.tcl
+
 # Stage reports: flow/common/report_place.tcl reads the placed bank, so the stock ones are skipped.
 export SKIP_REPORT_METRICS = 1
 
 include $(BANK_FLOW)/floorplan.mk
 include $(BANK_FLOW)/place.mk
+include $(BANK_FLOW)/cts.mk
+include $(BANK_FLOW)/route.mk

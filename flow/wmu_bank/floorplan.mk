@@ -1,8 +1,8 @@
 # Outline
-# Core 113.4 x 117.99 um = 13,380 um2 = (4,276 um2 of cells at the first synthesis + 2,810 um2 of
-# macros) / 0.53. It sits 1.08 um inside the die, so that the grid's straps stop short of the pins.
-export DIE_AREA = 0 0 115.56 120.15
-export CORE_AREA = 1.08 1.08 114.48 119.07
+# Core 125.388 x 130.68 um = 16,386 um2, sized so that the final database reads 53% (derivation in
+# the run 005 record). It sits 1.08 um inside the die, so that the grid's straps stop short of the pins.
+export DIE_AREA = 0 0 127.548 132.84
+export CORE_AREA = 1.08 1.08 126.468 131.76
 
 # Pins come from the footprint hook, so ORFS's pin placer leaves them where pins.tcl put them.
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl

@@ -8,7 +8,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -52,3 +52,5 @@ foreach inst [$block getInsts] {
 }
 if {$off} { error "macros.tcl: $off bank pins lie off their tracks" }
 puts "macros.tcl: $placed banks placed, every pin on its track"
+
+source $::env(PROJECT_DIR)/flow/wmu_top/regions.tcl

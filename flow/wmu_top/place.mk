@@ -1,6 +1,11 @@
 # Placement, then setup repair on the worst tenth of the failing endpoints
 export PLACE_DENSITY = 0.50
+# Routability and timing modes are off. With routability on, global placement took 23 minutes and
+# the route still needed ten rounds to clear its overflow. Timing mode stopped in its rebuffering
+# (RSZ-2008, wire step options empty) on an input port buffer, so setup is repaired after
+# detailed placement instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export TNS_END_PERCENT = 10

@@ -53,7 +53,10 @@ foreach {layer offset pitch} {m5 0.012 0.048 m7 0.016 0.064} {
 
 set out [open $::env(OUT) w]
 puts $out [format "%-10s %8s %8s %6s" cut_y_um nets tracks use]
-foreach cut $::env(CUTS) {
+set step 40.0
+set cuts {}
+for {set cut $step} {$cut < [ord::dbu_to_microns [$die yMax]]} {set cut [expr {$cut + $step}]} { lappend cuts $cut }
+foreach cut $cuts {
   set count 0
   foreach span $spans {
     lassign $span low high

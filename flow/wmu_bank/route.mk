@@ -1,0 +1,9 @@
+# Global route, with repair on its parasitics
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+
+# Detailed route and fill
+export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+
+# GDS
+# The register-file macro has no layout in the kit, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
