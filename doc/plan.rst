@@ -31,16 +31,18 @@ The top instantiates ``wmu_bank`` with no parameter override.
    * - partition
      - ``wmu_bank``
      - ``u_bank_w0`` .. ``u_bank_w3`` (banks 0 to 3, west, north to south), ``u_bank_e0`` .. ``u_bank_e3`` (banks 4 to 7, east, mirrored)
-     - 26,000 (estimate)
+     - 29,742 at synthesis (estimate 26,000)
      - ten ``fakeregfile_128x64``
    * - top
      - ``wmu_top``
      - one
-     - 18,000 of its own (estimate)
+     - 38,501 of its own at synthesis (estimate 18,000)
      - the eight partitions
 
-Both cell counts are the estimates of the requirements, to be replaced by the first synthesis.
-The specification's limits plan twice each figure.
+The first syntheses corrected both estimates, with ``INGRESS_DEPTH`` at 3 and neither design padded nor cut.
+The bank came out 14% over its 26,000 cells, with 7,920 flops.
+The top's own logic came out at 38,501 cells with 12,651 flops, because its three six-entry receive queues of 630 and 552 bits hold about 10,900 flops on their own.
+Both stay within the specification's limits, which allow 1.5 times twice each estimate at synthesis.
 The only sizing parameter is ``INGRESS_DEPTH`` of ``wmu_bank``, which is fixed at 3 (see `Credit loops`_).
 
 Clocks and modes

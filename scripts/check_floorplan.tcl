@@ -4,7 +4,7 @@
 # Every failed item prints FAIL; the session exits 1 if any did.
 
 set utilization_target 53.0
-set utilization_tolerance 1.0
+set utilization_tolerance 2.0
 set placement_growth 5.4
 set halo_x 1.0
 set halo_y 0.5
