@@ -27,7 +27,7 @@ Open:
 
 The RTL is not frozen.
 
-The figures below come from the runs named in the last column, all on the RTL of commit b4d10ae (the bank) and 7b9ca68 (the benches); the run records are in `runs/`.
+The figures below come from the runs named in the last column, on the RTL of commit b4d10ae and the benches of commit 7b9ca68; the run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,16 +35,16 @@ The figures below come from the runs named in the last column, all on the RTL of
 | atomic latency, ingress to bank output | at most 6 cycles | 5 | bank bench `test=atomic` |
 | top throughput, requests delivered to banks | at least 2000 per 1000 cycles | 2000 | top bench `test=workload` |
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
-| bank cells | at most 52,000 (1.5 times at synthesis) | 29,742 at synthesis, 7,920 flops | bank synthesis |
-| top cells of its own | at most 36,000 (1.5 times at synthesis) | 38,501 at synthesis, 12,651 flops (estimate of 18,000 corrected) | run 006-top |
-| coverage, lines and branches | at least 90% | bank 99.4% / 99.4%, top passes | CI |
+| bank cells | planned 52,000; synthesis may hold 1.5 times that | 29,742 at synthesis, 7,920 flops | bank synthesis |
+| top cells of its own | planned 36,000; synthesis may hold 1.5 times that | 38,501 at synthesis, 12,651 flops (estimate of 18,000 corrected) | run 007 |
+| coverage, lines and branches | at least 90% | bank 99.4% / 99.4%, top above 90% (passes) | CI (`make ci`) |
 | mutants, all and control | 85% and 70% | bank 90% / 90%, top 93% / 95% | CI and the top bench's mutant run |
-| core clock 1.2 GHz at SS, bank | slack not negative | -0.87 ps placed (ideal clocks); -177 ps after the clock tree | bank placement after the RTL fix; run 006-bank |
-| core clock 1.2 GHz at SS, top | slack not negative | -432.7 ps placed (-319 ps without the test controls) | run 006-top |
-| hold at FF | not negative | +3.0 ps at the bank's global route; top not run | run 006-bank |
-| partition utilization | 53% | 54.3% at the bank's global route | run 006-bank |
-| SLVT share | at most 25% of cells | bank 11.5% placed, top 6.3% placed | own Vt check |
-| hold buffers | under 8% of cell area | bank 8.88% | run 006-bank |
+| core clock 1.2 GHz at SS, bank | slack not negative | +0.06 ps placed (ideal clocks); -177.2 ps after the clock tree | run 006 |
+| core clock 1.2 GHz at SS, top | slack not negative | -432.7 ps placed (-319 ps without the test controls) | run 007 |
+| hold at FF | not negative | +3.0 ps at the bank's global route; top not run | run 006 |
+| partition utilization | 53% | 54.3% at the bank's global route | run 006 |
+| SLVT share | at most 25% of cells | bank 8.1% placed (run 003), top 6.3% placed (run 007) | own Vt check |
+| hold buffers | under 8% of cell area | bank 8.88% | run 006 |
 | hold in shift, every chain and phase | closed | not run | |
 | static IR drop | 0.4% bank, 2.0% top | not run | |
 | march test on the final netlist | passes | passes in both benches on the RTL; final netlist not built | |
