@@ -14,9 +14,11 @@ ci:
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(CI_FUNCTION) $(CI_LAYOUT))
 
 # Each step runs even when an earlier one failed, and leaves its verdict in a status file.
+# Steps run with -j1: the flow's stages must not inherit the two-group parallelism, or ORFS
+# starts a stage before the one it reads has written its database.
 define ci_steps
 	@for step in $(1); do \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then echo pass > $(CI_OUT)/$$step.status; \
+	  if $(MAKE) -j1 --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then echo pass > $(CI_OUT)/$$step.status; \
 	  else echo fail > $(CI_OUT)/$$step.status; fi; \
 	  echo "$$step: $$(cat $(CI_OUT)/$$step.status)"; tail -4 $(CI_OUT)/$$step.log; \
 	done
