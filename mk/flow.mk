@@ -97,8 +97,9 @@ bank-handoff: bank-final
 BANK_LOGS := $(BANK_WORK)/logs/asap7/wmu_bank/base
 bank-check: bank-place
 	@mkdir -p $(BANK_WORK)/check
-	@! grep -E 'STA-[0-9]+\].* not found|unconstrained endpoints' $(BANK_LOGS)/1_synth.log $(BANK_LOGS)/2_1_floorplan.log \
-	  || { echo "bank-check: the flow constraints name missing objects or leave endpoints unconstrained"; exit 1; }
+	@# STA-1111 is the kit's fast RVT library lacking some arcs of the slow one, not a constraint.
+	@! { grep -hE 'STA-[0-9]+\].* not found|unconstrained endpoints' $(BANK_LOGS)/1_synth.log $(BANK_LOGS)/2_1_floorplan.log \
+	  | grep -v 'STA-1111\]'; } || { echo "bank-check: the flow constraints name missing objects or leave endpoints unconstrained"; exit 1; }
 	@set -o pipefail; ODB=$(BANK_PLACED) MAX_ROUTING_LAYER=$$($(BANK_ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
 	  openroad -no_splash -exit -threads 6 scripts/check_floorplan.tcl 2>&1 | tee $(BANK_WORK)/check/check_floorplan.log
 
