@@ -449,7 +449,10 @@ Partition port budgets
 ----------------------
 
 A bank's port budgets are the time that the top takes outside the bank in each cycle, counted from the mean clock arrival at the bank's registers.
-The cycle is 833.3 ps, or 808.3 ps after the 25 ps setup uncertainty, and every minimum delay is zero.
+The cycle is 833.3 ps, or 808.3 ps after the 25 ps setup uncertainty.
+The top drives ``in_*``, both ready inputs, ``rst_n`` and ``mbist_start`` from registers, so each of them keeps a minimum of 20 ps outside the bank, a flop's clock-to-output at FF.
+The bank then needs no hold buffers for a clock that reaches its registers after the mean.
+Every other minimum delay is zero.
 The numbers below are the project's own and are kept in the bank's sign-off configuration.
 
 =============================================  =======  ==========  ==============================================================

@@ -16,15 +16,17 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Port budgets of the partition, from the top's floorplan: time outside the bank in each cycle,
-# counted from the mean clock arrival (derivation in the plan, section Partition port budgets)
+# counted from the mean clock arrival (derivation in the plan, section Partition port budgets).
+# The top drives in_*, the ready inputs, rst_n and mbist_start from registers, so each input
+# keeps at least a clock-to-output at FF (20 ps) outside the bank.
 [[timing.port]]
 name = ["in_*"]
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = ["rsp_*", "wb_*", "idle", "mbist_done", "mbist_fail*"]
-input_ns = [0.0, 0.400]
+input_ns = [0.020, 0.400]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
@@ -33,7 +35,11 @@ input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
-name = ["rst_n", "mbist_start", "scan_en", "test_mode"]
+name = ["rst_n", "mbist_start"]
+input_ns = [0.020, 0.300]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
