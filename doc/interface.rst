@@ -464,5 +464,5 @@ Output ports
    A flit offered with valid stays, unchanged, until ready is seen with it.
    Writebacks and completions leave the bank in the order the bank made them, and so do results.
 
-The ``idle`` output is registered.
+The ``idle`` output is driven from registers (the idle register masked by the two buffers' arrival flags), with no path from an input port.
 It is low during the sweep and whenever a line is open or held.

@@ -460,7 +460,7 @@ ports                                          budget   bank keeps  reason
 =============================================  =======  ==========  ==============================================================
 ``in_*`` inputs                                600 ps   233 ps      written into the ingress or snoop buffer at the end of the dispatch cycle
 ``in_req_credit``, ``in_snp_credit``           700 ps   133 ps      a register at the pin
-``rsp_*``, ``wb_*``, ``idle``, MBIST outputs   650 ps   183 ps      registered outputs
+``rsp_*``, ``wb_*``, ``idle``, MBIST outputs   650 ps   183 ps      driven from registers
 ``rsp_ready``, ``wb_ready``                    400 ps   433 ps      the bank's queue reload mux needs most of the cycle
 ``l2f_in``, ``l2f_out``                        420 ps   388 ps      the register sits mid-slice, so each half of the bus gets half the cycle
 ``rst_n``, ``mbist_start``                     300 ps   533 ps      a registered reset fans out to about 7,900 flops

@@ -75,6 +75,7 @@ module wmu_bank #(
   logic                 request_accept;
   logic                 request_reject;
   logic                 credit_init_request;
+  logic                 request_arrived;
   logic                 ingress_empty;
 
   // Snoop buffer
@@ -83,6 +84,7 @@ module wmu_bank #(
   logic [DATA_W-1:0]    snoop_data;
   logic                 snoop_issue;
   logic                 credit_init_snoop;
+  logic                 snoop_arrived;
   logic                 snoop_empty;
 
   // Macros
@@ -156,6 +158,7 @@ module wmu_bank #(
   logic                 merge_busy;
   logic                 lines_open;
   logic                 drained;
+  logic                 idle_state;
 
   // MBIST
   logic                 mbist_active;
@@ -201,6 +204,7 @@ module wmu_bank #(
     .reject        (request_reject),
     .credit_init   (credit_init_request),
     .request_credit(in_req_credit),
+    .arrived       (request_arrived),
     .empty         (ingress_empty)
   );
 
@@ -217,6 +221,7 @@ module wmu_bank #(
     .issue       (snoop_issue),
     .credit_init (credit_init_snoop),
     .snoop_credit(in_snp_credit),
+    .arrived     (snoop_arrived),
     .empty       (snoop_empty)
   );
 
@@ -429,17 +434,19 @@ module wmu_bank #(
   );
 
   // Idle
-  // A flit written in this cycle already counts, so idle falls in the cycle after it. The write
-  // enters at the last gate, because in_valid arrives late in the cycle.
+  // We mask the idle register with the buffers' arrived flags at the output. Idle then still falls
+  // in the cycle after a flit is written, and in_valid stays off the register's input.
   assign drained = lookup_ready & ingress_empty & snoop_empty & ~lookup_busy & ~merge_busy & ~lines_open & out_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle <= 1'b0;
+      idle_state <= 1'b0;
     end else begin
-      idle <= drained & ~(request_write | snoop_write);
+      idle_state <= drained;
     end
   end
+
+  assign idle = idle_state & ~request_arrived & ~snoop_arrived;
 
   assign scan_out = '0;
 

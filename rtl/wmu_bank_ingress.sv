@@ -45,6 +45,7 @@ module wmu_bank_ingress
   input  logic                 credit_init,
   output logic                 request_credit,
 
+  output logic                 arrived,
   output logic                 empty
 );
 
@@ -64,7 +65,8 @@ module wmu_bank_ingress
   logic [DEPTH-1:0]              write_slot;
   logic [DEPTH-1:0]              head_slot;
   logic [DEPTH-1:0]              issue_slot;
-  logic                          arrived;
+  logic                          full;
+  logic [DEPTH-1:0]              load_slot;
   logic [1:0]                    count;
   logic [1:0]                    pending;
   logic [ENTRY_W-1:0]            write_entry;
@@ -73,6 +75,12 @@ module wmu_bank_ingress
   logic [ENTRY_W-1:0]            head_entry;
 
   // Entries
+  // The gate of the tail entry opens whenever that entry is free, whether or not a request comes.
+  // The enable is then decoded from registers alone, because a gate sits about 200 ps up the clock
+  // tree from its flops and in_valid arrives too late for it.
+  assign full = count + {1'b0, arrived} == 2'(DEPTH);
+  assign load_slot = full ? '0 : write_slot;
+
   assign write_entry = {write_atomic, write_aop, write_quarter, write_addr, write_id, write_mask, write_data};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -81,7 +89,7 @@ module wmu_bank_ingress
 
     wmu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (write & write_slot[entry]),
+      .enable   (load_slot[entry]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
@@ -94,14 +102,16 @@ module wmu_bank_ingress
   end
 
   // Issue and head selection
+  // With no request behind it, a pointer rests on the free entry that loads the ports, so the valids
+  // qualify the selects and an empty buffer shows zeros to the lookup stage.
   always_comb begin
     issue_entry = '0;
     head_entry = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (issue_slot[entry]) begin
+      if (issue_slot[entry] & issue_valid) begin
         issue_entry = issue_entry | stored[entry];
       end
-      if (head_slot[entry]) begin
+      if (head_slot[entry] & head_valid) begin
         head_entry = head_entry | stored[entry];
       end
     end

@@ -20,6 +20,7 @@ module wmu_bank_queue #(
   logic [DEPTH-1:0]            occupied;
   logic [DEPTH-1:0]            remaining;
   logic [DEPTH-1:0]            push_slot;
+  logic [DEPTH-1:0]            filled_below;
   logic [DEPTH-1:0][WIDTH-1:0] stored;
 
   // Slot selection
@@ -35,23 +36,33 @@ module wmu_bank_queue #(
   end
 
   // Entries
+  // The pop follows the port's ready, which must not reach a gate enable. A gate therefore opens for
+  // every load that a pop could bring, and an entry that is not popped takes its own value back.
+  // The last entry only ever takes a push, because a push always has room.
+  assign filled_below = {occupied[DEPTH-2:0], 1'b1};
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
-    logic             shift_in;
+    logic             gate_enable;
     logic [WIDTH-1:0] next_value;
     logic [WIDTH-1:0] value;
 
     if (entry < DEPTH - 1) begin : g_shift
+      logic shift_in;
+      logic hold;
+
+      assign gate_enable = occupied[entry+1] | (push & filled_below[entry]);
       assign shift_in = pop & occupied[entry+1];
-      assign next_value = shift_in ? stored[entry+1] : push_data;
+      assign hold = ~pop & occupied[entry];
+      assign next_value = shift_in ? stored[entry+1] : (hold ? value : push_data);
     end else begin : g_last
-      assign shift_in = 1'b0;
+      assign gate_enable = push & filled_below[entry];
       assign next_value = push_data;
     end
 
     wmu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (shift_in | push_slot[entry]),
+      .enable   (gate_enable),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );

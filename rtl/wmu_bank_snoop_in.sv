@@ -18,6 +18,7 @@ module wmu_bank_snoop_in
   input  logic              credit_init,
   output logic              snoop_credit,
 
+  output logic              arrived,
   output logic              empty
 );
 
@@ -26,19 +27,25 @@ module wmu_bank_snoop_in
   logic [SNOOP_DEPTH-1:0]              tail_slot;
   logic [SNOOP_DEPTH-1:0]              write_slot;
   logic [SNOOP_DEPTH-1:0]              head_slot;
-  logic                                arrived;
+  logic                                full;
+  logic [SNOOP_DEPTH-1:0]              load_slot;
   logic [1:0]                          count;
   logic [SNOOP_DEPTH-1:0][ENTRY_W-1:0] stored;
   logic [ENTRY_W-1:0]                  head_entry;
 
   // Entries
+  // As in the ingress buffer, the free tail entry loads the ports in every cycle, so that in_valid
+  // stays off the gate enables.
+  assign full = count + {1'b0, arrived} == 2'(SNOOP_DEPTH);
+  assign load_slot = full ? '0 : write_slot;
+
   for (genvar entry = 0; entry < SNOOP_DEPTH; entry++) begin : g_entry
     logic               entry_clk;
     logic [ENTRY_W-1:0] value;
 
     wmu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (write & write_slot[entry]),
+      .enable   (load_slot[entry]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
