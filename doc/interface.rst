@@ -201,7 +201,8 @@ Link activation
 ~~~~~~~~~~~~~~~
 
 Each link has a pair of active signals, ``*_active_out`` from the WMU and ``*_active_in`` from the far end.
-The WMU drives ``*_active_out`` high from the fourth cycle after its internal reset ends, and low while ``rst_n`` is low.
+The WMU drives ``*_active_out`` high from the fourth cycle after its internal reset ends, and low from the first rising edge of ``clk`` at which ``rst_n`` is low.
+From that edge on it sends no flit and returns no credit.
 The link is up in the cycle after both signals are seen high, and down in the cycle after either is seen low.
 
 * While a link is down, both ends clear the credits that they hold and send nothing.
@@ -216,7 +217,8 @@ The far end must keep ``*_active_in`` low while it is in reset, so that a reset 
 Client links
 ~~~~~~~~~~~~
 
-A request flit is written into the link's receive queue in the cycle after ``clN_valid`` is seen, and its credit is returned one cycle after the flit leaves the queue for a bank.
+A request flit sent in cycle c is held in the link's port register in cycle c+1 and is in the receive queue from cycle c+2.
+Its credit is returned one cycle after the flit leaves the queue for a bank.
 Requests of one link reach the banks in the order sent.
 Requests of the two links are taken in round-robin order wherever both want the same bank in one cycle.
 The WMU takes up to two requests per cycle in total, one from each link, and at most one for each bank.

@@ -1,6 +1,7 @@
-// Receive queue and credit return of one client request link. A flit goes from the
-// pins straight into the queue. Reserved flits are dropped there and their credit is returned at
-// once. A configuration packet is queued like a request and stays at the head until it applies.
+// Receive queue and credit return of one client request link. A flit is taken into a port
+// register and enters the queue in the next cycle. Reserved flits are dropped there and their
+// credit is returned at once. A configuration packet is queued like a request and stays at the
+// head until it applies.
 module wmu_link_rx
   import wmu_pkg::*;
 (
@@ -9,8 +10,9 @@ module wmu_link_rx
   input  logic                    scan_en,
 
   // Client link
-  input  logic                    link_active,
+  input  logic                    link_enable,
   input  logic                    active_in,
+  output logic                    active_out,
   input  logic                    valid,
   input  logic [1:0]              op,
   input  logic [3:0]              aop,
@@ -26,9 +28,8 @@ module wmu_link_rx
   input  logic [BANKS*BANK_W-1:0] remap,
 
   // Queue head
-  output logic                    head_request,
   output logic                    head_config,
-  output logic [BANKS-1:0]        head_bank,
+  output logic [BANKS-1:0]        head_target,
   output logic                    head_atomic,
   output logic [3:0]              head_aop,
   output logic [1:0]              head_quarter,
@@ -51,7 +52,8 @@ module wmu_link_rx
   localparam int FLIT_W = MASK_LSB + MASK_W;
 
   logic              link_up;
-  logic              seen;
+  logic              port_valid;
+  logic [FLIT_W-1:0] port_flit;
   logic              push;
   logic              drop;
   logic              pop;
@@ -60,30 +62,44 @@ module wmu_link_rx
   logic [1:0]        head_op;
   logic [2:0]        occupancy;
 
+  // Port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= valid & link_up;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_flit <= {mask, data, id, addr, quarter, aop, op};
+  end
+
   // Entry
-  assign seen = valid & link_up;
-  assign drop = seen & (op == OP_RESERVED);
-  assign push = seen & ~drop;
+  assign drop = port_valid & (port_flit[OP_LSB +: 2] == OP_RESERVED);
+  assign push = port_valid & ~drop;
 
   // Queue
   assign pop = dispatch_pop | config_pop;
 
   wmu_top_queue #(
-    .DEPTH   (LINK_DEPTH),
-    .WIDTH   (FLIT_W),
-    .ADDR_LSB(ADDR_LSB)
+    .DEPTH     (LINK_DEPTH),
+    .WIDTH     (FLIT_W),
+    .ADDR_LSB  (ADDR_LSB),
+    .HAS_CONFIG(1'b1),
+    .CONFIG_BIT(OP_LSB + 1)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (push),
-    .push_data  ({mask, data, id, addr, quarter, aop, op}),
+    .push_data  (port_flit),
     .pop        (pop),
     .hash_select(hash_select),
     .remap      (remap),
     .head_valid (head_valid),
     .head_data  (head_flit),
-    .head_bank  (head_bank),
+    .head_target(head_target),
     .occupancy  (occupancy)
   );
 
@@ -96,8 +112,8 @@ module wmu_link_rx
   assign head_data = head_flit[DATA_LSB +: DATA_W];
   assign head_mask = head_flit[MASK_LSB +: MASK_W];
 
-  // Reserved flits never enter, so bit 1 alone marks a configuration packet
-  assign head_request = head_valid & ~head_op[1];
+  // Reserved flits never enter, so bit 1 alone marks a configuration packet, which the queue
+  // keeps out of the head target
   assign head_config = head_valid & head_op[1];
 
   // Credits
@@ -106,8 +122,9 @@ module wmu_link_rx
   ) u_credit (
     .clk        (clk),
     .rst_n      (rst_n),
-    .link_active(link_active),
+    .link_enable(link_enable),
     .active_in  (active_in),
+    .active_out (active_out),
     .link_up    (link_up),
     .push       (push),
     .pop        (pop),

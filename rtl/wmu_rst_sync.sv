@@ -12,7 +12,7 @@ module wmu_rst_sync
   output logic             top_rst_n,
   output logic [BANKS-1:0] bank_rst_n,
 
-  output logic             link_active
+  output logic             link_enable
 );
 
   logic       first_stage;
@@ -49,8 +49,9 @@ module wmu_rst_sync
     assign bank_rst_n[bank] = partition_rst_n;
   end
 
-  // Links go active in the fourth cycle after the top's reset ends. The synchronizer output
-  // takes them down as soon as rst_n falls, ahead of the registered reset.
+  // Link start. Each link port registers link_enable into its own active output, so we raise it
+  // one cycle early to keep the active outputs in the fourth cycle after the top's reset ends.
+  // The synchronizer output clears it as soon as rst_n falls.
   always_ff @(posedge top_clk) begin
     if (!top_rst_n) begin
       start_count <= 2'd0;
@@ -59,6 +60,6 @@ module wmu_rst_sync
     end
   end
 
-  assign link_active = (start_count == 2'd3) & core_rst_n;
+  assign link_enable = start_count[1] & core_rst_n;
 
 endmodule

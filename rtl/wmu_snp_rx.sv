@@ -1,4 +1,4 @@
-// Receive queue and credit return of the snoop link
+// Port register, receive queue and credit return of the snoop link
 module wmu_snp_rx
   import wmu_pkg::*;
 (
@@ -7,8 +7,9 @@ module wmu_snp_rx
   input  logic                    scan_en,
 
   // Snoop link
-  input  logic                    link_active,
+  input  logic                    link_enable,
   input  logic                    active_in,
+  output logic                    active_out,
   input  logic                    valid,
   input  logic [ADDR_W-1:0]       addr,
   input  logic [DATA_W-1:0]       data,
@@ -19,8 +20,7 @@ module wmu_snp_rx
   input  logic [BANKS*BANK_W-1:0] remap,
 
   // Queue head
-  output logic                    head_valid,
-  output logic [BANKS-1:0]        head_bank,
+  output logic [BANKS-1:0]        head_target,
   output logic [ADDR_W-1:0]       head_addr,
   output logic [DATA_W-1:0]       head_data,
   input  logic                    pop
@@ -31,11 +31,23 @@ module wmu_snp_rx
   localparam int FLIT_W = DATA_LSB + DATA_W;
 
   logic              link_up;
-  logic              seen;
+  logic              port_valid;
+  logic [FLIT_W-1:0] port_flit;
   logic [FLIT_W-1:0] head_flit;
   logic [2:0]        occupancy;
 
-  assign seen = valid & link_up;
+  // Port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= valid & link_up;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_flit <= {data, addr};
+  end
 
   // Queue
   wmu_top_queue #(
@@ -46,14 +58,14 @@ module wmu_snp_rx
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (seen),
-    .push_data  ({data, addr}),
+    .push       (port_valid),
+    .push_data  (port_flit),
     .pop        (pop),
     .hash_select(hash_select),
     .remap      (remap),
-    .head_valid (head_valid),
+    .head_valid (),
     .head_data  (head_flit),
-    .head_bank  (head_bank),
+    .head_target(head_target),
     .occupancy  (occupancy)
   );
 
@@ -66,10 +78,11 @@ module wmu_snp_rx
   ) u_credit (
     .clk        (clk),
     .rst_n      (rst_n),
-    .link_active(link_active),
+    .link_enable(link_enable),
     .active_in  (active_in),
+    .active_out (active_out),
     .link_up    (link_up),
-    .push       (seen),
+    .push       (port_valid),
     .pop        (pop),
     .drop       (1'b0),
     .occupancy  (occupancy),

@@ -1,6 +1,6 @@
 // Write-merge unit top. Two client link receivers and the snoop receiver feed eight bank
-// partitions through a dispatcher at mid-spine, and results and writebacks come back through
-// per-half arbiters. The top also holds the configuration, clock and reset control, the TAP
+// partitions through a dispatcher whose decision for each bank can sit beside that bank. Results
+// and writebacks come back through per-half arbiters into registers at their ports. The top also holds the configuration, clock and reset control, the TAP
 // and the MBIST crossings, while the L2 fill bus passes through the banks as plain wires here.
 module wmu_top
   import wmu_pkg::*;
@@ -98,7 +98,7 @@ module wmu_top
   logic [BANKS-1:0]                    bank_clk;
   logic                                top_rst_n;
   logic [BANKS-1:0]                    bank_rst_n;
-  logic                                link_active;
+  logic                                link_enable;
 
   // Configuration
   logic                                hash_select;
@@ -111,9 +111,8 @@ module wmu_top
   logic                                writebacks_empty;
 
   // Queue heads and request buses
-  logic [1:0]                          head_request;
   logic [1:0]                          head_config;
-  logic [1:0][BANKS-1:0]               head_bank;
+  logic [1:0][BANKS-1:0]               head_target;
   logic [1:0]                          head_atomic;
   logic [1:0][3:0]                     head_aop;
   logic [1:0][1:0]                     head_quarter;
@@ -122,8 +121,7 @@ module wmu_top
   logic [1:0][DATA_W-1:0]              head_data;
   logic [1:0][MASK_W-1:0]              head_mask;
   logic [1:0]                          request_pop;
-  logic                                snoop_valid;
-  logic [BANKS-1:0]                    snoop_bank;
+  logic [BANKS-1:0]                    snoop_target;
   logic [ADDR_W-1:0]                   snoop_addr;
   logic [DATA_W-1:0]                   snoop_data;
   logic                                snoop_pop;
@@ -223,22 +221,17 @@ module wmu_top
     .bank_clk   (bank_clk),
     .top_rst_n  (top_rst_n),
     .bank_rst_n (bank_rst_n),
-    .link_active(link_active)
+    .link_enable(link_enable)
   );
-
-  assign cl0_active_out = link_active;
-  assign cl1_active_out = link_active;
-  assign rsp_active_out = link_active;
-  assign snp_active_out = link_active;
-  assign wb_active_out = link_active;
 
   // Client link receivers
   wmu_link_rx u_link_rx0 (
     .clk          (top_clk),
     .rst_n        (top_rst_n),
     .scan_en      (scan_en),
-    .link_active  (link_active),
+    .link_enable  (link_enable),
     .active_in    (cl0_active_in),
+    .active_out   (cl0_active_out),
     .valid        (cl0_valid),
     .op           (cl0_op),
     .aop          (cl0_aop),
@@ -250,9 +243,8 @@ module wmu_top
     .credit       (cl0_credit),
     .hash_select  (hash_select),
     .remap        (remap),
-    .head_request (head_request[0]),
     .head_config  (head_config[0]),
-    .head_bank    (head_bank[0]),
+    .head_target  (head_target[0]),
     .head_atomic  (head_atomic[0]),
     .head_aop     (head_aop[0]),
     .head_quarter (head_quarter[0]),
@@ -267,8 +259,9 @@ module wmu_top
     .clk          (top_clk),
     .rst_n        (top_rst_n),
     .scan_en      (scan_en),
-    .link_active  (link_active),
+    .link_enable  (link_enable),
     .active_in    (cl1_active_in),
+    .active_out   (cl1_active_out),
     .valid        (cl1_valid),
     .op           (cl1_op),
     .aop          (cl1_aop),
@@ -280,9 +273,8 @@ module wmu_top
     .credit       (cl1_credit),
     .hash_select  (hash_select),
     .remap        (remap),
-    .head_request (head_request[1]),
     .head_config  (head_config[1]),
-    .head_bank    (head_bank[1]),
+    .head_target  (head_target[1]),
     .head_atomic  (head_atomic[1]),
     .head_aop     (head_aop[1]),
     .head_quarter (head_quarter[1]),
@@ -298,16 +290,16 @@ module wmu_top
     .clk        (top_clk),
     .rst_n      (top_rst_n),
     .scan_en    (scan_en),
-    .link_active(link_active),
+    .link_enable(link_enable),
     .active_in  (snp_active_in),
+    .active_out (snp_active_out),
     .valid      (snp_valid),
     .addr       (snp_addr),
     .data       (snp_data),
     .credit     (snp_credit),
     .hash_select(hash_select),
     .remap      (remap),
-    .head_valid (snoop_valid),
-    .head_bank  (snoop_bank),
+    .head_target(snoop_target),
     .head_addr  (snoop_addr),
     .head_data  (snoop_data),
     .pop        (snoop_pop)
@@ -337,11 +329,9 @@ module wmu_top
   wmu_dispatch u_dispatch (
     .clk             (top_clk),
     .rst_n           (top_rst_n),
-    .request_valid   (head_request),
-    .request_bank_0  (head_bank[0]),
-    .request_bank_1  (head_bank[1]),
-    .snoop_valid     (snoop_valid),
-    .snoop_bank      (snoop_bank),
+    .request_target_0(head_target[0]),
+    .request_target_1(head_target[1]),
+    .snoop_target    (snoop_target),
     .request_pop     (request_pop),
     .snoop_pop       (snoop_pop),
     .hold_requests   (hold_requests),
@@ -692,8 +682,9 @@ module wmu_top
     .bank_id    (bank_rsp_id),
     .bank_seq   (bank_rsp_seq),
     .bank_data  (bank_rsp_data),
-    .link_active(link_active),
+    .link_enable(link_enable),
     .active_in  (rsp_active_in),
+    .active_out (rsp_active_out),
     .rsp_valid  (rsp_valid),
     .rsp_link   (rsp_link),
     .rsp_id     (rsp_id),
@@ -713,9 +704,11 @@ module wmu_top
     .bank_addr     (bank_wb_addr),
     .bank_seq      (bank_wb_seq),
     .bank_data     (bank_wb_data),
-    .link_active   (link_active),
+    .link_enable   (link_enable),
     .wb_active_in  (wb_active_in),
+    .wb_active_out (wb_active_out),
     .snp_active_in (snp_active_in),
+    .snp_active_out(snp_active_out),
     .wb_valid      (wb_valid),
     .wb_addr       (wb_addr),
     .wb_data       (wb_data),

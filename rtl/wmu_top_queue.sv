@@ -1,14 +1,16 @@
-// Receive queue of one link. Flits are written from the link pins straight into a ring of
-// entries, and the oldest moves on into a head register, so the dispatcher and the bus down the
-// spine start from flops. The head's bank select is hashed from the ring output as it loads and
-// again from the head itself in every other cycle, so a new configuration reaches a waiting
+// Receive queue of one link. Flits are written from the receiver's port register into a ring
+// of entries, and the oldest moves on into a head register, so the dispatcher and the bus down
+// the spine start from flops. The head's target bank is hashed from the ring output as it loads
+// and again from the head itself in every other cycle, so a new configuration reaches a waiting
 // head one cycle after it applies. Each ring entry and the head have their own clock gate.
 module wmu_top_queue
   import wmu_pkg::*;
 #(
   parameter int DEPTH = LINK_DEPTH,
   parameter int WIDTH = ADDR_W,
-  parameter int ADDR_LSB = 0
+  parameter int ADDR_LSB = 0,
+  parameter bit HAS_CONFIG = 1'b0,
+  parameter int CONFIG_BIT = 0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -23,7 +25,7 @@ module wmu_top_queue
 
   output logic                    head_valid,
   output logic [WIDTH-1:0]        head_data,
-  output logic [BANKS-1:0]        head_bank,
+  output logic [BANKS-1:0]        head_target,
   output logic [2:0]              occupancy
 );
 
@@ -35,6 +37,8 @@ module wmu_top_queue
   logic [2:0]                 buffered;
   logic                       ring_busy;
   logic                       head_load;
+  logic                       head_valid_next;
+  logic                       config_next;
   logic [RING-1:0][WIDTH-1:0] ring;
   logic [WIDTH-1:0]           ring_out;
   logic [BANKS-1:0]           ring_bank;
@@ -45,6 +49,7 @@ module wmu_top_queue
   // Flow control
   assign ring_busy = buffered != 3'd0;
   assign head_load = (pop | ~head_valid) & ring_busy;
+  assign head_valid_next = (head_valid & ~pop) | ring_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,7 +58,7 @@ module wmu_top_queue
       write_slot <= FIRST_SLOT;
       read_slot <= FIRST_SLOT;
     end else begin
-      head_valid <= (head_valid & ~pop) | ring_busy;
+      head_valid <= head_valid_next;
       buffered <= buffered + {2'b00, push} - {2'b00, head_load};
       if (push) begin
         write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
@@ -108,7 +113,8 @@ module wmu_top_queue
 
   assign head_data = ~head_inverted;
 
-  // Head bank select. Both candidates are hashed ahead of the late pop.
+  // Head target, one-hot and zero for an empty head or a configuration packet. Both candidates
+  // are hashed ahead of the late pop, and each bank's bit goes only to that bank's dispatch logic.
   wmu_hash u_ring_hash (
     .addr       (ring_out[ADDR_LSB +: ADDR_W]),
     .hash_select(hash_select),
@@ -123,8 +129,20 @@ module wmu_top_queue
     .bank       (current_bank)
   );
 
+  if (HAS_CONFIG) begin : g_config
+    assign config_next = head_load ? ring_out[CONFIG_BIT] : head_data[CONFIG_BIT];
+  end else begin : g_no_config
+    assign config_next = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    head_bank <= head_load ? ring_bank : current_bank;
+    if (!rst_n) begin
+      head_target <= '0;
+    end else if (head_valid_next && !config_next) begin
+      head_target <= head_load ? ring_bank : current_bank;
+    end else begin
+      head_target <= '0;
+    end
   end
 
 endmodule

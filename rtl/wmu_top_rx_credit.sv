@@ -9,8 +9,9 @@ module wmu_top_rx_credit
   input  logic       clk,
   input  logic       rst_n,
 
-  input  logic       link_active,
+  input  logic       link_enable,
   input  logic       active_in,
+  output logic       active_out,
   output logic       link_up,
 
   input  logic       push,
@@ -29,20 +30,25 @@ module wmu_top_rx_credit
   logic [2:0] occupancy_next;
   logic       credit_next;
 
-  assign up_next = link_active & active_in;
+  // link_enable falls as soon as rst_n does, which takes the link down a cycle ahead of active_out
+  assign up_next = link_enable & active_out & active_in;
   assign releasing = owed + {2'b00, pop} + {2'b00, drop};
   assign credit_next = link_up & up_next & (releasing != 3'd0);
   assign occupancy_next = occupancy + {2'b00, push} - {2'b00, pop};
 
+  // The count is rebuilt from the queue in every cycle that starts with the link down. Nothing is
+  // taken from the pins in such a cycle, so the port register is empty at its end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      active_out <= 1'b0;
       link_up <= 1'b0;
       credit <= 1'b0;
       owed <= ENTRIES;
     end else begin
+      active_out <= link_enable;
       link_up <= up_next;
       credit <= credit_next;
-      if (up_next) begin
+      if (link_up) begin
         owed <= releasing - {2'b00, credit_next};
       end else begin
         owed <= ENTRIES - occupancy_next;

@@ -1,7 +1,8 @@
-// Writeback and completion sender. Each half-column has a round-robin arbiter into its own
-// register, and the two registers take turns onto the writeback and completion links. A merged
-// line needs a credit on both links and leaves on both in the same cycle. A no-buffer completion
-// needs only a completion credit, so it can pass a line that waits for a writeback credit.
+// Writeback and completion sender. Each half-column grants one bank at a time from a register
+// into its half register, and the two half registers take turns into the port register that
+// drives both the writeback and the completion link. A merged line needs a credit on both links
+// and leaves on both in the same cycle. A no-buffer completion needs only a completion credit,
+// so it can pass a line that waits for a writeback credit.
 module wmu_wb_tx
   import wmu_pkg::*;
 (
@@ -18,9 +19,11 @@ module wmu_wb_tx
   input  logic [BANKS-1:0][DATA_W-1:0]  bank_data,
 
   // Link states
-  input  logic                          link_active,
+  input  logic                          link_enable,
   input  logic                          wb_active_in,
+  output logic                          wb_active_out,
   input  logic                          snp_active_in,
+  input  logic                          snp_active_out,
 
   // Writeback link
   output logic                          wb_valid,
@@ -44,14 +47,43 @@ module wmu_wb_tx
   localparam int NOBUF_BIT = ADDR_LSB + ADDR_W;
   localparam int FLIT_W = NOBUF_BIT + 1;
 
+  logic                   writeback_up;
+  logic                   completion_up;
   logic                   writeback_ok;
+  logic                   writeback_ok_next;
   logic                   completion_ok;
+  logic                   completion_ok_next;
   logic [1:0]             half_valid;
+  logic [1:0]             half_valid_next;
   logic [1:0][FLIT_W-1:0] half_flit;
   logic [1:0]             eligible;
-  logic [1:0]             send;
+  logic [1:0]             launch;
+  logic [1:0]             sure_next;
+  logic [1:0]             free_next;
   logic                   south_first;
-  logic [FLIT_W-1:0]      out_flit;
+  logic                   south_first_next;
+  logic                   retry;
+  logic                   go;
+  logic                   go_nobuf;
+  logic                   sent;
+  logic                   held;
+  logic                   held_next;
+  logic                   port_valid;
+  logic                   port_line;
+  logic [FLIT_W-1:0]      port_flit;
+  logic                   port_clk;
+
+  // Link states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_active_out <= 1'b0;
+    end else begin
+      wb_active_out <= link_enable;
+    end
+  end
+
+  assign writeback_up = link_enable & wb_active_out & wb_active_in;
+  assign completion_up = link_enable & snp_active_out & snp_active_in;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     // The north half is banks 0, 1, 4 and 5, the south half banks 2, 3, 6 and 7
@@ -60,45 +92,27 @@ module wmu_wb_tx
     localparam int BANK_C = 2 * half + 4;
     localparam int BANK_D = 2 * half + 5;
 
-    logic              valid;
+    logic [3:0]        offered;
     logic [3:0]        request;
     logic [3:0]        grant;
+    logic [3:0]        granted;
     logic              taken;
     logic [FLIT_W-1:0] chosen;
+    logic              valid;
     logic [FLIT_W-1:0] flit;
     logic              half_clk;
 
-    // Arbitration into a free register
-    assign request = {bank_valid[BANK_D], bank_valid[BANK_C], bank_valid[BANK_B], bank_valid[BANK_A]}
-                   & {4{~valid | send[half]}};
+    assign offered = {bank_valid[BANK_D], bank_valid[BANK_C], bank_valid[BANK_B], bank_valid[BANK_A]};
 
-    wmu_top_arbiter u_arbiter (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .request(request),
-      .grant  (grant)
-    );
+    // Transfer from the granted bank
+    assign taken = (granted & offered) != 4'd0;
 
-    assign bank_ready[BANK_A] = grant[0];
-    assign bank_ready[BANK_B] = grant[1];
-    assign bank_ready[BANK_C] = grant[2];
-    assign bank_ready[BANK_D] = grant[3];
-    assign taken = grant != 4'd0;
-
-    assign chosen = ({FLIT_W{grant[0]}} & {bank_nobuf[BANK_A], bank_addr[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
-                  | ({FLIT_W{grant[1]}} & {bank_nobuf[BANK_B], bank_addr[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
-                  | ({FLIT_W{grant[2]}} & {bank_nobuf[BANK_C], bank_addr[BANK_C], bank_seq[BANK_C], bank_data[BANK_C]})
-                  | ({FLIT_W{grant[3]}} & {bank_nobuf[BANK_D], bank_addr[BANK_D], bank_seq[BANK_D], bank_data[BANK_D]});
+    assign chosen = ({FLIT_W{granted[0]}} & {bank_nobuf[BANK_A], bank_addr[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
+                  | ({FLIT_W{granted[1]}} & {bank_nobuf[BANK_B], bank_addr[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
+                  | ({FLIT_W{granted[2]}} & {bank_nobuf[BANK_C], bank_addr[BANK_C], bank_seq[BANK_C], bank_data[BANK_C]})
+                  | ({FLIT_W{granted[3]}} & {bank_nobuf[BANK_D], bank_addr[BANK_D], bank_seq[BANK_D], bank_data[BANK_D]});
 
     // Half register
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid <= 1'b0;
-      end else begin
-        valid <= (valid & ~send[half]) | taken;
-      end
-    end
-
     wmu_clock_gate u_gate (
       .clk      (clk),
       .enable   (taken),
@@ -111,52 +125,112 @@ module wmu_wb_tx
     end
 
     assign half_valid[half] = valid;
+    assign half_valid_next[half] = (valid & ~launch[half]) | taken;
     assign half_flit[half] = flit;
-    assign eligible[half] = valid & completion_ok & (flit[NOBUF_BIT] | writeback_ok);
+    assign eligible[half] = valid & ~held & completion_ok & (flit[NOBUF_BIT] | writeback_ok);
+
+    // Grant for the next cycle
+    assign request = offered & {4{free_next[half]}};
+
+    wmu_top_arbiter u_arbiter (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .request(request),
+      .grant  (grant)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        granted <= 4'd0;
+        valid <= 1'b0;
+      end else begin
+        granted <= grant;
+        valid <= half_valid_next[half];
+      end
+    end
+
+    assign bank_ready[BANK_A] = granted[0];
+    assign bank_ready[BANK_B] = granted[1];
+    assign bank_ready[BANK_C] = granted[2];
+    assign bank_ready[BANK_D] = granted[3];
   end
 
   // The halves alternate when both can go
-  assign send[0] = eligible[0] & (~eligible[1] | ~south_first);
-  assign send[1] = eligible[1] & (~eligible[0] | south_first);
+  assign launch[0] = eligible[0] & (~eligible[1] | ~south_first);
+  assign launch[1] = eligible[1] & (~eligible[0] | south_first);
+  assign south_first_next = (eligible == 2'b11) ? ~south_first : south_first;
+
+  // A flit that moves while its link goes down waits in the port register
+  assign retry = held & completion_ok & (port_flit[NOBUF_BIT] | writeback_ok);
+  assign go = (launch != 2'b00) | retry;
+  assign go_nobuf = held ? port_flit[NOBUF_BIT] : half_flit[launch[1]][NOBUF_BIT];
+  assign sent = go & completion_up & (go_nobuf | writeback_up);
+  assign held_next = (held | (launch != 2'b00)) & ~sent;
+
+  // A half may be granted when its register is sure to be empty or moving on in the next cycle.
+  // We count the other half as a rival whenever it holds a flit and require both credits, which
+  // can only hold a grant back.
+  for (genvar half = 0; half < 2; half++) begin : g_free
+    assign sure_next[half] = half_valid_next[half] & ~held_next & completion_ok_next & writeback_ok_next
+                           & (~half_valid_next[1-half] | (south_first_next == (half == 1)));
+    assign free_next[half] = ~half_valid_next[half] | sure_next[half];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       south_first <= 1'b0;
-    end else if (eligible == 2'b11) begin
-      south_first <= ~south_first;
+      held <= 1'b0;
+      port_valid <= 1'b0;
+      port_line <= 1'b0;
+    end else begin
+      south_first <= south_first_next;
+      held <= held_next;
+      port_valid <= sent;
+      port_line <= sent & ~go_nobuf;
     end
   end
 
-  // Ports
-  assign out_flit = send[1] ? half_flit[1] : half_flit[0];
+  // Port register
+  wmu_clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (launch != 2'b00),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
 
-  assign snp_cmp_valid = send != 2'b00;
-  assign wb_valid = snp_cmp_valid & ~out_flit[NOBUF_BIT];
-  assign wb_addr = out_flit[ADDR_LSB +: ADDR_W];
-  assign wb_data = out_flit[DATA_LSB +: DATA_W];
-  assign snp_cmp_addr = out_flit[ADDR_LSB +: ADDR_W];
-  assign snp_cmp_seq = out_flit[SEQ_LSB +: SEQ_W];
-  assign snp_cmp_nobuf = out_flit[NOBUF_BIT];
+  always_ff @(posedge port_clk) begin
+    port_flit <= half_flit[launch[1]];
+  end
+
+  assign snp_cmp_valid = port_valid;
+  assign wb_valid = port_line;
+  assign wb_addr = port_flit[ADDR_LSB +: ADDR_W];
+  assign wb_data = port_flit[DATA_LSB +: DATA_W];
+  assign snp_cmp_addr = port_flit[ADDR_LSB +: ADDR_W];
+  assign snp_cmp_seq = port_flit[SEQ_LSB +: SEQ_W];
+  assign snp_cmp_nobuf = port_flit[NOBUF_BIT];
 
   // Credits
   wmu_top_tx_credit u_writeback_credit (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .up_next(link_active & wb_active_in),
-    .credit (wb_credit),
-    .send   (wb_valid),
-    .send_ok(writeback_ok)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .up_next       (writeback_up),
+    .credit        (wb_credit),
+    .send          (sent & ~go_nobuf),
+    .available     (writeback_ok),
+    .available_next(writeback_ok_next)
   );
 
   wmu_top_tx_credit u_completion_credit (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .up_next(link_active & snp_active_in),
-    .credit (snp_cmp_credit),
-    .send   (snp_cmp_valid),
-    .send_ok(completion_ok)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .up_next       (completion_up),
+    .credit        (snp_cmp_credit),
+    .send          (sent),
+    .available     (completion_ok),
+    .available_next(completion_ok_next)
   );
 
-  assign empty = half_valid == 2'b00;
+  assign empty = (half_valid == 2'b00) & ~held;
 
 endmodule
