@@ -48,6 +48,7 @@
       "+test=backpressure",
       "+test=reset",
       "+test=mbist",
+      "+test=mbist_fault",
       "+test=peak",
       "+test=shift +period_ns=4.0",
       "+test=models"

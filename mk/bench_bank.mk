@@ -14,7 +14,7 @@ $(BENCH_BANK_DIR)/models/ICGx1_ASAP7_75t_L.sv:
 
 .PHONY: bench-bank-build bench-bank bench-bank-icarus bench-bank-depth2
 bench-bank-build: $(BENCH_BANK_DIR)/models/ICGx1_ASAP7_75t_L.sv
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -Itb --top-module wmu_bank_tb \
+	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -Itb --top-module wmu_bank_tb \
 	  --Mdir $(BENCH_BANK_DIR)/obj $(BENCH_BANK_RTL) $(BENCH_BANK_TB)
 
 # Every run listed in the design file, with the period appended as sign-off does

@@ -20,7 +20,7 @@ $(BENCH_TOP_DIR)/models/kit_cells.sv:
 
 .PHONY: bench-top-build bench-top bench-top-run
 bench-top-build: $(BENCH_TOP_DIR)/models/kit_cells.sv
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module wmu_top_tb \
+	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module wmu_top_tb \
 	  --Mdir $(BENCH_TOP_DIR)/obj $(BENCH_TOP_RTL) $(BENCH_TOP_TB)
 
 # Every run, with the period appended last as sign-off does; fails unless each ends in BENCH PASS

@@ -4,6 +4,7 @@
 module wmu_bank_tb;
 
   import wmu_pkg::*;
+  import fakeregfile_faults::stick_cell, fakeregfile_faults::clear_cells;
 
   localparam int SNOOP_CREDITS = SNOOP_DEPTH;
   localparam int SETTLE_CYCLES = 8;
@@ -286,6 +287,7 @@ module wmu_bank_tb;
   bit  march_since_reset = 1'b0;
   int  march_start = 0;
   logic [9:0] march_fail_seen = '0;
+  logic [9:0] march_fail_expected = '0;
 
   // Output history for the hold checks
   logic         prev_rsp_valid = 1'b0;
@@ -1199,7 +1201,9 @@ module wmu_bank_tb;
         march_done_seen = 1'b1;
         march_fail_seen = mbist_fail;
         $display("march finished after %0d cycles, fail %b", cycle - march_start, mbist_fail);
-        if (mbist_fail !== '0) bench_fail($sformatf("MBIST fail bits %b", mbist_fail));
+        if (mbist_fail !== march_fail_expected) begin
+          bench_fail($sformatf("MBIST fail bits %b, expected %b", mbist_fail, march_fail_expected));
+        end
       end else if (cycle - march_start > MARCH_CYCLES + 8) begin
         bench_fail("the march did not finish in 2,000 cycles");
       end
@@ -1418,6 +1422,7 @@ module wmu_bank_tb;
     else if (test_name == "backpressure") test_backpressure();
     else if (test_name == "reset") test_reset();
     else if (test_name == "mbist") test_mbist();
+    else if (test_name == "mbist_fault") test_mbist_fault();
     else if (test_name == "peak") test_peak();
     else if (test_name == "shift") test_shift();
     else if (test_name == "models") test_models();

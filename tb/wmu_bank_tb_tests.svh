@@ -386,6 +386,63 @@
     drain();
   endtask
 
+  task automatic run_march(input logic [9:0] expected);
+    int start;
+    march_fail_expected = expected;
+    mbist_level = 1'b1;
+    wait_cycles(4);
+    mbist_level = 1'b0;
+    start = cycle;
+    while (!march_done_seen) begin
+      @(posedge clk);
+      if (cycle - start > MARCH_CYCLES + 20) bench_fail("no MBIST done");
+    end
+    wait_cycles(4);
+  endtask
+
+  // Stuck cells in the SRAM models: each macro alone, two at once, none, and a march in test mode
+  task automatic test_mbist_fault();
+    logic [9:0] expected;
+    int         word;
+    int         bit_index;
+    max_cycles = 24000;
+    wait_ready();
+    set_pool(0, 128, 2);
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    drain();
+
+    for (int macro = 0; macro < MACROS; macro++) begin
+      word = (macro == 0) ? 0 : (macro == MACROS - 1) ? LINES - 1 : below(LINES);
+      bit_index = below(64);
+      stick_cell($sformatf("*g_macro[%0d].*", macro), word, bit_index, macro % 2);
+      $display("macro %0d: word %0d bit %0d stuck at %0d", macro, word, bit_index, macro % 2);
+      expected = '0;
+      expected[macro] = 1'b1;
+      run_march(expected);
+      clear_cells();
+    end
+
+    stick_cell("*g_macro[3].*", below(LINES), below(64), 1'b1);
+    stick_cell("*g_macro[9].*", below(LINES), below(64), 1'b0);
+    run_march(10'b10_0000_1000);
+    clear_cells();
+    run_march('0);
+
+    // With test_mode high the SRAM enables are held low, so no word is written or read and
+    // every macro fails
+    test_mode_level = 1'b1;
+    run_march('1);
+    test_mode_level = 1'b0;
+
+    // Traffic after the core reset that a march needs
+    apply_reset(8);
+    wait_ready();
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    drain();
+  endtask
+
   // Functional-peak IR workload: full-mask writes and snoops of written lines every cycle
   task automatic test_peak();
     int start;

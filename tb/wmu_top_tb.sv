@@ -1,6 +1,7 @@
 // Write-merge unit top-level testbench
 module wmu_top_tb;
   import wmu_pkg::*;
+  import fakeregfile_faults::stick_cell, fakeregfile_faults::clear_cells;
 
   // Request and snoop records
   class request;
@@ -679,8 +680,8 @@ module wmu_top_tb;
     bit [1:0] client_credit;
     client_credit = {cl1_credit, cl0_credit};
 
-    // Nothing moves while the core is in reset
-    if (rst_low_samples >= 2) begin
+    // Nothing moves after the first edge that sees rst_n low
+    if (rst_low_samples >= 1) begin
       if (client_credit != 0 || snp_credit || rsp_valid != 0 || wb_valid || snp_cmp_valid)
         fail("a link is active while the core is in reset");
       if (cl0_active_out || cl1_active_out || rsp_active_out || snp_active_out || wb_active_out)
@@ -1874,10 +1875,12 @@ module wmu_top_tb;
     drain();
   endtask
 
-  // MBIST through the TAP, with core resets after and during a march and a TAP reset during one
+  // MBIST through the TAP: stuck cells, core resets after and during a march, a TAP reset during one
   task automatic test_mbist();
     bit done;
     bit [BANKS*MACROS-1:0] fails;
+    bit [BANKS*MACROS-1:0] expected;
+    int macro;
     int started_at;
     int scan_at;
     traffic_kind = KIND_RANDOM;
@@ -1910,6 +1913,27 @@ module wmu_top_tb;
     if (!done) fail($sformatf("MBIST march not done %0d cycles after its start", scan_at - started_at));
     if (fails != '0) fail($sformatf("MBIST fail bits %h", fails));
     status_length();
+
+    // Second march with one stuck cell in each bank, at a different macro in each. The read in
+    // mid-march must still show no fail bit, because they are qualified by done.
+    expected = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      macro = (2 + 3 * bank) % MACROS;
+      stick_cell($sformatf("*.u_bank_%s%0d.g_macro[%0d].*", (bank < 4) ? "w" : "e", bank % 4, macro),
+                 random_range(0, LINES - 1), random_range(0, 63), bank % 2);
+      expected[bank * MACROS + macro] = 1'b1;
+    end
+    mbist_write(1'b0);
+    mbist_write(1'b1);
+    started_at = cycle;
+    tap_ir(IR_MBIST_STATUS);
+    mbist_status(BANKS*MACROS + 1, done, fails);
+    if (done) fail($sformatf("MBIST done %0d cycles after its start", cycle - started_at));
+    tap_idle(30);
+    mbist_status(BANKS*MACROS + 1, done, fails);
+    if (!done) fail("MBIST march with stuck cells not done");
+    if (fails != expected) fail($sformatf("MBIST fail bits %h with stuck cells, expected %h", fails, expected));
+    clear_cells();
 
     // Core reset with the start bit still set: no new march, and traffic works
     wait_cycles(5);
