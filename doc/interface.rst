@@ -203,7 +203,11 @@ Link activation
 Each link has a pair of active signals, ``*_active_out`` from the WMU and ``*_active_in`` from the far end.
 The WMU drives ``*_active_out`` high from the fourth cycle after its internal reset ends, and low from the first rising edge of ``clk`` at which ``rst_n`` is low.
 From that edge on it sends no flit and returns no credit.
-The link is up in the cycle after both signals are seen high, and down in the cycle after either is seen low.
+The WMU registers each ``*_active_in`` at its port before it uses it, so it acts on the far end's signal one cycle later than on its own.
+The link is up in the cycle after both signals are seen high, or in the second cycle after if ``*_active_in`` rises last.
+It is down in the cycle after ``*_active_out`` is seen low, and in the second cycle after ``*_active_in`` is seen low.
+For example, a far end that lowers ``*_active_in`` in cycle c can still get one flit or one credit from the WMU in cycle c+1, and gets none from cycle c+2 on.
+It must take that flit as it would while the link is up, so that nothing is lost, and ignore that credit.
 
 * While a link is down, both ends clear the credits that they hold and send nothing.
   A flit that arrives while the link is down is dropped.

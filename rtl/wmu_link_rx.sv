@@ -52,6 +52,7 @@ module wmu_link_rx
   localparam int FLIT_W = MASK_LSB + MASK_W;
 
   logic              link_up;
+  logic              port_active;
   logic              port_valid;
   logic [FLIT_W-1:0] port_flit;
   logic              push;
@@ -62,11 +63,13 @@ module wmu_link_rx
   logic [1:0]        head_op;
   logic [2:0]        occupancy;
 
-  // Port register
+  // Port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_active <= 1'b0;
       port_valid <= 1'b0;
     end else begin
+      port_active <= active_in;
       port_valid <= valid & link_up;
     end
   end
@@ -123,7 +126,7 @@ module wmu_link_rx
     .clk        (clk),
     .rst_n      (rst_n),
     .link_enable(link_enable),
-    .active_in  (active_in),
+    .active_seen(port_active),
     .active_out (active_out),
     .link_up    (link_up),
     .push       (push),

@@ -3,10 +3,11 @@ module wmu_mbist_ctl
   import wmu_pkg::*;
 (
   input  logic                      clk,
+  input  logic [BANKS-1:0]          bank_clk,
   input  logic                      tck,
 
   input  logic                      mbist_ctrl,
-  output logic                      mbist_start,
+  output logic [BANKS-1:0]          mbist_start,
 
   input  logic [BANKS-1:0]          bank_done,
   input  logic [BANKS*MACROS-1:0]   bank_fail,
@@ -17,7 +18,7 @@ module wmu_mbist_ctl
   logic all_done;
   logic done_seen;
 
-  // Start into clk. Neither the synchronizer nor the start register is reset, so a core reset
+  // Start into clk. Neither the synchronizer nor the start registers are reset, so a core reset
   // alone makes no rising edge at the engines.
   wmu_sync u_start_sync (
     .clk     (clk),
@@ -26,8 +27,17 @@ module wmu_mbist_ctl
     .data_out(ctrl_seen)
   );
 
-  always_ff @(posedge clk) begin
-    mbist_start <= ctrl_seen;
+  // One start register per partition on its own branch. Two banks of a phase group share a
+  // clock net, so we keep the registers apart from synthesis to let each sit beside its bank.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic start;
+
+    (* keep *)
+    always_ff @(posedge bank_clk[bank]) begin
+      start <= ctrl_seen;
+    end
+
+    assign mbist_start[bank] = start;
   end
 
   // Done back into tck

@@ -1,8 +1,8 @@
-// Result link sender. Each lane grants one bank of its half-column at a time from a register,
-// takes the result into its lane register, and moves it into the port register when a credit is
-// in hand. A grant is given only when the lane register will be free or moving on in the next
-// cycle. A result that moves in the cycle its link goes down stays in the port register until
-// the link is up again and a credit comes back.
+// Result link sender. Each bank's rsp_valid is registered beside its pins, and each lane grants
+// one bank of its half-column at a time from those registers, so a grant can name a bank whose
+// flit has just left. The lane register takes the granted bank's outputs in every granted cycle,
+// and the registered valid of the next cycle says whether a flit really moved. A grant is given
+// only when the lane register is sure to be free or moving into the port register.
 module wmu_rsp_tx
   import wmu_pkg::*;
 (
@@ -33,19 +33,32 @@ module wmu_rsp_tx
 
   localparam int LANE_W = TAG_ID_W + SEQ_W + QUARTER_W;
 
-  logic       up_next;
-  logic [1:0] lane_busy;
+  logic             active_seen;
+  logic             up_next;
+  logic [BANKS-1:0] valid_seen;
+  logic [1:0]       lane_busy;
 
   // Link state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      active_seen <= 1'b0;
       active_out <= 1'b0;
     end else begin
+      active_seen <= active_in;
       active_out <= link_enable;
     end
   end
 
-  assign up_next = link_enable & active_out & active_in;
+  assign up_next = link_enable & active_out & active_seen;
+
+  // Bank valids
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_seen <= '0;
+    end else begin
+      valid_seen <= bank_valid;
+    end
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     // Lane 0 serves banks 0, 1, 4 and 5, lane 1 banks 2, 3, 6 and 7
@@ -55,13 +68,18 @@ module wmu_rsp_tx
     localparam int BANK_D = 2 * lane + 5;
 
     logic [3:0]        offered;
+    logic [3:0]        sure;
     logic [3:0]        request;
     logic [3:0]        grant;
     logic [3:0]        granted;
-    logic              taken;
+    logic [3:0]        captured;
+    logic              filling;
+    logic              confirmed;
     logic [LANE_W-1:0] chosen;
+    logic              kept;
+    logic              kept_next;
     logic              valid;
-    logic              valid_next;
+    logic              occupied_next;
     logic [LANE_W-1:0] flit;
     logic              lane_clk;
     logic              available;
@@ -76,10 +94,13 @@ module wmu_rsp_tx
     logic [LANE_W-1:0] port_flit;
     logic              port_clk;
 
-    assign offered = {bank_valid[BANK_D], bank_valid[BANK_C], bank_valid[BANK_B], bank_valid[BANK_A]};
+    assign offered = {valid_seen[BANK_D], valid_seen[BANK_C], valid_seen[BANK_B], valid_seen[BANK_A]};
 
-    // Transfer from the granted bank
-    assign taken = (granted & offered) != 4'd0;
+    // Transfer from the granted bank. A flit moved in the last cycle if that bank's valid was
+    // high with its ready.
+    assign filling = granted != 4'd0;
+    assign confirmed = (captured & offered) != 4'd0;
+    assign valid = kept | confirmed;
 
     assign chosen = ({LANE_W{granted[0]}} & {bank_id[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
                   | ({LANE_W{granted[1]}} & {bank_id[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
@@ -89,7 +110,7 @@ module wmu_rsp_tx
     // Lane register
     wmu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (taken),
+      .enable   (filling),
       .scan_en  (scan_en),
       .gated_clk(lane_clk)
     );
@@ -98,12 +119,13 @@ module wmu_rsp_tx
       flit <= chosen;
     end
 
-    // Move into the port register
+    // Move into the port register. A result that moves as its link goes down waits there until
+    // the link is up again and a credit comes back.
     assign launch = valid & ~held & available;
     assign retry = held & available;
     assign sent = (launch | retry) & up_next;
     assign held_next = (held | launch) & ~sent;
-    assign valid_next = (valid & ~launch) | taken;
+    assign kept_next = valid & ~launch;
 
     wmu_top_tx_credit u_credit (
       .clk           (clk),
@@ -126,9 +148,16 @@ module wmu_rsp_tx
       port_flit <= flit;
     end
 
-    // Grant for the next cycle
-    assign free_next = ~valid_next | (~held_next & available_next);
-    assign request = offered & {4{free_next}};
+    // Grant for the next cycle. A flit taken under the present grant is assumed to arrive.
+    assign occupied_next = kept_next | filling;
+    assign free_next = ~occupied_next | (~held_next & available_next);
+
+    // A bank that has not been granted in this or the last cycle is sure to still hold the flit
+    // that its registered valid shows. Such banks go first. A bank granted just before may have
+    // its next result ready, so it is granted by guess when no other bank is sure, to keep one
+    // bank's run of atomics at one result per cycle.
+    assign sure = offered & ~granted & ~captured;
+    assign request = ((sure != 4'd0) ? sure : offered) & {4{free_next}};
 
     wmu_top_arbiter u_arbiter (
       .clk    (clk),
@@ -140,12 +169,14 @@ module wmu_rsp_tx
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         granted <= 4'd0;
-        valid <= 1'b0;
+        captured <= 4'd0;
+        kept <= 1'b0;
         held <= 1'b0;
         port_valid <= 1'b0;
       end else begin
         granted <= grant;
-        valid <= valid_next;
+        captured <= granted;
+        kept <= kept_next;
         held <= held_next;
         port_valid <= sent;
       end

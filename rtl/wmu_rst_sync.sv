@@ -34,7 +34,8 @@ module wmu_rst_sync
   // The tester drives the reset directly in test mode
   assign core_rst_n = test_mode ? rst_n : released;
 
-  // One register per partition on its own branch, one for the top
+  // One register per partition on its own branch, one for the top. Two banks of a phase group
+  // share a clock net, so the partition registers are kept apart from synthesis.
   always_ff @(posedge top_clk) begin
     top_rst_n <= core_rst_n;
   end
@@ -42,6 +43,7 @@ module wmu_rst_sync
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic partition_rst_n;
 
+    (* keep *)
     always_ff @(posedge bank_clk[bank]) begin
       partition_rst_n <= core_rst_n;
     end

@@ -1,4 +1,4 @@
-// Port register, receive queue and credit return of the snoop link
+// Port registers, receive queue and credit return of the snoop link
 module wmu_snp_rx
   import wmu_pkg::*;
 (
@@ -9,6 +9,7 @@ module wmu_snp_rx
   // Snoop link
   input  logic                    link_enable,
   input  logic                    active_in,
+  output logic                    active_seen,
   output logic                    active_out,
   input  logic                    valid,
   input  logic [ADDR_W-1:0]       addr,
@@ -36,11 +37,13 @@ module wmu_snp_rx
   logic [FLIT_W-1:0] head_flit;
   logic [2:0]        occupancy;
 
-  // Port register
+  // Port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      active_seen <= 1'b0;
       port_valid <= 1'b0;
     end else begin
+      active_seen <= active_in;
       port_valid <= valid & link_up;
     end
   end
@@ -79,7 +82,7 @@ module wmu_snp_rx
     .clk        (clk),
     .rst_n      (rst_n),
     .link_enable(link_enable),
-    .active_in  (active_in),
+    .active_seen(active_seen),
     .active_out (active_out),
     .link_up    (link_up),
     .push       (port_valid),

@@ -1,7 +1,8 @@
 // Write-merge unit top. Two client link receivers and the snoop receiver feed eight bank
 // partitions through a dispatcher whose decision for each bank can sit beside that bank. Results
-// and writebacks come back through per-half arbiters into registers at their ports. The top also holds the configuration, clock and reset control, the TAP
-// and the MBIST crossings, while the L2 fill bus passes through the banks as plain wires here.
+// and writebacks come back through per-half arbiters into registers at their ports. The top also
+// holds the configuration, clock and reset control, the TAP and the MBIST crossings, while the L2
+// fill bus passes through the banks as plain wires here.
 module wmu_top
   import wmu_pkg::*;
 (
@@ -99,6 +100,7 @@ module wmu_top
   logic                                top_rst_n;
   logic [BANKS-1:0]                    bank_rst_n;
   logic                                link_enable;
+  logic                                snoop_active_seen;
 
   // Configuration
   logic                                hash_select;
@@ -161,7 +163,7 @@ module wmu_top
 
   // MBIST
   logic                                mbist_ctrl;
-  logic                                mbist_start;
+  logic [BANKS-1:0]                    mbist_start;
   logic [BANKS-1:0]                    bank_mbist_done;
   logic [BANKS*MACROS-1:0]             bank_mbist_fail;
   logic [BANKS*MACROS:0]               mbist_status;
@@ -292,6 +294,7 @@ module wmu_top
     .scan_en    (scan_en),
     .link_enable(link_enable),
     .active_in  (snp_active_in),
+    .active_seen(snoop_active_seen),
     .active_out (snp_active_out),
     .valid      (snp_valid),
     .addr       (snp_addr),
@@ -406,7 +409,7 @@ module wmu_top
     .idle         (bank_idle[0]),
     .l2f_in       (l2f_w_in),
     .l2f_out      (bank_fill[0]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[0]),
     .mbist_done   (bank_mbist_done[0]),
     .mbist_fail   (bank_mbist_fail[0*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -442,7 +445,7 @@ module wmu_top
     .idle         (bank_idle[1]),
     .l2f_in       (bank_fill[0]),
     .l2f_out      (bank_fill[1]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[1]),
     .mbist_done   (bank_mbist_done[1]),
     .mbist_fail   (bank_mbist_fail[1*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -478,7 +481,7 @@ module wmu_top
     .idle         (bank_idle[2]),
     .l2f_in       (bank_fill[1]),
     .l2f_out      (bank_fill[2]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[2]),
     .mbist_done   (bank_mbist_done[2]),
     .mbist_fail   (bank_mbist_fail[2*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -514,7 +517,7 @@ module wmu_top
     .idle         (bank_idle[3]),
     .l2f_in       (bank_fill[2]),
     .l2f_out      (bank_fill[3]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[3]),
     .mbist_done   (bank_mbist_done[3]),
     .mbist_fail   (bank_mbist_fail[3*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -550,7 +553,7 @@ module wmu_top
     .idle         (bank_idle[4]),
     .l2f_in       (l2f_e_in),
     .l2f_out      (bank_fill[4]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[4]),
     .mbist_done   (bank_mbist_done[4]),
     .mbist_fail   (bank_mbist_fail[4*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -586,7 +589,7 @@ module wmu_top
     .idle         (bank_idle[5]),
     .l2f_in       (bank_fill[4]),
     .l2f_out      (bank_fill[5]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[5]),
     .mbist_done   (bank_mbist_done[5]),
     .mbist_fail   (bank_mbist_fail[5*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -622,7 +625,7 @@ module wmu_top
     .idle         (bank_idle[6]),
     .l2f_in       (bank_fill[5]),
     .l2f_out      (bank_fill[6]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[6]),
     .mbist_done   (bank_mbist_done[6]),
     .mbist_fail   (bank_mbist_fail[6*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -658,7 +661,7 @@ module wmu_top
     .idle         (bank_idle[7]),
     .l2f_in       (bank_fill[6]),
     .l2f_out      (bank_fill[7]),
-    .mbist_start  (mbist_start),
+    .mbist_start  (mbist_start[7]),
     .mbist_done   (bank_mbist_done[7]),
     .mbist_fail   (bank_mbist_fail[7*MACROS +: MACROS]),
     .scan_en      (scan_en),
@@ -695,30 +698,30 @@ module wmu_top
   );
 
   wmu_wb_tx u_wb_tx (
-    .clk           (top_clk),
-    .rst_n         (top_rst_n),
-    .scan_en       (scan_en),
-    .bank_valid    (bank_wb_valid),
-    .bank_ready    (bank_wb_ready),
-    .bank_nobuf    (bank_wb_nobuf),
-    .bank_addr     (bank_wb_addr),
-    .bank_seq      (bank_wb_seq),
-    .bank_data     (bank_wb_data),
-    .link_enable   (link_enable),
-    .wb_active_in  (wb_active_in),
-    .wb_active_out (wb_active_out),
-    .snp_active_in (snp_active_in),
-    .snp_active_out(snp_active_out),
-    .wb_valid      (wb_valid),
-    .wb_addr       (wb_addr),
-    .wb_data       (wb_data),
-    .wb_credit     (wb_credit),
-    .snp_cmp_valid (snp_cmp_valid),
-    .snp_cmp_addr  (snp_cmp_addr),
-    .snp_cmp_seq   (snp_cmp_seq),
-    .snp_cmp_nobuf (snp_cmp_nobuf),
-    .snp_cmp_credit(snp_cmp_credit),
-    .empty         (writebacks_empty)
+    .clk            (top_clk),
+    .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
+    .bank_valid     (bank_wb_valid),
+    .bank_ready     (bank_wb_ready),
+    .bank_nobuf     (bank_wb_nobuf),
+    .bank_addr      (bank_wb_addr),
+    .bank_seq       (bank_wb_seq),
+    .bank_data      (bank_wb_data),
+    .link_enable    (link_enable),
+    .wb_active_in   (wb_active_in),
+    .wb_active_out  (wb_active_out),
+    .snp_active_seen(snoop_active_seen),
+    .snp_active_out (snp_active_out),
+    .wb_valid       (wb_valid),
+    .wb_addr        (wb_addr),
+    .wb_data        (wb_data),
+    .wb_credit      (wb_credit),
+    .snp_cmp_valid  (snp_cmp_valid),
+    .snp_cmp_addr   (snp_cmp_addr),
+    .snp_cmp_seq    (snp_cmp_seq),
+    .snp_cmp_nobuf  (snp_cmp_nobuf),
+    .snp_cmp_credit (snp_cmp_credit),
+    .empty          (writebacks_empty)
   );
 
   // TAP and MBIST
@@ -734,6 +737,7 @@ module wmu_top
 
   wmu_mbist_ctl u_mbist_ctl (
     .clk         (top_clk),
+    .bank_clk    (bank_clk),
     .tck         (tck),
     .mbist_ctrl  (mbist_ctrl),
     .mbist_start (mbist_start),

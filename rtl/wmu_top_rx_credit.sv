@@ -10,7 +10,7 @@ module wmu_top_rx_credit
   input  logic       rst_n,
 
   input  logic       link_enable,
-  input  logic       active_in,
+  input  logic       active_seen,
   output logic       active_out,
   output logic       link_up,
 
@@ -31,7 +31,7 @@ module wmu_top_rx_credit
   logic       credit_next;
 
   // link_enable falls as soon as rst_n does, which takes the link down a cycle ahead of active_out
-  assign up_next = link_enable & active_out & active_in;
+  assign up_next = link_enable & active_out & active_seen;
   assign releasing = owed + {2'b00, pop} + {2'b00, drop};
   assign credit_next = link_up & up_next & (releasing != 3'd0);
   assign occupancy_next = occupancy + {2'b00, push} - {2'b00, pop};

@@ -1,8 +1,9 @@
-// Writeback and completion sender. Each half-column grants one bank at a time from a register
-// into its half register, and the two half registers take turns into the port register that
-// drives both the writeback and the completion link. A merged line needs a credit on both links
-// and leaves on both in the same cycle. A no-buffer completion needs only a completion credit,
-// so it can pass a line that waits for a writeback credit.
+// Writeback and completion sender. Each bank's wb_valid is registered beside its pins, and each
+// half-column grants one bank at a time into its half register, only when those registers show
+// that the bank still holds a flit. The two half registers take turns into the port register
+// that drives both the writeback and the completion link. A merged line needs a credit on both
+// links and leaves on both in the same cycle, while a no-buffer completion needs only a
+// completion credit.
 module wmu_wb_tx
   import wmu_pkg::*;
 (
@@ -22,7 +23,7 @@ module wmu_wb_tx
   input  logic                          link_enable,
   input  logic                          wb_active_in,
   output logic                          wb_active_out,
-  input  logic                          snp_active_in,
+  input  logic                          snp_active_seen,
   input  logic                          snp_active_out,
 
   // Writeback link
@@ -47,6 +48,8 @@ module wmu_wb_tx
   localparam int NOBUF_BIT = ADDR_LSB + ADDR_W;
   localparam int FLIT_W = NOBUF_BIT + 1;
 
+  logic                   wb_active_seen;
+  logic [BANKS-1:0]       valid_seen;
   logic                   writeback_up;
   logic                   completion_up;
   logic                   writeback_ok;
@@ -64,6 +67,7 @@ module wmu_wb_tx
   logic                   south_first_next;
   logic                   retry;
   logic                   go;
+  logic                   launch_nobuf;
   logic                   go_nobuf;
   logic                   sent;
   logic                   held;
@@ -73,17 +77,28 @@ module wmu_wb_tx
   logic [FLIT_W-1:0]      port_flit;
   logic                   port_clk;
 
-  // Link states
+  // Link states. The snoop link's active input is registered in its receiver.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wb_active_seen <= 1'b0;
       wb_active_out <= 1'b0;
     end else begin
+      wb_active_seen <= wb_active_in;
       wb_active_out <= link_enable;
     end
   end
 
-  assign writeback_up = link_enable & wb_active_out & wb_active_in;
-  assign completion_up = link_enable & snp_active_out & snp_active_in;
+  assign writeback_up = link_enable & wb_active_out & wb_active_seen;
+  assign completion_up = link_enable & snp_active_out & snp_active_seen;
+
+  // Bank valids
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_seen <= '0;
+    end else begin
+      valid_seen <= bank_valid;
+    end
+  end
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     // The north half is banks 0, 1, 4 and 5, the south half banks 2, 3, 6 and 7
@@ -93,19 +108,21 @@ module wmu_wb_tx
     localparam int BANK_D = 2 * half + 5;
 
     logic [3:0]        offered;
+    logic [3:0]        sure;
     logic [3:0]        request;
     logic [3:0]        grant;
     logic [3:0]        granted;
+    logic [3:0]        captured;
     logic              taken;
     logic [FLIT_W-1:0] chosen;
     logic              valid;
     logic [FLIT_W-1:0] flit;
     logic              half_clk;
 
-    assign offered = {bank_valid[BANK_D], bank_valid[BANK_C], bank_valid[BANK_B], bank_valid[BANK_A]};
+    assign offered = {valid_seen[BANK_D], valid_seen[BANK_C], valid_seen[BANK_B], valid_seen[BANK_A]};
 
-    // Transfer from the granted bank
-    assign taken = (granted & offered) != 4'd0;
+    // Transfer from the granted bank, which always holds a flit
+    assign taken = granted != 4'd0;
 
     assign chosen = ({FLIT_W{granted[0]}} & {bank_nobuf[BANK_A], bank_addr[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
                   | ({FLIT_W{granted[1]}} & {bank_nobuf[BANK_B], bank_addr[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
@@ -129,8 +146,11 @@ module wmu_wb_tx
     assign half_flit[half] = flit;
     assign eligible[half] = valid & ~held & completion_ok & (flit[NOBUF_BIT] | writeback_ok);
 
-    // Grant for the next cycle
-    assign request = offered & {4{free_next[half]}};
+    // Grant for the next cycle. A registered valid is stale for a bank granted in this or the last
+    // cycle, so such a bank waits. We do not guess here as the result sender does, because a bank
+    // seldom has two writebacks queued and a wrong guess holds the half register for a cycle.
+    assign sure = offered & ~granted & ~captured;
+    assign request = sure & {4{free_next[half]}};
 
     wmu_top_arbiter u_arbiter (
       .clk    (clk),
@@ -142,9 +162,11 @@ module wmu_wb_tx
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         granted <= 4'd0;
+        captured <= 4'd0;
         valid <= 1'b0;
       end else begin
         granted <= grant;
+        captured <= granted;
         valid <= half_valid_next[half];
       end
     end
@@ -163,7 +185,8 @@ module wmu_wb_tx
   // A flit that moves while its link goes down waits in the port register
   assign retry = held & completion_ok & (port_flit[NOBUF_BIT] | writeback_ok);
   assign go = (launch != 2'b00) | retry;
-  assign go_nobuf = held ? port_flit[NOBUF_BIT] : half_flit[launch[1]][NOBUF_BIT];
+  assign launch_nobuf = launch[1] ? half_flit[1][NOBUF_BIT] : half_flit[0][NOBUF_BIT];
+  assign go_nobuf = held ? port_flit[NOBUF_BIT] : launch_nobuf;
   assign sent = go & completion_up & (go_nobuf | writeback_up);
   assign held_next = (held | (launch != 2'b00)) & ~sent;
 
