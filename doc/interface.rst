@@ -230,6 +230,7 @@ Each result lane carries at most one result per cycle and needs one credit for i
 The writeback link carries one merged line per cycle and needs one writeback credit.
 A completion for a written-back line leaves on ``snp_cmp_*`` in the same cycle as its line leaves on ``wb_*``, and needs a credit on both links.
 A completion with ``snp_cmp_nobuf`` set carries no line and needs only a completion credit.
+Each result lane and each half of the writeback path takes the banks of its half in round-robin order, starting after the bank it served last, so banks that keep offering flits are served in turn.
 The LLC must order a received writeback ahead of any later read of that line.
 The system must make a writeback visible to reads of the LLC no later than the home agent receives its completion, because the two leave the WMU together on links whose delays it does not control.
 
@@ -265,6 +266,8 @@ The new hash and enables then apply, the bank select of every flit still queued 
 The packet's credit is returned when it applies.
 A packet whose enables are all zero changes the hash select and keeps the previous enables.
 Snoops continue to flow while a configuration waits, so that the open lines can close.
+The WMU samples the banks' idle outputs two cycles late, so a snoop can still be sent to a bank up to two cycles before a packet applies.
+That snoop is dispatched under the old configuration and, because no line is open by then, is answered with a completion that has ``snp_cmp_nobuf`` set.
 
 Requests that reach a bank before the packet in their link's order use the old configuration; those after it use the new one.
 Note that a configuration waits for every open line to be closed by a snoop, so the home agent must go on snooping while a configuration is pending.

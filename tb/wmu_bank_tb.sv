@@ -4,7 +4,7 @@
 module wmu_bank_tb;
 
   import wmu_pkg::*;
-  import fakeregfile_faults::stick_cell, fakeregfile_faults::clear_cells;
+  import fakeregfile_faults::stick_cell, fakeregfile_faults::clear_cells, fakeregfile_faults::hold_enables;
 
   localparam int SNOOP_CREDITS = SNOOP_DEPTH;
   localparam int SETTLE_CYCLES = 8;
@@ -1220,6 +1220,13 @@ module wmu_bank_tb;
     in_valid = 1'b0;
     test_mode = test_mode_level;
     scan_en = scan_en_level;
+
+    // No SRAM access with test_mode or scan_en high
+    if (fakeregfile_faults::held_reads != 0 || fakeregfile_faults::held_writes != 0) begin
+      bench_fail($sformatf("%0d SRAM reads and %0d writes while test_mode or scan_en was high",
+                           fakeregfile_faults::held_reads, fakeregfile_faults::held_writes));
+    end
+    hold_enables(test_mode_level | scan_en_level);
     if (idle_fields_toggle && chance(50)) begin
       in_snoop = chance(50);
       in_op = 2'(random32());

@@ -46,13 +46,40 @@
     print_figure("bank_ops_per_kcycle", rate);
   endtask
 
+  // Start and end bit of carry walk n, counting the pairs with start <= end in order
+  localparam int CARRY_PAIRS = 528;
+
+  function automatic logic [15:0] carry_pair(input int number);
+    int first;
+    int remaining;
+    first = 0;
+    remaining = number;
+    while (remaining >= 32 - first) begin
+      remaining = remaining - (32 - first);
+      first++;
+    end
+    return {8'(first), 8'(first + remaining)};
+  endfunction
+
+  function automatic flit_t with_data(input flit_t flit, input logic [511:0] data);
+    flit.data = data;
+    return flit;
+  endfunction
+
   // Every atomic operation on valid bytes, timed one at a time, then a mixed stream
   task automatic test_atomic();
     logic [39:0] line;
     int          worst;
     int          start;
     int          accepts;
-    max_cycles = 12000;
+    logic [15:0] pair;
+    logic [32:0] lane_ones;
+    logic [7:0]  carry_start;
+    logic [7:0]  carry_end;
+    logic [1:0]  carry_quarter;
+    logic [127:0] old_lanes;
+    logic [127:0] operand_lanes;
+    max_cycles = 16000;
     wait_ready();
     line = line_address(33, 1);
     push_flit(make_write(line, '1), 0);
@@ -73,6 +100,28 @@
         if (last_latency > worst) worst = last_latency;
       end
     end
+
+    // Carry walks through the adder. The old lane has bits start to end set and the operand only
+    // bit start, so the carry runs from start through end and stops at end + 1. Over all 528
+    // pairs, every group of bits in the adder both passes a carry and stops one. A read after
+    // each add returns the sum.
+    line = line_address(34, 2);
+    for (int i = 0; i < CARRY_PAIRS; i++) begin
+      carry_quarter = 2'(i % 4);
+      for (int k = 0; k < 4; k++) begin
+        pair = carry_pair((i + 132 * k) % CARRY_PAIRS);
+        carry_start = pair[15:8];
+        carry_end = pair[7:0];
+        lane_ones = 33'h1 << (carry_end + 1);
+        lane_ones = lane_ones - (33'h1 << carry_start);
+        old_lanes[32*k +: 32] = lane_ones[31:0];
+        operand_lanes[32*k +: 32] = 32'h1 << carry_start;
+      end
+      push_flit(with_data(make_write(line, quarter_bytes(carry_quarter)), {4{old_lanes}}), 0);
+      push_flit(with_data(make_atomic(line, AOP_ADD, carry_quarter), {384'd0, operand_lanes}), 0);
+      push_flit(make_atomic(line, 4'd10, carry_quarter), 0);
+    end
+    wait_quiet();
 
     // Writes and atomics on valid bytes of four lines, one per cycle
     for (int i = 0; i < 4; i++) begin
@@ -299,11 +348,12 @@
     ready_percent = 70;
     traffic_on = 1'b1;
 
-    for (int round = 0; round < 3; round++) begin
+    // The last reset is one cycle long, the shortest that the port allows
+    for (int round = 0; round < 4; round++) begin
       wait_cycles(400 + below(300));
       find_open_line(found, open_line);
       if (!found) open_line = line_address(1, 0);
-      apply_reset(2 + 5 * round);
+      apply_reset((round == 3) ? 1 : 2 + 5 * round);
       traffic_on = 1'b0;
       push_flit(make_write(line_address(int'(index_of(open_line)), 2), random_mask()), 0);
       push_flit(make_snoop(open_line), 0);
@@ -489,6 +539,13 @@
     int          index;
     max_cycles = 12000;
     wait_ready();
+
+    // A lone snoop into an empty bank must drop idle at once
+    for (int i = 0; i < 4; i++) begin
+      push_flit(make_snoop(absent_line()), 0);
+      wait_script();
+      drain();
+    end
 
     // bank_write_gap_write: the second write reads its word on the edge that writes the
     // first, so only the forward from W shows it the open line. Each index first holds

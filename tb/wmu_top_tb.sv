@@ -1,7 +1,7 @@
 // Write-merge unit top-level testbench
 module wmu_top_tb;
   import wmu_pkg::*;
-  import fakeregfile_faults::stick_cell, fakeregfile_faults::clear_cells;
+  import fakeregfile_faults::stick_cell, fakeregfile_faults::clear_cells, fakeregfile_faults::hold_enables;
 
   // Request and snoop records
   class request;
@@ -38,6 +38,7 @@ module wmu_top_tb;
     bit program_open;
     bit hold;
     bit [DATA_W-1:0] shadow;
+    request snoop_request;
   endclass
 
   // Sending end of a link (client or home agent)
@@ -198,6 +199,8 @@ module wmu_top_tb;
   int shared_merges;
   int partial_merges;
   int configs_applied;
+  int config_cycle;
+  int config_snoop_gap;
   int rst_low_samples;
   int rst_release_cycle;
   bit [3:0] active_prev;
@@ -233,6 +236,9 @@ module wmu_top_tb;
   int window_start;
   int window_end;
   int window_results;
+  int share_start;
+  int share_end;
+  int share_results [BANKS];
   real window_start_ns;
   real window_end_ns;
 
@@ -479,6 +485,7 @@ module wmu_top_tb;
     generation_enables.push_back(enables);
     generation++;
     configs_applied++;
+    config_cycle = cycle;
     $display("cycle %0d: configuration applied, hash %0d enables %b", cycle, hash_select, enables);
   endtask
 
@@ -588,6 +595,7 @@ module wmu_top_tb;
       mark_delivered(r);
     end
     bank = bank_of(r.addr, r.generation);
+    if (cycle >= share_start && cycle < share_end) share_results[bank]++;
     if (lane_of(bank) != lane)
       fail($sformatf("result for link %0d id %02h (line %h, bank %0d) on lane %0d", link, id, r.addr, bank, lane));
     foreach (atomics_open[i]) begin
@@ -712,6 +720,28 @@ module wmu_top_tb;
     if (wb_valid && snp_cmp_valid && wb_addr != snp_cmp_addr)
       fail($sformatf("writeback of line %h paired with the completion for line %h", wb_addr, snp_cmp_addr));
     if (snp_cmp_valid) complete_line(snp_cmp_addr, snp_cmp_seq, snp_cmp_nobuf, wb_data);
+    if (config_cycle == cycle) check_config_snoops();
+  endtask
+
+  // A snoop that has left the receiver is in a bank or on its way out until its completion is
+  // seen, so a configuration must not apply then. The receiver's credit comes back a cycle after
+  // the snoop leaves, and emptiness is sampled two cycles before the packet's credit, so a snoop
+  // that left within SNOOP_APPLY_SLACK cycles of the credit is not judged.
+  localparam int SNOOP_APPLY_SLACK = 4;
+
+  task automatic check_config_snoops();
+    foreach (active_lines[a]) begin
+      request snoop;
+      int gap;
+      snoop = lines[a].snoop_request;
+      if (!lines[a].snoop_out || snoop == null) continue;
+      if (snoop.delivered_cycle < 0) continue;
+      gap = cycle - snoop.delivered_cycle;
+      if (gap < config_snoop_gap) config_snoop_gap = gap;
+      if (gap > SNOOP_APPLY_SLACK)
+        fail($sformatf("configuration applied while the snoop of line %h, in the WMU since cycle %0d, had no completion",
+                       a, snoop.delivered_cycle));
+    end
   endtask
 
   // The internal reset ends two or three edges after rst_n rises, and the active signals follow
@@ -891,6 +921,7 @@ module wmu_top_tb;
     r.serial = serial_count++;
     r.data = random_line();
     rec.snoop_out = 1'b1;
+    rec.snoop_request = r;
     rec.snoop_data = r.data;
     rec.min_cover = cover_of(rec);
     rec.quiet = random_range(snoop_quiet_min, snoop_quiet_max);
@@ -1596,6 +1627,29 @@ module wmu_top_tb;
     $display("compare-and-swap succeeded %0d times of %0d", cas_swapped, aop_checked[AOP_CAS]);
     print_window("atomic_ops_per_kcycle");
     $display("FIGURE top_results_per_kcycle %0d", window_results * 1000 / (window_end - window_start));
+
+    // Lane 1 gets one credit at a time, so its grant goes idle between results. Link 0 keeps
+    // bank 2 and link 1 keeps bank 7 offering, and the lane must serve the two in turn.
+    for (int k = 0; k < 2; k++) slot_position[k] = 0;
+    atomic_bank[0][0] = 2;
+    atomic_bank[0][1] = 2;
+    atomic_bank[1][0] = 7;
+    atomic_bank[1][1] = 7;
+    result_sink[1].depth = 1;
+    result_sink[1].delay_min = 2;
+    result_sink[1].delay_max = 3;
+    traffic_on = 1'b1;
+    share_start = cycle + 200;
+    share_end = share_start + 600;
+    wait_until_cycle(share_end);
+    drain();
+    $display("lane 1 with one credit: %0d results from bank 2, %0d from bank 7", share_results[2], share_results[7]);
+    if (share_results[2] + share_results[7] < 60)
+      fail($sformatf("lane 1 carried only %0d results in %0d cycles", share_results[2] + share_results[7],
+                     share_end - share_start));
+    if (share_results[2] - share_results[7] > 4 || share_results[7] - share_results[2] > 4)
+      fail($sformatf("lane 1 did not take banks 2 and 7 in turn: %0d and %0d results", share_results[2],
+                     share_results[7]));
   endtask
 
   // Writeback and completion credits withheld while snoops for present and absent lines arrive
@@ -1706,7 +1760,10 @@ module wmu_top_tb;
   endtask
 
   // With no other traffic, one open line in one bank must hold back a configuration packet that
-  // keeps the hash and the enables
+  // keeps the hash and the enables. Completions are withheld meanwhile, and snoops of absent lines
+  // of the same bank fill its writeback queue and its snoop buffer, so that the bank is still busy
+  // with snoops when its line closes. One more absent snoop follows the close by a number of
+  // cycles that differs from bank to bank.
   task automatic wait_for_each_bank();
     for (int bank = 0; bank < BANKS; bank++) begin
       bit [ADDR_W-1:0] line;
@@ -1720,10 +1777,18 @@ module wmu_top_tb;
       wait_cycles(bank == 0 ? 200 : 20);
       applied = configs_applied;
       client[link].txq.push_back(make_config(link, generation_hash[generation], '0));
+      completion_sink.withhold = 1'b1;
+      for (int i = 0; i < 8; i++)
+        push_snoop(make_address(bank, random_range(0, PROBE_INDEX_FIRST - 1), generation_hash[generation],
+                                generation_enables[generation]));
       wait_cycles(60);
       if (configs_applied != applied)
         fail($sformatf("configuration applied while bank %0d had line %h open", bank, line));
+      completion_sink.withhold = 1'b0;
       line_of(line).hold = 1'b0;
+      wait_cycles(bank);
+      push_snoop(make_address(bank, random_range(0, PROBE_INDEX_FIRST - 1), generation_hash[generation],
+                              generation_enables[generation]));
       for (int t = 0; t < 500 && configs_applied == applied; t++) wait_cycles(1);
       if (configs_applied == applied)
         fail($sformatf("configuration did not apply after bank %0d closed line %h", bank, line));
@@ -1760,6 +1825,7 @@ module wmu_top_tb;
     probe_quietly(8);
     wait_cycles(200);
     drain();
+    $display("closest snoop to a configuration: its credit came %0d cycles before the packet's", config_snoop_gap);
     if (configs_applied != BANKS + 3)
       fail($sformatf("%0d configurations applied, expected %0d", configs_applied, BANKS + 3));
   endtask
@@ -2258,6 +2324,9 @@ module wmu_top_tb;
     end
   end
 
+  // Test mode and shift hold every SRAM enable low
+  always @(test_mode or scan_en) hold_enables(test_mode | scan_en);
+
   initial begin : watchdog
     wait (started);
     #(watchdog_ns);
@@ -2314,6 +2383,8 @@ module wmu_top_tb;
     shared_merges = 0;
     partial_merges = 0;
     configs_applied = 0;
+    config_cycle = -1;
+    config_snoop_gap = 1 << 30;
     fill_checked = 0;
     rst_low_samples = 0;
     rst_release_cycle = 0;
@@ -2332,6 +2403,9 @@ module wmu_top_tb;
     probes_checked = 0;
     window_start = 1 << 30;
     window_end = 1 << 30;
+    share_start = 1 << 30;
+    share_end = 1 << 30;
+    for (int b = 0; b < BANKS; b++) share_results[b] = 0;
     generation = 0;
     generation_hash.push_back(1'b1);
     generation_enables.push_back('1);
@@ -2412,6 +2486,9 @@ module wmu_top_tb;
              shared_merges, partial_merges, fill_checked);
     $display("active signals rose %0d, %0d, %0d and %0d cycles after the last core reset",
              active_rise[0], active_rise[1], active_rise[2], active_rise[3]);
+    if (fakeregfile_faults::held_reads != 0 || fakeregfile_faults::held_writes != 0)
+      fail($sformatf("%0d SRAM reads and %0d writes while test_mode or scan_en was high",
+                     fakeregfile_faults::held_reads, fakeregfile_faults::held_writes));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -10,6 +10,20 @@ package fakeregfile_faults;
   bit          fault_value [$];
   int unsigned version = 0;
 
+  // Accesses while the bench holds test_mode or scan_en high, when every enable must be low
+  bit          enables_held = 1'b0;
+  int unsigned held_reads = 0;
+  int unsigned held_writes = 0;
+
+  function automatic void hold_enables(input bit held);
+    enables_held = held;
+  endfunction
+
+  function automatic void count_access(input bit is_write);
+    if (enables_held && is_write) held_writes++;
+    if (enables_held && !is_write) held_reads++;
+  endfunction
+
   function automatic void stick_cell(input string path, input int word, input int bit_index, input bit value);
     fault_path.push_back(path);
     fault_word.push_back(word);
@@ -79,6 +93,8 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
+  import fakeregfile_faults::count_access;
+
   logic [63:0] memory [128];
 
   // Faults of this instance
@@ -123,6 +139,7 @@ module fakeregfile_128x64 (
   // Liberty has no arc from the write port to rdata_out.
   always @(posedge rclk) begin
     if (fault_version != fakeregfile_faults::version) load_faults();
+    if (ren_in === 1'b1) count_access(1'b0);
     if (ren_in) begin
       rdata_out <= stored_word(raddr_in);
     end
@@ -130,6 +147,7 @@ module fakeregfile_128x64 (
 
   // Write port with bit mask
   always @(posedge wclk) begin
+    if (wen_in === 1'b1) count_access(1'b1);
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
