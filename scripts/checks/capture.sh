@@ -8,8 +8,10 @@ name=${CHECK_NAME:-capture_top}
 work=build/checks/$name
 models=build/checks/models/asap7_cells.v
 
-pass() { echo "CHECK $name PASS $*"; exit 0; }
-fail() { echo "CHECK $name FAIL $*"; exit 1; }
+read_files=""
+stamp() { echo "$1 ($(date -u -r "$1" +%H:%M))"; }
+pass() { echo "CHECK $name PASS $*${read_files:+; read $read_files}"; exit 0; }
+fail() { echo "CHECK $name FAIL $*${read_files:+; read $read_files}"; exit 1; }
 
 # Sources
 defines=""
@@ -21,6 +23,7 @@ else
   [ -f "$source" ] || fail "- not built ($source)"
   [ -n "$bank_netlist" ] && [ -f "$bank_netlist" ] || fail "- not built (bank netlist ${bank_netlist:-not given})"
   files="$source $bank_netlist"
+  read_files="$(stamp "$source"), $(stamp "$bank_netlist")"
   grep -q '^module wmu_clk_ctl' "$source" || defines="-DFLAT_NETLIST"
 fi
 [ -f "$models" ] || scripts/checks/cell_models.sh "$models" >&2 || fail "- no cell models"

@@ -1,21 +1,38 @@
 # Verdicts and cell classes shared by the database and timing checks
 
+set ::read_files {}
+
+proc verdict {word text} {
+  if {[llength $::read_files]} { append text "; read [join $::read_files {, }]" }
+  puts "CHECK $::check_name $word $text"
+}
+
 proc pass {figure} {
-  puts "CHECK $::check_name PASS $figure"
+  verdict PASS $figure
   exit 0
 }
 
 proc fail {figure reason} {
-  puts "CHECK $::check_name FAIL $figure $reason"
+  verdict FAIL "$figure $reason"
   exit 1
 }
 
+# The newest complete database of the results folders in RESULTS, or the file in ODB
 proc read_database {} {
-  if {![info exists ::env(ODB)] || $::env(ODB) eq ""} { fail - "not built (no database given)" }
-  if {![file exists $::env(ODB)]} { fail - "not built ($::env(ODB))" }
-  if {[catch {read_db $::env(ODB)} message]} { fail - "cannot read $::env(ODB): $message" }
+  if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
+    set database $::env(ODB)
+  } elseif {[info exists ::env(RESULTS)] && $::env(RESULTS) ne ""} {
+    set script [file join [file dirname [info script]] newest_database.py]
+    if {[catch {exec python3 $script {*}$::env(RESULTS)} database]} { fail - "not built ($database)" }
+  } else {
+    fail - "no database given"
+  }
+  if {![file exists $database]} { fail - "not built ($database)" }
+  set ::database $database
+  lappend ::read_files "$database ([clock format [file mtime $database] -format {%H:%M} -gmt 1])"
+  if {[catch {read_db $database} message]} { fail - "cannot read $database: $message" }
   set block [ord::get_db_block]
-  if {$block eq "NULL"} { fail - "no block in $::env(ODB)" }
+  if {$block eq "NULL"} { fail - "no block in $database" }
   return $block
 }
 

@@ -9,8 +9,10 @@ name=${CHECK_NAME:-fourstate_${level}}
 work=build/checks/$name
 models=build/checks/models/asap7_cells.v
 
-pass() { echo "CHECK $name PASS $*"; exit 0; }
-fail() { echo "CHECK $name FAIL $*"; exit 1; }
+read_files=""
+stamp() { echo "$1 ($(date -u -r "$1" +%H:%M))"; }
+pass() { echo "CHECK $name PASS $*${read_files:+; read $read_files}"; exit 0; }
+fail() { echo "CHECK $name FAIL $*${read_files:+; read $read_files}"; exit 1; }
 
 # Sources
 if [ "$source" = rtl ]; then
@@ -20,9 +22,11 @@ if [ "$source" = rtl ]; then
 else
   [ -f "$source" ] || fail "- not built ($source)"
   files=$source
+  read_files=$(stamp "$source")
   if [ "$level" = top ]; then
     [ -n "$bank_netlist" ] && [ -f "$bank_netlist" ] || fail "- not built (bank netlist ${bank_netlist:-not given})"
     files="$files $bank_netlist"
+    read_files="$(stamp "$source"), $(stamp "$bank_netlist")"
   fi
 fi
 [ -f "$models" ] || scripts/checks/cell_models.sh "$models" >&2 || fail "- no cell models"

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     incr holds
   }
 }
-if {$cell_area == 0.0} { fail - "no standard cells in $::env(ODB)" }
+if {$cell_area == 0.0} { fail - "no standard cells in $::database" }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
 set figure [format "%.2f%% (%d hold buffers, %.1f of %.0f um2)" $share $holds $hold_area $cell_area]

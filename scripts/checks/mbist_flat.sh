@@ -7,8 +7,10 @@ work=build/checks/$name
 models=build/checks/models/asap7_cells.v
 sram_model=${SRAM_MODEL:-tb/models/fakeregfile_128x64.sv}
 
-pass() { echo "CHECK $name PASS $*"; exit 0; }
-fail() { echo "CHECK $name FAIL $*"; exit 1; }
+read_files=""
+stamp() { echo "$1 ($(date -u -r "$1" +%H:%M))"; }
+pass() { echo "CHECK $name PASS $*${read_files:+; read $read_files}"; exit 0; }
+fail() { echo "CHECK $name FAIL $*${read_files:+; read $read_files}"; exit 1; }
 
 # Sources
 mkdir -p "$work"
@@ -18,10 +20,11 @@ if [ "$1" = rtl ]; then
 else
   [ $# -eq 2 ] || fail "- wrong arguments"
   for odb in "$1" "$2"; do [ -f "$odb" ] || fail "- not built ($odb)"; done
+  read_files="$(stamp "$1"), $(stamp "$2")"
   rm -f "$work/wmu_top.v" "$work/wmu_bank.v"
-  ODB=$1 NETLIST=$work/wmu_top.v openroad -no_splash -exit -threads 4 scripts/checks/write_netlist.tcl \
+  ODB=$1 NETLIST=$work/wmu_top.v openroad -no_splash -exit -threads 2 scripts/checks/write_netlist.tcl \
     > "$work/netlist.log" 2>&1 || fail "- no netlist from $1, see $work/netlist.log"
-  ODB=$2 NETLIST=$work/wmu_bank.v openroad -no_splash -exit -threads 4 scripts/checks/write_netlist.tcl \
+  ODB=$2 NETLIST=$work/wmu_bank.v openroad -no_splash -exit -threads 2 scripts/checks/write_netlist.tcl \
     >> "$work/netlist.log" 2>&1 || fail "- no netlist from $2, see $work/netlist.log"
   files="$work/wmu_top.v $work/wmu_bank.v"
 fi

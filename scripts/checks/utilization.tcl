@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-if {$core_area <= 0 || $cells == 0} { fail - "empty core or no standard cells in $::env(ODB)" }
+if {$core_area <= 0 || $cells == 0} { fail - "empty core or no standard cells in $::database" }
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set figure [format "%.1f%% (%.0f um2 in %d cells + %.0f um2 in %d macros, core %.0f um2, target %.0f +/- %.0f)" \

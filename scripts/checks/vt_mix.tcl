@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
     incr flop_count
   }
 }
-if {$cell_count == 0} { fail - "no standard cells in $::env(ODB)" }
-if {$flop_count == 0} { fail - "no flops in $::env(ODB)" }
+if {$cell_count == 0} { fail - "no standard cells in $::database" }
+if {$flop_count == 0} { fail - "no flops in $::database" }
 
 set buffers {}
 set buffer_count 0

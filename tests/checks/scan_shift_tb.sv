@@ -70,22 +70,24 @@ module scan_shift_tb;
     start = 1'b1;
   end
 
-  // Each phase samples its chains and moves their inputs on just before its falling edge
+  // Each phase drives its chains just after its rising edge and samples them just before the next
+  // one. A chain clocked on any other phase then delivers its pattern one cycle early.
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase
     initial begin
       wait (start);
       #(phase * PHASE_STEP);
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         phase_clk[phase] = 1'b1;
+        #0.1;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (PHASES[2*chain +: 2] == phase) scan_in[chain] = stimulus[cycle + 1][chain];
+        end
+        #(SHIFT_PERIOD / 2 - 0.1) phase_clk[phase] = 1'b0;
         #(SHIFT_PERIOD / 2 - 0.1);
         for (int chain = 0; chain < CHAINS; chain++) begin
-          if (PHASES[2*chain +: 2] == phase) begin
-            observed[cycle][chain] = scan_out[chain];
-            scan_in[chain] = stimulus[cycle + 1][chain];
-          end
+          if (PHASES[2*chain +: 2] == phase) observed[cycle][chain] = scan_out[chain];
         end
-        #0.1 phase_clk[phase] = 1'b0;
-        #(SHIFT_PERIOD / 2);
+        #0.1;
       end
       finished++;
     end

@@ -1,0 +1,141 @@
+# Flat layout in sta, one mode and one corner a session, with the constraints that sign-off reads
+source [file join [file dirname [info script]] common.tcl]
+
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "top"}]
+foreach variable {MODE CORNER} {
+  if {![info exists ::env($variable)]} { fail - "$variable not set" }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+if {$corner ni {slow fast}} { fail - "unknown corner $corner" }
+if {$level ni {top bank}} { fail - "unknown level $level" }
+set kit_corner [dict get {slow SS fast FF} $corner]
+set banks [expr {$level eq "top" ? {u_bank_w0 u_bank_w1 u_bank_w2 u_bank_w3 u_bank_e0 u_bank_e1 u_bank_e2 u_bank_e3} : {}}]
+set sdc_files [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/wmu_$level/$mode.sdc"}]
+foreach sdc $sdc_files {
+  if {![file exists $sdc]} { fail - "no constraints $sdc" }
+}
+
+proc setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+# Netlist and parasitics of one level. NAME_NETLIST and NAME_SPEF name them outright; otherwise the
+# newest final netlist among the sign-off run, the hand-off views and the flow is read, and its own
+# parasitics must lie beside it.
+proc level_files {name candidates} {
+  if {[setting ${name}_NETLIST] ne ""} {
+    set chosen [list [setting ${name}_NETLIST] [setting ${name}_SPEF]]
+  } else {
+    set chosen {}
+    set newest 0
+    foreach {netlist spef} $candidates {
+      if {![file exists $netlist]} continue
+      # A netlist written in the last minute may still be open in the tool that writes it
+      if {[clock seconds] - [file mtime $netlist] < 60} continue
+      if {[file mtime $netlist] > $newest} {
+        set newest [file mtime $netlist]
+        set chosen [list $netlist $spef]
+      }
+    }
+    if {![llength $chosen]} {
+      fail - "not built (no final netlist of the [string tolower $name]: [join [dict keys $candidates] {, }])"
+    }
+  }
+  lassign $chosen netlist spef
+  if {$netlist eq "" || ![file exists $netlist]} { fail - "not built ($netlist)" }
+  if {$spef eq "" || ![file exists $spef]} { fail - "no parasitics for $netlist (${spef})" }
+  foreach file [list $netlist $spef] {
+    lappend ::read_files "$file ([clock format [file mtime $file] -format {%H:%M} -gmt 1])"
+  }
+  return $chosen
+}
+
+set top_out [setting TOP_OUT]
+set top_results [setting TOP_RESULTS]
+set bank_out [setting BANK_OUT]
+set bank_views [setting BANK_VIEWS]
+set bank_results [setting BANK_RESULTS]
+set bank_candidates [list $bank_out/layout/final.v $bank_out/parasitics/$kit_corner.spef \
+  $bank_views/wmu_bank.v $bank_views/wmu_bank_$corner.spef]
+foreach folder $bank_results { lappend bank_candidates $folder/6_final.v $folder/6_final.spef }
+lassign [level_files BANK $bank_candidates] bank_netlist bank_spef
+if {$level eq "top"} {
+  set top_candidates [list $top_out/layout/final.v $top_out/parasitics/$kit_corner.spef]
+  foreach folder $top_results { lappend top_candidates $folder/6_final.v $folder/6_final.spef }
+  lassign [level_files TOP $top_candidates] top_netlist top_spef
+}
+
+# Libraries of the corner
+set lib_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7/lib/NLDM
+set libs {}
+foreach flavour {LVT RVT SLVT} {
+  foreach {group date} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122} {
+    lappend libs $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_$date.lib.gz
+  }
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib
+}
+lappend libs $lib_dir/fakeregfile_128x64.lib
+foreach lib $libs {
+  if {[catch {read_liberty $lib} message]} { fail - "cannot read $lib: $message" }
+}
+
+# Design
+if {[catch {
+  read_verilog $bank_netlist
+  if {$level eq "top"} {
+    read_verilog $top_netlist
+  }
+  link_design wmu_$level
+} message]} { fail - "cannot link wmu_$level: $message" }
+foreach instance $banks {
+  if {[get_cells -quiet $instance] eq ""} { fail - "no partition $instance in $top_netlist" }
+}
+
+# Parasitics come before the SDC, whose port budgets follow the propagated clock arrival
+if {[catch {
+  if {$level eq "top"} {
+    read_spef $top_spef
+    foreach instance $banks { read_spef -path $instance $bank_spef }
+  } else {
+    read_spef $bank_spef
+  }
+} message]} { fail - "cannot read parasitics: $message" }
+
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  if {[catch {read_sdc $sdc} message]} { fail - "cannot read $sdc: $message" }
+}
+set_propagated_clock [all_clocks]
+
+# The top's SDC knows no macros, so the banks' register files get here the derate that the bank's
+# SDC gives them, because they have only a typical view.
+if {$level eq "top"} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+}
+
+# Every loaded net must carry parasitics. Drivers with nothing to drive, such as the tree
+# builder's dummy loads, have no wire to extract.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} { fail - "no parasitic annotation report" }
+set unannotated 0
+set listed 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set listed 1
+  } elseif {[regexp {^Found} $line]} {
+    set listed 0
+  } elseif {$listed && [string trim $line] ne ""} {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} { set pin [get_ports -quiet [string trim $line]] }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
+  }
+}
+puts "[regexp -inline {Found \d+ unannotated drivers} $annotation], $unannotated of them on loaded nets"
+if {$unannotated > 0} { fail - "$unannotated loaded nets without parasitics" }
