@@ -39,6 +39,19 @@ ci-top-function:
 ci-model-test:
 	PYTHONDONTWRITEBYTECODE=1 /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model
 
-# The top is not placed in CI: its early sign-off reads the synthesized netlist.
-ci-top-synth-early: top-synth
-	signoff run signoff/wmu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(CI_OUT)/top-early
+# The top is not placed in CI: its early sign-off reads the synthesized netlist, against early views
+# of the bank that CI has just placed (placement estimates), which stay in CI's own folder.
+CI_BANK_VIEWS := $(CI_OUT)/views/wmu_bank
+ci-top-synth-early: bank-place
+	@rm -rf $(CI_BANK_VIEWS) && mkdir -p $(CI_BANK_VIEWS)
+	@set -e; macros=$$($(BANK_ORFS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p'); \
+	for pair in slow:WC fast:BC typical:TC; do \
+	  corner=$${pair%%:*}; libs=$$($(BANK_ORFS) print-$${pair##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z]*_NLDM_LIB_FILES: //p'); \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $$macros" VIEW_PARASITICS=placement BANK_ODB=$(BANK_PLACED) \
+	    VIEWS_DIR=$(CI_BANK_VIEWS) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_splash -exit -threads 4 flow/wmu_bank/views.tcl > $(CI_BANK_VIEWS)/$$corner.log 2>&1 || \
+	    { tail -20 $(CI_BANK_VIEWS)/$$corner.log; exit 1; }; \
+	  grep -q 'cell ("wmu_bank")' $(CI_BANK_VIEWS)/wmu_bank_$$corner.lib; \
+	done
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	signoff run signoff/wmu_top.toml -D bank_views=$(CI_BANK_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(CI_OUT)/top-early

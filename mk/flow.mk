@@ -20,8 +20,10 @@ BANK_PLACE_INPUTS = $(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/2_floorplan.
 BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc flow/wmu_bank/cts.mk flow/wmu_bank/layers.tcl \
   flow/wmu_bank/cts_pre.tcl flow/wmu_bank/cts_post.tcl constraints/wmu_bank/flow.sdc constraints/wmu_bank/common.sdc
 BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc flow/wmu_bank/route.mk
-BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.sdc
-BANK_FINAL_INPUTS = $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.sdc
+BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.sdc flow/wmu_bank/route.mk
+BANK_FINAL_INPUTS = $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.sdc flow/wmu_bank/final_timing.tcl
+BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb flow/wmu_bank/eco.tcl flow/wmu_bank/final_timing.tcl \
+  constraints/wmu_bank/func.sdc constraints/wmu_bank/common.sdc
 
 # A stage runs again only when the content of its inputs has changed.
 # $(1) stage, $(2) inputs, $(3) output, $(4) ORFS targets, $(5) a command after them
@@ -63,35 +65,44 @@ bank-route: bank-grt
 bank-final: bank-route
 	$(call bank_stage,final,$(BANK_FINAL_INPUTS),$(BANK_RESULTS)/6_final.gds,do-finish do-gds)
 
-# Timing ECO on the routed database, written as 7_eco.odb
+# Timing ECO on the routed database. It writes the eco variant's 6_1_fill.odb, from which the
+# stock final report and GDS steps make that variant's 6_final.odb and 6_final.gds.
+BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/wmu_bank/eco
 bank-eco: bank-final
-	$(call bank_stage,eco,$(BANK_RESULTS)/6_final.odb flow/wmu_bank/eco.tcl,$(BANK_RESULTS)/7_eco.odb,run RUN_SCRIPT=$(CURDIR)/flow/wmu_bank/eco.tcl RUN_LOG_NAME_STEM=7_eco,test $(BANK_RESULTS)/7_eco.odb -nt $(BANK_RESULTS)/6_final.odb)
+	$(call bank_stage,eco,$(BANK_ECO_INPUTS),$(BANK_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/wmu_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco,cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc && $(BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
-# Hand-off views for the top from the final database: abstract, GDS, netlist, parasitics and
-# constraints, and a timing view per corner, each written in a session of its own.
+# Hand-off views for the top: abstract, GDS, netlist, constraints, and parasitics and a timing view
+# for each corner, each corner written in a session of its own. Nothing else writes this folder.
+# BANK_HANDOFF_VARIANT names the database that is handed off, base or eco.
+BANK_HANDOFF_VARIANT := base
+BANK_HANDOFF_RESULTS := $(BANK_WORK)/results/asap7/wmu_bank/$(BANK_HANDOFF_VARIANT)
 BANK_VIEWS_DIR := build/views/wmu_bank
-bank-handoff: bank-final
+bank-handoff: $(if $(filter eco,$(BANK_HANDOFF_VARIANT)),bank-eco,bank-final)
 	@rm -rf $(BANK_VIEWS_DIR)/new && mkdir -p $(BANK_VIEWS_DIR)/new
-	@set -e; macros=$$($(BANK_ORFS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p'); \
+	@set -e; start=$$(date +%s); \
+	macros=$$($(BANK_ORFS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p'); \
 	rules=$$($(BANK_ORFS) print-RCX_RULES | sed -n 's/^RCX_RULES: //p'); \
 	for pair in slow:WC fast:BC typical:TC; do \
 	  corner=$${pair%%:*}; libs=$$($(BANK_ORFS) print-$${pair##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z]*_NLDM_LIB_FILES: //p'); \
 	  test -n "$$libs" -a -n "$$macros" || { echo "bank-handoff: no Liberty files for $$corner"; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $$macros" RCX_RULES=$$rules BANK_ODB=$(BANK_RESULTS)/6_final.odb \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $$macros" RCX_RULES=$$rules BANK_ODB=$(BANK_HANDOFF_RESULTS)/6_final.odb \
 	    VIEWS_DIR=$(BANK_VIEWS_DIR)/new PROJECT_DIR=$(CURDIR) \
 	    openroad -no_splash -exit -threads 6 flow/wmu_bank/views.tcl > $(BANK_VIEWS_DIR)/new/$$corner.log 2>&1 || \
 	    { tail -20 $(BANK_VIEWS_DIR)/new/$$corner.log; exit 1; }; \
 	  grep -q 'cell ("wmu_bank")' $(BANK_VIEWS_DIR)/new/wmu_bank_$$corner.lib || { echo "bank-handoff: no cell in the $$corner view"; exit 1; }; \
+	  grep -q '^\*D_NET' $(BANK_VIEWS_DIR)/new/wmu_bank_$$corner.spef || { echo "bank-handoff: no nets in the $$corner parasitics"; exit 1; }; \
 	done; \
-	grep -q '^END wmu_bank' $(BANK_VIEWS_DIR)/new/wmu_bank.lef || { echo "bank-handoff: abstract incomplete"; exit 1; }
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS_DIR)/new/wmu_bank.gds
-	cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS_DIR)/new/wmu_bank.v
-	cp $(BANK_RESULTS)/6_final.spef $(BANK_VIEWS_DIR)/new/wmu_bank.spef
-	cp $(BANK_RESULTS)/6_final.sdc $(BANK_VIEWS_DIR)/new/wmu_bank.sdc
-	echo "$(BANK_RESULTS)/6_final.odb $$(date -r $(BANK_RESULTS)/6_final.odb '+%F %T')" > $(BANK_VIEWS_DIR)/new/source.txt
-	@# The finished set replaces the old one at once, so a reader never sees half of it.
+	grep -q '^END wmu_bank' $(BANK_VIEWS_DIR)/new/wmu_bank.lef || { echo "bank-handoff: abstract incomplete"; exit 1; }; \
+	cp $(BANK_HANDOFF_RESULTS)/6_final.gds $(BANK_VIEWS_DIR)/new/wmu_bank.gds; \
+	cp $(BANK_HANDOFF_RESULTS)/6_final.v $(BANK_VIEWS_DIR)/new/wmu_bank.v; \
+	cp $(BANK_HANDOFF_RESULTS)/6_final.sdc $(BANK_VIEWS_DIR)/new/wmu_bank.sdc; \
+	echo "$(BANK_HANDOFF_RESULTS)/6_final.odb $$(date -r $(BANK_HANDOFF_RESULTS)/6_final.odb '+%F %T')" > $(BANK_VIEWS_DIR)/new/source.txt; \
+	echo "handoff: $$(( $$(date +%s) - start )) s" | tee -a $(BANK_WORK)/stage_times.txt
+	@# The finished set replaces the old one at once, so a reader never sees half of it. The database
+	@# copy that earlier views kept beside them is dropped.
+	rm -f $(BANK_VIEWS_DIR)/source.odb
 	mv -f $(BANK_VIEWS_DIR)/new/* $(BANK_VIEWS_DIR)/ && rmdir $(BANK_VIEWS_DIR)/new
-	@echo "bank-handoff: views of $(BANK_RESULTS)/6_final.odb in $(BANK_VIEWS_DIR)"
+	@echo "bank-handoff: views of $(BANK_HANDOFF_RESULTS)/6_final.odb in $(BANK_VIEWS_DIR)"
 
 # Floorplan and scan targets on the placed bank, and the flow constraints as the flow read them
 BANK_LOGS := $(BANK_WORK)/logs/asap7/wmu_bank/base

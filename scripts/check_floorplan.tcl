@@ -5,7 +5,7 @@
 
 set utilization_target 53.0
 set utilization_tolerance 2.0
-set placement_growth 5.4
+set placement_growth 3.1
 set halo_x 1.0
 set halo_y 0.5
 set spine_prefixes {clk rst_n in_ rsp_ wb_ idle mbist_ scan_ test_mode}
@@ -28,7 +28,7 @@ set core [$block getCoreArea]
 
 # Utilization: cells, taps and macros over the core, as sign-off measures it on the final database.
 # A database without a clock tree has neither the tree nor the hold buffers, so it is held to the
-# target less the growth from placement to global route that run 006 measured.
+# target less the growth from placement to global route that run 009 measured.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used_area 0
 set macros {}

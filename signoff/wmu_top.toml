@@ -6,6 +6,8 @@ patience = 4
 
 [vars]
 variant = "peak"
+# CI points this at early views of its placed bank
+bank_views = "build/views/wmu_bank"
 
 [files]
 synth = "build/flow_top/results/asap7/wmu_top/base/1_2_yosys.v"
@@ -18,9 +20,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "wmu_bank"
-lef = "build/views/wmu_bank/wmu_bank.lef"
-gds = "build/views/wmu_bank/wmu_bank.gds"
-lib = { slow = "build/views/wmu_bank/wmu_bank_slow.lib", fast = "build/views/wmu_bank/wmu_bank_fast.lib", typical = "build/views/wmu_bank/wmu_bank_typical.lib" }
+lef = "$bank_views/wmu_bank.lef"
+gds = "$bank_views/wmu_bank.gds"
+lib = { slow = "$bank_views/wmu_bank_slow.lib", fast = "$bank_views/wmu_bank_fast.lib", typical = "$bank_views/wmu_bank_typical.lib" }
 
 # Modes
 [[mode]]

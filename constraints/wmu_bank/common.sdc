@@ -21,11 +21,15 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The top drives requests, ready, reset and MBIST start from its own registers, so these inputs
+# keep at least a clock-to-output at FF outside the bank.
+set top_clock_to_output 20
+
 # Requests and snoops
 # The dispatcher's select crosses the spine in the same cycle, so the bank keeps only the last 233 ps.
 set request_ports [get_ports {in_valid in_snoop in_op* in_aop* in_quarter* in_addr* in_id* in_data* in_mask*}]
 set_input_delay {*}$outside -max 600 $request_ports
-set_input_delay {*}$outside -min 0 $request_ports
+set_input_delay {*}$outside -min $top_clock_to_output $request_ports
 
 # Credits
 # A credit is used by the dispatcher in the cycle it arrives, so its register sits at the pin.
@@ -41,7 +45,7 @@ set_output_delay {*}$outside -min 0 $offer_ports
 # Ready is the top's arbiter grant, which answers the bank's registered valid in the same cycle.
 set ready_ports [get_ports {rsp_ready wb_ready}]
 set_input_delay {*}$outside -max 400 $ready_ports
-set_input_delay {*}$outside -min 0 $ready_ports
+set_input_delay {*}$outside -min $top_clock_to_output $ready_ports
 
 # Fill bus
 set_input_delay {*}$outside -max 420 [get_ports l2f_in*]
@@ -52,7 +56,7 @@ set_output_delay {*}$outside -min 0 [get_ports l2f_out*]
 # Reset and MBIST
 set control_ports [get_ports {rst_n mbist_start}]
 set_input_delay {*}$outside -max 300 $control_ports
-set_input_delay {*}$outside -min 0 $control_ports
+set_input_delay {*}$outside -min $top_clock_to_output $control_ports
 
 set status_ports [get_ports {mbist_done mbist_fail*}]
 set_output_delay {*}$outside -max 650 $status_ports

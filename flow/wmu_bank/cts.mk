@@ -1,5 +1,7 @@
-# Clock tree from LVT buffers
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Clock tree
+# One LVT BUFx12 throughout, with clock wires estimated on M5 (layers.tcl). Run 006 reached the
+# registers at 291 ps at SS with BUFx4, BUFx8 and BUFx12 mixed.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # The macros' clock pins leave the tree builder's macro tree and join their launching registers'
 # leaf nets after it, so that their 55 ps hold is met without buffers.
@@ -11,5 +13,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/cts_post.tcl
 export BANK_SDC = $(SDC_FILE)
 
-# Hold inside a block reads a few ps worse in flat timing than alone
-export HOLD_SLACK_MARGIN = 6
+# Hold margin in ps. At 6 ps, run 006 put 8.9% of the cell area into hold buffers. Note that flat
+# timing can read hold inside a block 4 to 6 ps worse than the block alone, more than this margin.
+export HOLD_SLACK_MARGIN = 2

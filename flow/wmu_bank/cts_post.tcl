@@ -113,19 +113,20 @@ cd $here
 set_propagated_clock [all_clocks]
 
 # Setup and hold repair at both corners
-# Hold repair may use the HB delay cells, which the platform bars with every *xp* cell. They give
-# two to three times a BUFx2's delay for its area, which keeps the hold buffers under 8% of the
-# cell area. Setup repair runs first, so that it never picks them. The resizer keeps the buffer
-# list from its first use and leaves delay cells out of it, so the list is rebuilt unpruned.
+# Hold repair may use HB1xp67, which the platform bars with every *xp* cell. It gives about 10 ps
+# at FF for 0.058 um2, close to the usual miss. With HB2 and HB4 free as well, run 006 took HB4 for
+# nearly every fix and overshot. Setup repair runs first, so that it never picks the delay cell.
+# The resizer keeps the buffer list from its first use and leaves delay cells out of it, so the
+# list is rebuilt unpruned.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 set_opt_config -disable_buffer_pruning true
 repair_timing_helper -hold
 set_opt_config -disable_buffer_pruning false
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,27 +1,41 @@
-# Timing ECO on the routed bank: repair on extracted parasitics, then only the touched nets are routed again
+# Timing ECO on the routed bank, written as the eco variant's 6_1_fill.odb
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/../base/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+
+# Functional-mode constraints against the built tree
+# The flow constraints leave scan_en free and time it at 833 ps, which sign-off never does, so the
+# ECO repairs against the functional mode instead. The routed database's own SDC is not read
+# first: its port delays carry reference pins, and OpenSTA crashes some time after such a delay
+# is replaced.
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(PROJECT_DIR)
+read_sdc constraints/wmu_bank/func.sdc
+cd $here
+set_propagated_clock [all_clocks]
 
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco_before.spef
+write_spef $::env(RESULTS_DIR)/6_eco_before.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before.spef
 }
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
-# Pins and places of every net, to find the ones that repair touches
+# Pins and places of every net, to find the nets that repair touches
 proc net_signatures {block} {
   set signatures {}
   foreach net [$block getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -31,32 +45,62 @@ proc net_signatures {block} {
 remove_fillers
 global_route -start_incremental
 set before [net_signatures $block]
-set old_cells {}
-foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "PLACED"} { lappend old_cells $inst } }
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# Setup, then hold with the one delay cell that the clock-tree stage also frees
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
+set_opt_config -disable_buffer_pruning true
 repair_timing_helper -hold
+set_opt_config -disable_buffer_pruning false
+set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 
 # Only new and resized cells move in legalization
-foreach inst $old_cells { $inst setPlacementStatus LOCKED }
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
-foreach inst $old_cells { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
 
 set after [net_signatures $block]
 set touched {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
 }
-puts "eco.tcl: [llength $touched] nets touched"
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco.tcl: $added cells added, [llength $touched] nets touched"
+
+proc unroute {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 
 # Incremental route of the touched nets
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+# On a routed block, detailed_route can stop with DRT-1231 (a pin without an access point) on a net
+# that repair did not touch. That net loses its wires as well, and the route runs again.
+unroute $block $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {[llength $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message]} break
+    if {$attempt >= 3 || ![regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name]} { error $message }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error $message }
+    set iterm [$inst findITerm $pin_name]
+    puts "eco.tcl: detailed route stopped at $inst_name/$pin_name, which is unrouted and routed again"
+    global_route -start_incremental
+    unroute $block [list [[$iterm getNet] getName]]
+    global_route -end_incremental
+  }
 }
 
 # Fill and supplies
@@ -64,17 +108,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/7_eco.sdc
-write_def $::env(RESULTS_DIR)/7_eco.def
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/7_eco.v
-
-# Timing after the ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

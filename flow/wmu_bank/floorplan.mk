@@ -1,8 +1,9 @@
 # Outline
-# Core 125.388 x 130.68 um = 16,386 um2, sized so that the final database reads 53% (derivation in
-# the run 005 record). It sits 1.08 um inside the die, so that the grid's straps stop short of the pins.
-export DIE_AREA = 0 0 127.548 132.84
-export CORE_AREA = 1.08 1.08 126.468 131.76
+# Core 127.818 x 133.11 um = 17,014 um2 (2,367 sites by 493 rows), sized so that the routed bank
+# reads 53% (derivation in the run 009 record). It sits 1.08 um inside the die, so that the grid's
+# straps stop short of the pins.
+export DIE_AREA = 0 0 129.978 135.27
+export CORE_AREA = 1.08 1.08 128.898 134.19
 
 # Pins come from the footprint hook, so ORFS's pin placer leaves them where pins.tcl put them.
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl

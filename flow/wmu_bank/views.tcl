@@ -8,8 +8,17 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_sdc $::env(PROJECT_DIR)/constraints/wmu_bank/views.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The SPEF joins the hand-off set, and reading it back gives the timer the same parasitics. Early
+# views of a placed bank, which only CI writes, take placement estimates instead.
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "placement"} {
+  source $::env(PROJECT_DIR)/flow/wmu_bank/layers.tcl
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/wmu_bank_$corner.spef
+  read_spef $out/wmu_bank_$corner.spef
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name wmu_bank_$corner -cell_name wmu_bank $out/wmu_bank_$corner.lib
