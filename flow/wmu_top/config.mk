@@ -24,5 +24,19 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 833.3
 
+# Corners
+# Repair sees the slow and the fast corner, each with the bank's own timing view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/wmu_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/wmu_bank_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layers.tcl
+
+# Stage reports
+# Once the tree is built, the input delays refer to a pin behind the clock controllers, and the
+# stock reports' report_checks -from does not end there.
+export SKIP_REPORT_METRICS = 1
+
 include $(TOP_FLOW)/floorplan.mk
 include $(TOP_FLOW)/place.mk
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk

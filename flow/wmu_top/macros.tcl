@@ -5,6 +5,15 @@ set block [ord::get_db_block]
 set master [[ord::get_db] findMaster wmu_bank]
 if {$master eq "NULL"} { error "macros.tcl: no wmu_bank master" }
 
+# The die must be the one that plan.tcl derives from this bank
+set plan [top::current_layout]
+set die [$block getDieArea]
+foreach {key value} [list die_width [$die xMax] die_height [$die yMax]] {
+  if {abs([ord::dbu_to_microns $value] - [dict get $plan $key]) > 0.0005} {
+    error "macros.tcl: $key is [ord::dbu_to_microns $value] um, the bank in the database needs [dict get $plan $key] um"
+  }
+}
+
 set placed 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $master} continue
@@ -52,5 +61,3 @@ foreach inst [$block getInsts] {
 }
 if {$off} { error "macros.tcl: $off bank pins lie off their tracks" }
 puts "macros.tcl: $placed banks placed, every pin on its track"
-
-source $::env(PROJECT_DIR)/flow/wmu_top/regions.tcl

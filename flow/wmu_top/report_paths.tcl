@@ -1,7 +1,14 @@
 # Worst setup paths of the top by interface, against the bank views. Runs through ORFS's run target.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ODB)] [file tail $::env(SDC)]
-estimate_parasitics -placement
+
+# Ideal clocks and placement estimates until the tree is built, then propagated clocks, and the
+# global route's own parasitics once it has run
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -$parasitics
 set out $::env(OUT)
 
 set classes [list \
@@ -20,17 +27,19 @@ set classes [list \
 
 set table [open $out/path_interfaces.txt w]
 close [open $out/path_interfaces_worst.txt w]
-puts $table [format "%-34s %10s %10s" class worst_ps failing]
+puts $table [format "%-34s %10s %10s %10s" class worst_ps failing hold_ps]
 foreach {name selection} $classes {
   set worst [find_timing_paths -path_delay max -sort_by_slack {*}$selection]
   if {![llength $worst]} {
-    puts $table [format "%-34s %10s %10s" $name - -]
+    puts $table [format "%-34s %10s %10s %10s" $name - - -]
     continue
   }
   # Each search frees the paths of the one before, so the slack is read first.
   set slack [get_property [lindex $worst 0] slack]
   set failing [llength [find_timing_paths -path_delay max {*}$selection -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-  puts $table [format "%-34s %10.1f %10d" $name $slack $failing]
+  set hold [find_timing_paths -path_delay min -sort_by_slack {*}$selection]
+  set hold [expr {[llength $hold] ? [format %.1f [get_property [lindex $hold 0] slack]] : "-"}]
+  puts $table [format "%-34s %10.1f %10d %10s" $name $slack $failing $hold]
   set paths [open $out/path_interfaces_worst.txt a]
   puts $paths "=== $name"
   close $paths

@@ -1,0 +1,203 @@
+# Bank clock offsets, then hold repair against the built tree
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+# Hook scripts are sourced inside a procedure, so what the procedures below share is global.
+set ::banks {u_bank_w0 u_bank_w1 u_bank_w2 u_bank_w3 u_bank_e0 u_bank_e1 u_bank_e2 u_bank_e3}
+set delay_master BUFx8_ASAP7_75t_L
+set stage_delay 21.8
+
+# Bank insertion delay per corner, midway between the view's min and max clock tree paths of a rising edge
+proc bank_insertion {corner} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[file tail $lib] ne "wmu_bank_$corner.lib"} continue
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach side {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+      if {![regexp $pattern $text -> value]} {
+        error "cts_post.tcl: no $side clock tree path in $lib"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  error "cts_post.tcl: no wmu_bank view for the $corner corner"
+}
+
+# Mean arrival at the top's registers and the arrival at each bank clk pin, in ps, as a dict per corner
+proc clock_offsets {} {
+  # Clock nets of an ideal clock get no wire parasitics, so the clocks are propagated first.
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set result {}
+  foreach corner {slow fast} {
+    dict set result $corner top [expr {1e12 * [dict get $means $corner]}]
+    dict set result $corner insertion [bank_insertion $corner]
+  }
+  foreach bank $::banks {
+    set vertex [lindex [[sta::find_pin $bank/clk] vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+      dict set result $corner $bank [expr {1e12 * $time}]
+    }
+  }
+  return $result
+}
+
+# How late each bank's registers are against the top's, in ps at one corner
+proc lateness {offsets corner bank} {
+  set values [dict get $offsets $corner]
+  return [expr {[dict get $values $bank] + [dict get $values insertion] - [dict get $values top]}]
+}
+
+proc report_offsets {offsets title} {
+  puts "cts_post.tcl: $title"
+  foreach corner {slow fast} {
+    set line [format "  %-4s top registers %6.1f ps, bank insertion %6.1f ps, bank registers late by" $corner \
+      [dict get $offsets $corner top] [dict get $offsets $corner insertion]]
+    foreach bank $::banks { append line [format " %s %+.1f" [string range $bank 7 end] [lateness $offsets $corner $bank]] }
+    puts $line
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
+
+# Clock sinks below a net: register and macro clock pins, found through buffers and clock cells
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output NULL
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} { set output $other }
+    }
+    if {$output eq "NULL" || [[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    } else {
+      lappend found {*}[sinks_below [$output getNet]]
+    }
+  }
+  return $found
+}
+
+# Banks below a delay buffer of the tree builder, or nothing when a register of the top is below it
+# too. Reset registers of the bank branches do not count.
+proc banks_below {inst} {
+  set found {}
+  foreach sink [sinks_below [[$inst findITerm Y] getNet]] {
+    set name [[$sink getInst] getName]
+    if {[string match u_rst_sync.* $name]} continue
+    if {$name ni $::banks} { return {} }
+    if {$name ni $found} { lappend found $name }
+  }
+  return $found
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The tree builder's own latency balancing already counts the insertion delay of the bank views.
+# Banks that it leaves more than half a buffer stage off are trimmed in whole BUFx8 stages (about
+# 22 ps at SS): late banks first lose delay buffers that feed only late banks, then the top branch
+# is delayed at its root for what is left, and early banks get a chain at their clk pin.
+set offsets [clock_offsets]
+report_offsets $offsets "after the tree builder"
+set steps {}
+foreach bank $::banks { dict set steps $bank [expr {round([lateness $offsets slow $bank] / $stage_delay)}] }
+
+set removed 0
+foreach bank $::banks {
+  set net [[[$block findInst $bank] findITerm clk] getNet]
+  while {[dict get $steps $bank] > 0 && $net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+    if {$input eq "NULL"} break
+    set next [$input getNet]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set below [banks_below $inst]
+      if {[llength $below] && [tcl::mathfunc::min {*}[lmap other $below { dict get $steps $other }]] > 0} {
+        remove_buffer $inst
+        incr removed
+        foreach other $below { dict incr steps $other -1 }
+      }
+    }
+    set net $next
+  }
+}
+
+set root_delay [tcl::mathfunc::max 0 {*}[dict values $steps]]
+if {$root_delay} {
+  foreach inst [$block getInsts] {
+    if {![string match *u_clk_ctl_top.u_merge [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $root_delay} {incr i} {
+      insert_buffer -buffer_cell $delay_master -net [[[$inst findITerm Y] getNet] getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdelay_top_$i -net_name clkdelay_top_net_$i
+    }
+  }
+  foreach bank $::banks { dict incr steps $bank -$root_delay }
+}
+
+set added 0
+foreach bank $::banks {
+  set box [[[$block findInst $bank] findITerm clk] getBBox]
+  for {set i 0} {$i < -[dict get $steps $bank]} {incr i} {
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $bank/clk] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clkdelay_${bank}_$i -net_name clkdelay_${bank}_net_$i
+    incr added
+  }
+}
+if {$removed || $root_delay || $added} {
+  set offsets [clock_offsets]
+  report_offsets $offsets "after $removed delay buffers removed, $root_delay added at the top root and $added at the banks"
+}
+
+detailed_placement
+global_connect
+
+# Constraints against the built tree
+# The port budgets count from the mean clock arrival, which exists only now. SDC_FILE is unset by
+# this stage, so the path comes under its own name.
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(PROJECT_DIR)
+read_sdc $::env(TOP_SDC)
+cd $here
+set_propagated_clock [all_clocks]
+
+# Hold repair at both corners
+# Setup is not repaired here. On the run 008 placement and on the run 010 netlist, setup repair
+# after the tree stalled within its first few hundred moves on interface paths that only an RTL
+# change shortens (runs 012 and 016). The ECO step repairs setup on extracted parasitics.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper -hold
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_offsets [clock_offsets] "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,88 @@
+# Timing ECO on the routed top, written as the eco variant's 6_1_fill.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/../base/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Constraints against the built tree
+# The routed database's own SDC is not read first, because its port delays carry reference pins
+# and OpenSTA crashes some time after such a delay is replaced.
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(PROJECT_DIR)
+read_sdc $::env(TOP_SDC)
+cd $here
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Pins and places of every net, to find the nets that repair touches
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+global_route -start_incremental
+set before [net_signatures $block]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+
+set after [net_signatures $block]
+set touched {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
+}
+puts "eco.tcl: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $touched] nets touched"
+
+# Incremental route of the touched nets
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {[llength $touched]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

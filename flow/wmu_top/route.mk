@@ -1,0 +1,22 @@
+# Global route
+# No repair here: the tree stage repairs setup and hold on placement estimates, and the ECO step
+# repairs both again on extracted parasitics, which are closer to sign-off's.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+
+# Detailed route and fill
+export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+
+# Final report
+# The platform gives M8 and M9 no resistance, and the grid analysis of the final report stops on
+# them (PSM-0021). final_pre.tcl sets them from the extraction rules, and final_post.tcl reads
+# the parasitics once for each corner, which the stock report does not.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
+
+# GDS
+# The banks come in from the bank's own GDS. Until the bank is routed there is none, and the bank
+# cell stays empty along with the register files inside it, which the kit ships without layout.
+BANK_GDS := $(wildcard $(BANK_VIEWS)/wmu_bank.gds)
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = $(if $(BANK_GDS),fake.*,wmu_bank|fake.*)
