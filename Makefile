@@ -6,11 +6,26 @@ include $(sort $(wildcard mk/*.mk))
 
 # Furthest stages that the flow scripts reach today
 .PHONY: all signoff
-all: bank-grt top-place
+all: bank-handoff top-final
 
-# The whole sign-off: both levels to GDS, the signoff command and the project's own checks.
-# The top has no routing stage yet, so this target stops there with a failure.
-signoff: bank-final bank-handoff
-	signoff run signoff/wmu_bank.toml -j 8 --out build/signoff/wmu_bank-peak
-	signoff run signoff/wmu_bank.toml -D variant=shift -j 8 --out build/signoff/wmu_bank-shift
-	@echo "signoff: the top has no routing stage yet"; exit 1
+# The whole sign-off: both levels to GDS with their views, the signoff command on each level, the
+# shift-workload IR variant of each, and the project's own checks. The main runs record their figures in
+# runs/signoff.csv (--record). Every step runs even when one before it failed, and the target fails
+# if any did.
+SIGNOFF_OUT := build/signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/steps.txt
+	@$(call signoff_step,bank flow,$(MAKE) -j1 --no-print-directory bank-handoff)
+	@$(call signoff_step,bank sign-off,signoff run signoff/wmu_bank.toml --record -j 8 --out $(SIGNOFF_OUT)/wmu_bank-peak)
+	@$(call signoff_step,bank shift IR,signoff run signoff/wmu_bank.toml -D variant=shift --only power$(comma)ir -j 8 --out $(SIGNOFF_OUT)/wmu_bank-shift)
+	@$(call signoff_step,top flow,$(MAKE) -j1 --no-print-directory top-final)
+	@$(call signoff_step,top sign-off,signoff run signoff/wmu_top.toml --record -j 8 --out $(SIGNOFF_OUT)/wmu_top-peak)
+	@$(call signoff_step,top shift IR,signoff run signoff/wmu_top.toml -D variant=shift --only power$(comma)ir -j 8 --out $(SIGNOFF_OUT)/wmu_top-shift)
+	@$(call signoff_step,own checks,$(MAKE) -j1 --no-print-directory checks)
+	@cat $(SIGNOFF_OUT)/steps.txt; ! grep -q ' fail$$' $(SIGNOFF_OUT)/steps.txt
+
+comma := ,
+# $(1) step name, $(2) command; a signoff verdict of OPEN or PARTIAL exits 0, FAIL exits 1
+define signoff_step
+	if $(2); then echo "$(1): pass" >> $(SIGNOFF_OUT)/steps.txt; else echo "$(1): fail" >> $(SIGNOFF_OUT)/steps.txt; fi
+endef

@@ -606,6 +606,7 @@ The last two are caught at the bank level, by ``test=models`` (a lone snoop into
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is not frozen yet, because the top's placed timing still calls for RTL changes (the queue pops, the configuration hold and the result and writeback grants).
 Until it is, the cell counts, the outlines and the chain lengths above are planning estimates.
-At freeze the outline from the first synthesis joins the specification's limits, and CI starts to run coverage.
+CI runs line and branch coverage at both levels already.
+At freeze the outline from the first synthesis joins the specification's limits.

@@ -53,5 +53,5 @@ ci-top-synth-early: bank-place
 	    { tail -20 $(CI_BANK_VIEWS)/$$corner.log; exit 1; }; \
 	  grep -q 'cell ("wmu_bank")' $(CI_BANK_VIEWS)/wmu_bank_$$corner.lib; \
 	done
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	$(TOP_ORFS) BANK_VIEWS=$(CURDIR)/$(CI_BANK_VIEWS) do-yosys-canonicalize do-yosys
 	signoff run signoff/wmu_top.toml -D bank_views=$(CI_BANK_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(CI_OUT)/top-early

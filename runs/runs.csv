@@ -6,3 +6,11 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 005,wmu_bank,clock tree with repair,-183.8,-860,5.4,,,5941,005-bank-first-clock-tree.rst
 006,wmu_bank,global route with repair (detailed route stopped after its first pass),-177.2,-981,3.0,0,,5998,006-bank-global-route.rst
 007,wmu_top,placement with setup repair,-432.7,-1771446,16.2,0,,10166,007-top-first-placement.rst
+008,wmu_top,placement with setup repair (bank clock-tree abstract),-278.6,-534000,15.0,,,11970,008-top-placement-with-repair.rst
+009,wmu_bank,global route with repair (new RTL; BUFx12 tree; HB1 hold repair),-12.7,-171,-1.8,0,,5821,009-bank-clock-tree-and-hold-repair.rst
+010,wmu_top,placement with setup repair (registered link ports),-262.6,-362543,0.1,,,12310,010-top-placement-registered-ports.rst
+011,wmu_bank,detailed route and GDS (hand-off views; no ECO),-50.1,-3937,-2.4,,0,5821,011-bank-detailed-route.rst
+012,wmu_top,clock tree on the run 008 placement (before repair; stopped in setup repair),-582.2,-975662,-117.5,,,,012-top-clock-tree-on-run-008.rst
+014,wmu_top,placement with setup repair (preplaced registers; experiment),-361.1,-300242,0.0,,,12808,014-top-preplaced-registers.rst
+016,wmu_top,clock tree with hold repair; global route stopped with overflow,-419.1,-671940,-131.5,66698,,14255,016-top-clock-tree-and-global-route.rst
+018,wmu_top,placement with setup repair (routed bank views),-197.1,-323806,0.1,,,12866,018-top-placement-on-routed-bank-views.rst
