@@ -14,3 +14,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 014,wmu_top,placement with setup repair (preplaced registers; experiment),-361.1,-300242,0.0,,,12808,014-top-preplaced-registers.rst
 016,wmu_top,clock tree with hold repair; global route stopped with overflow,-419.1,-671940,-131.5,66698,,14255,016-top-clock-tree-and-global-route.rst
 018,wmu_top,placement with setup repair (routed bank views),-197.1,-323806,0.1,,,12866,018-top-placement-on-routed-bank-views.rst
+019,wmu_bank,whole sign-off of the run 011 database (verdict FAIL),-50.1,-4096,-2.4,,0,5821,019-bank-sign-off.rst

@@ -14,7 +14,9 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 ## Status
 
 The design is **not signed off**.
-The bank partition is routed to GDS with its hand-off views, and its whole `signoff run` is in progress.
+The bank partition is routed to GDS with its hand-off views.
+Its whole `signoff run` of this session (commit 32857a8, verdict FAIL) passed lock, placement, grid, design, size, structure, equiv, crossings, macros, coverage, power, parasitics, corners, bench, rtl, gatesim, mutants, exceptions, clocks, constrained, sdc and goals, and found nothing in LVS, routing and DRC (it reported those three as failures only because the pending list of that moment still held rows for them, since removed).
+It missed slack (setup -50.1 ps at SS, hold -2.4 ps at FF), electrical (slew up to 0.371 ns against 0.32 ns) and IR drop (0.83% against 0.4%), and record, because the run was made without `--record`.
 The top has been placed and taken through its clock tree, but its global route does not clear along the spine and its timing is far from met, so the top has no GDS and no whole sign-off.
 What is known to miss stands in `signoff/pending` with its figure.
 
@@ -50,7 +52,7 @@ The figures below come from the runs named in the last column. The RTL is that o
 | top cells of its own | 36,000 | 41,176 at synthesis (15,376 flops) | runs 010, 018 |
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.1% | CI (`make ci`) |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI |
-| core clock 1.2 GHz at SS, bank | slack not negative | -50.1 ps routed (flow constraints) | run 011 |
+| core clock 1.2 GHz at SS, bank | slack not negative | -50.1 ps routed (flow constraints and sign-off alike) | run 011, bank sign-off |
 | core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -197.1 ps placed (routed bank views), -419 ps after the clock tree (run 010 placement) | runs 018, 016 |
 | hold at FF | not negative | bank -2.4 ps on scan inputs (routed); top -131 ps after its clock tree | runs 011, 016 |
 | partition utilization | 53% | 51.3% | run 011, own check |
@@ -58,9 +60,9 @@ The figures below come from the runs named in the last column. The RTL is that o
 | hold buffers | under 8% of cell area | bank 3.76% (routed), top 5.84% (clock tree) | own check |
 | routing | clean | bank: no router violations; top: global route overflows | runs 011, 016 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
-| static IR drop | 0.4% bank, 2.0% top | not yet read | |
+| static IR drop | 0.4% bank, 2.0% top | bank 0.83% (VDD) and 0.73% (VSS), functional peak; top not routed | bank sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
-| DRC, LVS | clean | bank LVS passes (metal traced to pins); bank DRC not yet read; top not routed | bank sign-off |
+| DRC, LVS | clean | bank passes both (LVS traces metal to pins, as the kit has no LVS deck); top not routed | bank sign-off |
 
 ## Use
 
