@@ -22,6 +22,8 @@
     "rtl/wmu_link_rx.sv",
     "rtl/wmu_hash.sv",
     "rtl/wmu_cfg.sv",
+    "rtl/wmu_dispatch_bank.sv",
+    "rtl/wmu_dispatch_pop.sv",
     "rtl/wmu_dispatch.sv",
     "rtl/wmu_bank_port.sv",
     "rtl/wmu_snp_rx.sv",

@@ -1,7 +1,8 @@
 // Hash select and bank remap table, and the sequence that applies a configuration packet.
 // A packet at a link head stops request dispatch from both links until the banks are idle and
 // nothing is in flight in the top. It then applies and is popped. Snoops stop only for the apply
-// cycle and the one after it, in which the queue heads take their bank selects again.
+// cycle and the one after it, in which the queue heads take their bank selects again. The holds
+// leave as next-state values, and every dispatch slice and pop copy registers its own.
 module wmu_cfg
   import wmu_pkg::*;
 (
@@ -25,8 +26,8 @@ module wmu_cfg
   // Configuration in force
   output logic                    hash_select,
   output logic [BANKS*BANK_W-1:0] remap,
-  output logic                    hold_requests,
-  output logic                    hold_snoops
+  output logic                    hold_requests_next,
+  output logic                    hold_snoops_next
 );
 
   typedef enum logic [1:0] {
@@ -36,7 +37,11 @@ module wmu_cfg
     SETTLE
   } state_t;
 
+  // Left in its own encoding. Yosys would recode it and keep the old register beside the new
+  // one, because the next state leaves the module.
+  (* fsm_encoding = "none" *)
   state_t                  state;
+  state_t                  state_next;
   logic                    source;
   logic                    empty;
   logic                    new_hash;
@@ -44,39 +49,47 @@ module wmu_cfg
   logic [BANKS*BANK_W-1:0] new_remap;
 
   // Sequence
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (head_config != 2'b00) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (empty) begin
+          state_next = APPLY;
+        end
+      end
+      APPLY: begin
+        state_next = SETTLE;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       source <= 1'b0;
       empty <= 1'b0;
     end else begin
+      state <= state_next;
       // A request sent in the cycle the packet was taken shows in the credit counters one
       // cycle later, so emptiness is sampled only once the wait has begun.
       empty <= (state == WAIT) & (&bank_idle) & credits_full & results_empty & writebacks_empty;
-      case (state)
-        IDLE: begin
-          if (head_config != 2'b00) begin
-            state <= WAIT;
-            source <= ~head_config[0];
-          end
-        end
-        WAIT: begin
-          if (empty) begin
-            state <= APPLY;
-          end
-        end
-        APPLY: begin
-          state <= SETTLE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      if (state == IDLE && head_config != 2'b00) begin
+        source <= ~head_config[0];
+      end
     end
   end
 
-  assign hold_requests = state != IDLE;
-  assign hold_snoops = (state == APPLY) | (state == SETTLE);
+  // Every dispatch slice and pop copy resets its own hold registers in the same cycle as state
+  assign hold_requests_next = state_next != IDLE;
+  assign hold_snoops_next = (state_next == APPLY) | (state_next == SETTLE);
   assign config_pop = {(state == APPLY) & source, (state == APPLY) & ~source};
 
   // Remap table of the packet, or the table in force when no bank is enabled

@@ -1,14 +1,14 @@
 // Dispatcher. Each cycle it sends the snoop head and the two request heads to their banks where
 // credits allow, with at most one input per bank, a snoop ahead of a request for the same bank,
-// and the links taking turns when both want one bank. The decision for a bank uses only that
-// bank's credit pulses and registers, and each bank keeps its own counters and link priority,
-// so the logic of a bank can sit beside its input pins. A credit pulse can be spent in the cycle
-// it arrives.
+// and the links taking turns when both want one bank. Each bank's slice keeps that bank's
+// counters, link priority, hold and reset registers, so it can sit beside the bank's input pins.
+// The queue pops come from two copies of the same state beside the queues, and the assertions
+// at the end, proved by induction, hold them equal to the slices.
 module wmu_dispatch
   import wmu_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             core_rst_n,
 
   // Queue head targets
   input  logic [BANKS-1:0] request_target_0,
@@ -18,8 +18,8 @@ module wmu_dispatch
   output logic             snoop_pop,
 
   // Configuration sequence
-  input  logic             hold_requests,
-  input  logic             hold_snoops,
+  input  logic             hold_requests_next,
+  input  logic             hold_snoops_next,
   output logic             credits_full,
 
   // Banks
@@ -30,61 +30,118 @@ module wmu_dispatch
   output logic [BANKS-1:0] select_snoop
 );
 
-  localparam logic [1:0] REQUEST_CREDITS = 2'(INGRESS_DEPTH);
-  localparam logic [1:0] SNOOP_CREDITS = 2'(SNOOP_DEPTH);
-
   logic [BANKS-1:0] bank_full;
 
+  // Bank slices
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic       want_0;
-    logic       want_1;
-    logic       want_snoop;
-    logic       request_open;
-    logic       contested;
-    logic       link_1_first;
-    logic [1:0] request_count;
-    logic [1:0] snoop_count;
+    logic rst_n;
+    logic hold_requests;
+    logic hold_snoops;
 
-    // Grants
-    assign want_0 = request_target_0[bank] & ~hold_requests;
-    assign want_1 = request_target_1[bank] & ~hold_requests;
-    assign want_snoop = snoop_target[bank] & ~hold_snoops;
-
-    assign select_snoop[bank] = want_snoop & ((snoop_count != 2'd0) | bank_snp_credit[bank]);
-    assign request_open = ((request_count != 2'd0) | bank_req_credit[bank]) & ~select_snoop[bank];
-    assign select_request_0[bank] = want_0 & request_open & (~want_1 | ~link_1_first);
-    assign select_request_1[bank] = want_1 & request_open & (~want_0 | link_1_first);
-    assign contested = want_0 & want_1 & request_open;
-
-    // Link priority turns over after every contested grant
+    // Each slice has its own reset and hold registers, kept apart from synthesis. They load
+    // the same values as the top's reset register and the configuration state.
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        link_1_first <= 1'b0;
-      end else if (contested) begin
-        link_1_first <= ~link_1_first;
-      end
+      rst_n <= core_rst_n;
     end
 
-    // Credit counters, empty until the bank finishes its sweep
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        request_count <= '0;
-        snoop_count <= '0;
+        hold_requests <= 1'b0;
+        hold_snoops <= 1'b0;
       end else begin
-        request_count <= request_count
-                         + {1'b0, bank_req_credit[bank]}
-                         - {1'b0, select_request_0[bank] | select_request_1[bank]};
-        snoop_count <= snoop_count
-                       + {1'b0, bank_snp_credit[bank]}
-                       - {1'b0, select_snoop[bank]};
+        hold_requests <= hold_requests_next;
+        hold_snoops <= hold_snoops_next;
       end
     end
 
-    assign bank_full[bank] = (request_count == REQUEST_CREDITS) & (snoop_count == SNOOP_CREDITS);
+    wmu_dispatch_bank u_decision (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .hold_requests   (hold_requests),
+      .hold_snoops     (hold_snoops),
+      .request_target_0(request_target_0[bank]),
+      .request_target_1(request_target_1[bank]),
+      .snoop_target    (snoop_target[bank]),
+      .request_credit  (bank_req_credit[bank]),
+      .snoop_credit    (bank_snp_credit[bank]),
+      .select_request_0(select_request_0[bank]),
+      .select_request_1(select_request_1[bank]),
+      .select_snoop    (select_snoop[bank]),
+      .full            (bank_full[bank])
+    );
   end
 
-  assign request_pop = {|select_request_1, |select_request_0};
-  assign snoop_pop = |select_snoop;
   assign credits_full = &bank_full;
+
+  // Pop copies
+  wmu_dispatch_pop #(
+    .REQUESTS(1'b1)
+  ) u_request_pop (
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .hold_requests_next(hold_requests_next),
+    .hold_snoops_next  (hold_snoops_next),
+    .request_target_0  (request_target_0),
+    .request_target_1  (request_target_1),
+    .snoop_target      (snoop_target),
+    .bank_req_credit   (bank_req_credit),
+    .bank_snp_credit   (bank_snp_credit),
+    .request_pop       (request_pop),
+    .snoop_pop         ()
+  );
+
+  wmu_dispatch_pop #(
+    .REQUESTS(1'b0)
+  ) u_snoop_pop (
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .hold_requests_next(1'b0),
+    .hold_snoops_next  (hold_snoops_next),
+    .request_target_0  ('0),
+    .request_target_1  ('0),
+    .snoop_target      (snoop_target),
+    .bank_req_credit   ('0),
+    .bank_snp_credit   (bank_snp_credit),
+    .request_pop       (),
+    .snoop_pop         (snoop_pop)
+  );
+
+`ifdef WMU_DISPATCH_PROOF
+  // Copies against slices, from the first reset on. Every register of a copy must equal the
+  // slice's, and each pop the OR of the slices' selects.
+  logic [BANKS-1:0] slice_armed;
+  logic             proof_armed;
+
+  assign proof_armed = u_request_pop.rst_n & u_snoop_pop.rst_n & (&slice_armed);
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_proof
+    assign slice_armed[bank] = g_bank[bank].rst_n;
+
+    always_comb begin
+      if (proof_armed) begin
+        assert (u_request_pop.hold_requests == g_bank[bank].hold_requests);
+        assert (u_request_pop.hold_snoops == g_bank[bank].hold_snoops);
+        assert (u_snoop_pop.hold_snoops == g_bank[bank].hold_snoops);
+        assert (u_request_pop.g_bank[bank].u_decision.g_requests.request_count
+                == g_bank[bank].u_decision.g_requests.request_count);
+        assert (u_request_pop.g_bank[bank].u_decision.g_requests.link_1_first
+                == g_bank[bank].u_decision.g_requests.link_1_first);
+        assert (u_request_pop.g_bank[bank].u_decision.snoop_count
+                == g_bank[bank].u_decision.snoop_count);
+        assert (u_snoop_pop.g_bank[bank].u_decision.snoop_count
+                == g_bank[bank].u_decision.snoop_count);
+      end
+    end
+  end
+
+  always_comb begin
+    if (proof_armed) begin
+      assert (request_pop == {|select_request_1, |select_request_0});
+      assert (snoop_pop == |select_snoop);
+    end
+  end
+`endif
 
 endmodule

@@ -9,6 +9,7 @@ module wmu_rst_sync
 
   input  logic             top_clk,
   input  logic [BANKS-1:0] bank_clk,
+  output logic             core_rst_n,
   output logic             top_rst_n,
   output logic [BANKS-1:0] bank_rst_n,
 
@@ -17,7 +18,6 @@ module wmu_rst_sync
 
   logic       first_stage;
   logic       released;
-  logic       core_rst_n;
   logic [1:0] start_count;
 
   // Assert at once, release on clk
@@ -35,7 +35,10 @@ module wmu_rst_sync
   assign core_rst_n = test_mode ? rst_n : released;
 
   // One register per partition on its own branch, one for the top. Two banks of a phase group
-  // share a clock net, so the partition registers are kept apart from synthesis.
+  // share a clock net, so the partition registers are kept apart from synthesis. The dispatch
+  // slices load their own reset registers from core_rst_n on the top's branch, so the top's
+  // register is kept as well.
+  (* keep *)
   always_ff @(posedge top_clk) begin
     top_rst_n <= core_rst_n;
   end

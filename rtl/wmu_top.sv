@@ -97,6 +97,7 @@ module wmu_top
   logic                                top_clk;
   logic [3:0]                          group_clk;
   logic [BANKS-1:0]                    bank_clk;
+  logic                                core_rst_n;
   logic                                top_rst_n;
   logic [BANKS-1:0]                    bank_rst_n;
   logic                                link_enable;
@@ -105,8 +106,8 @@ module wmu_top
   // Configuration
   logic                                hash_select;
   logic [BANKS*BANK_W-1:0]             remap;
-  logic                                hold_requests;
-  logic                                hold_snoops;
+  logic                                hold_requests_next;
+  logic                                hold_snoops_next;
   logic [1:0]                          config_pop;
   logic                                credits_full;
   logic                                results_empty;
@@ -221,6 +222,7 @@ module wmu_top
     .test_mode  (test_mode),
     .top_clk    (top_clk),
     .bank_clk   (bank_clk),
+    .core_rst_n (core_rst_n),
     .top_rst_n  (top_rst_n),
     .bank_rst_n (bank_rst_n),
     .link_enable(link_enable)
@@ -310,41 +312,41 @@ module wmu_top
 
   // Configuration
   wmu_cfg u_cfg (
-    .clk             (top_clk),
-    .rst_n           (top_rst_n),
-    .head_config     (head_config),
-    .head_hash_0     (head_data[0][CFG_HASH_BIT]),
-    .head_enable_0   (head_data[0][CFG_ENABLE_LSB +: BANKS]),
-    .head_hash_1     (head_data[1][CFG_HASH_BIT]),
-    .head_enable_1   (head_data[1][CFG_ENABLE_LSB +: BANKS]),
-    .config_pop      (config_pop),
-    .bank_idle       (bank_idle),
-    .credits_full    (credits_full),
-    .results_empty   (results_empty),
-    .writebacks_empty(writebacks_empty),
-    .hash_select     (hash_select),
-    .remap           (remap),
-    .hold_requests   (hold_requests),
-    .hold_snoops     (hold_snoops)
+    .clk               (top_clk),
+    .rst_n             (top_rst_n),
+    .head_config       (head_config),
+    .head_hash_0       (head_data[0][CFG_HASH_BIT]),
+    .head_enable_0     (head_data[0][CFG_ENABLE_LSB +: BANKS]),
+    .head_hash_1       (head_data[1][CFG_HASH_BIT]),
+    .head_enable_1     (head_data[1][CFG_ENABLE_LSB +: BANKS]),
+    .config_pop        (config_pop),
+    .bank_idle         (bank_idle),
+    .credits_full      (credits_full),
+    .results_empty     (results_empty),
+    .writebacks_empty  (writebacks_empty),
+    .hash_select       (hash_select),
+    .remap             (remap),
+    .hold_requests_next(hold_requests_next),
+    .hold_snoops_next  (hold_snoops_next)
   );
 
   // Dispatch
   wmu_dispatch u_dispatch (
-    .clk             (top_clk),
-    .rst_n           (top_rst_n),
-    .request_target_0(head_target[0]),
-    .request_target_1(head_target[1]),
-    .snoop_target    (snoop_target),
-    .request_pop     (request_pop),
-    .snoop_pop       (snoop_pop),
-    .hold_requests   (hold_requests),
-    .hold_snoops     (hold_snoops),
-    .credits_full    (credits_full),
-    .bank_req_credit (bank_req_credit),
-    .bank_snp_credit (bank_snp_credit),
-    .select_request_0(select_request_0),
-    .select_request_1(select_request_1),
-    .select_snoop    (select_snoop)
+    .clk               (top_clk),
+    .core_rst_n        (core_rst_n),
+    .request_target_0  (head_target[0]),
+    .request_target_1  (head_target[1]),
+    .snoop_target      (snoop_target),
+    .request_pop       (request_pop),
+    .snoop_pop         (snoop_pop),
+    .hold_requests_next(hold_requests_next),
+    .hold_snoops_next  (hold_snoops_next),
+    .credits_full      (credits_full),
+    .bank_req_credit   (bank_req_credit),
+    .bank_snp_credit   (bank_snp_credit),
+    .select_request_0  (select_request_0),
+    .select_request_1  (select_request_1),
+    .select_snoop      (select_snoop)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_port
