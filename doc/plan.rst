@@ -347,6 +347,11 @@ Two thirds would take 4,080 tracks, or a 112 um spine.
 The missing 440 M7 tracks come from M7 over a strip of about 14 um on the spine side of each partition, which is free because the partitions stop at M6.
 The top's global route without overflow is the check.
 
+The first full top (run 016) did not meet this budget.
+Counted from pin positions after the clock tree, up to 3,950 nets crossed one cut of a 100 um spine, against 3,377 M5 and M7 tracks clear of the straps.
+The densest cuts lie where each half's writeback arbiter gathers the 571-bit outputs of its four banks, which the table above counts only once.
+The spine is therefore 140 um wide, which adds about 1,300 tracks and puts the densest cut near 85% of them.
+
 =======================  ============  ============  ==========================================
 top edge                 pins          layers        tracks in 100 um (two thirds)
 =======================  ============  ============  ==========================================

@@ -1,6 +1,6 @@
 # Top level: the top's flow to GDS on the bank's hand-off views, its ECO, reports and early sign-off
 FLOW_HOME ?= /opt/orfs/flow
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 # Bank views
 # The top reads only what bank-handoff writes. BANK_HANDOFF= on the command line builds the top on
@@ -26,15 +26,15 @@ TOP_SYNTH_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC_INPUTS) $(BANK_VIEWS)/wm
   $(BANK_VIEWS)/wmu_bank_fast.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc flow/wmu_top/floorplan.mk flow/wmu_top/plan.tcl \
   flow/wmu_top/pins.tcl flow/wmu_top/macros.tcl flow/wmu_top/pdn.tcl flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/wmu_top/place.mk flow/wmu_top/layers.tcl \
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/wmu_top/place.mk flow/wmu_top/layers.tcl flow/wmu_top/preplace.tcl \
   flow/wmu_top/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/wmu_top/cts.mk flow/wmu_top/cts_post.tcl
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/wmu_top/route.mk
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/wmu_top/route.mk flow/wmu_top/grt_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 # The bank GDS is found when the stage runs, after bank-handoff has written it.
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/wmu_top/final_pre.tcl flow/wmu_top/final_post.tcl \
   $(wildcard $(BANK_VIEWS)/wmu_bank.gds)
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/wmu_top/eco.tcl
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/common/eco.tcl flow/common/port_buffers.tcl $(TOP_SDC_INPUTS)
 
 # A stage runs again only when the content of its inputs has changed, and every stage's time is
 # logged. $(1) stage, $(2) inputs, $(3) output, $(4) ORFS targets, $(5) a command after them
@@ -82,7 +82,7 @@ top-final: top-route
 # Timing ECO on the routed top. It writes the eco variant's 6_1_fill.odb, from which the stock
 # final report and GDS steps make that variant's 6_final.odb and 6_final.gds.
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/wmu_top/eco.tcl RUN_LOG_NAME_STEM=6_eco,cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_top/flow.sdc ECO_PORT_BUFFERS='scan_out*',cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
 # Slow-corner timing by unit and by interface, congestion, the nets across the spine and two pictures
 TOP_REPORT := $(CURDIR)/$(TOP_WORK)/report
@@ -117,6 +117,7 @@ top-report-grt: top-grt
 top-bumps: top-floorplan
 	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=$(TOP_WORK)/power_sources.toml \
 	  openroad -no_splash -exit -threads $(TOP_THREADS) flow/wmu_top/bumps.tcl
+	python3 flow/wmu_top/splice_sources.py $(TOP_WORK)/power_sources.toml signoff/wmu_top_peak.toml signoff/wmu_top_shift.toml
 
 # Early sign-off on the placed top, and in CI on the synthesized netlist, which is ready in minutes
 top-early: top-place

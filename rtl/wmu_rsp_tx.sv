@@ -76,6 +76,8 @@ module wmu_rsp_tx
     logic              filling;
     logic              confirmed;
     logic [LANE_W-1:0] chosen;
+    (* keep *) logic [LANE_W-1:0] north_pair;
+    (* keep *) logic [LANE_W-1:0] south_pair;
     logic              kept;
     logic              kept_next;
     logic              valid;
@@ -102,10 +104,13 @@ module wmu_rsp_tx
     assign confirmed = (captured & offered) != 4'd0;
     assign valid = kept | confirmed;
 
-    assign chosen = ({LANE_W{granted[0]}} & {bank_id[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
-                  | ({LANE_W{granted[1]}} & {bank_id[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
-                  | ({LANE_W{granted[2]}} & {bank_id[BANK_C], bank_seq[BANK_C], bank_data[BANK_C]})
-                  | ({LANE_W{granted[3]}} & {bank_id[BANK_D], bank_seq[BANK_D], bank_data[BANK_D]});
+    // Each row's two banks are merged beside their pins, so that only one lane width crosses
+    // between the rows. The kept nets stop synthesis from folding the four inputs into one mux.
+    assign north_pair = ({LANE_W{granted[0]}} & {bank_id[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
+                      | ({LANE_W{granted[2]}} & {bank_id[BANK_C], bank_seq[BANK_C], bank_data[BANK_C]});
+    assign south_pair = ({LANE_W{granted[1]}} & {bank_id[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
+                      | ({LANE_W{granted[3]}} & {bank_id[BANK_D], bank_seq[BANK_D], bank_data[BANK_D]});
+    assign chosen = north_pair | south_pair;
 
     // Lane register
     wmu_clock_gate u_gate (

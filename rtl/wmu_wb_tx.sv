@@ -115,6 +115,8 @@ module wmu_wb_tx
     logic [3:0]        captured;
     logic              taken;
     logic [FLIT_W-1:0] chosen;
+    (* keep *) logic [FLIT_W-1:0] north_pair;
+    (* keep *) logic [FLIT_W-1:0] south_pair;
     logic              valid;
     logic [FLIT_W-1:0] flit;
     logic              half_clk;
@@ -124,10 +126,13 @@ module wmu_wb_tx
     // Transfer from the granted bank, which always holds a flit
     assign taken = granted != 4'd0;
 
-    assign chosen = ({FLIT_W{granted[0]}} & {bank_nobuf[BANK_A], bank_addr[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
-                  | ({FLIT_W{granted[1]}} & {bank_nobuf[BANK_B], bank_addr[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
-                  | ({FLIT_W{granted[2]}} & {bank_nobuf[BANK_C], bank_addr[BANK_C], bank_seq[BANK_C], bank_data[BANK_C]})
-                  | ({FLIT_W{granted[3]}} & {bank_nobuf[BANK_D], bank_addr[BANK_D], bank_seq[BANK_D], bank_data[BANK_D]});
+    // Each row's two banks are merged beside their pins, so that only one flit width crosses
+    // between the rows. The kept nets stop synthesis from folding the four inputs into one mux.
+    assign north_pair = ({FLIT_W{granted[0]}} & {bank_nobuf[BANK_A], bank_addr[BANK_A], bank_seq[BANK_A], bank_data[BANK_A]})
+                      | ({FLIT_W{granted[2]}} & {bank_nobuf[BANK_C], bank_addr[BANK_C], bank_seq[BANK_C], bank_data[BANK_C]});
+    assign south_pair = ({FLIT_W{granted[1]}} & {bank_nobuf[BANK_B], bank_addr[BANK_B], bank_seq[BANK_B], bank_data[BANK_B]})
+                      | ({FLIT_W{granted[3]}} & {bank_nobuf[BANK_D], bank_addr[BANK_D], bank_seq[BANK_D], bank_data[BANK_D]});
+    assign chosen = north_pair | south_pair;
 
     // Half register
     wmu_clock_gate u_gate (

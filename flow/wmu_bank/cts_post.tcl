@@ -100,6 +100,12 @@ foreach entry $::macro_clock_pins {
     [expr {double($distance) / [$block getDbUnitsPerMicron]}] [expr {[dict exists $leaves [$leaf getName]] ? [dict get $leaves [$leaf getName]] : 0}] \
     [tcl::mathop::+ {*}[dict values $leaves]]]
 }
+
+# Scan chains end on the QN of their last flop, which would drive the port directly.
+# The resizer needs parasitics that match the tree just built.
+source $::env(PROJECT_DIR)/flow/common/port_buffers.tcl
+estimate_parasitics -placement
+buffer_unbuffered_outputs scan_out*
 detailed_placement
 global_connect
 

@@ -1,6 +1,8 @@
 # Global placement, then scan stitching on the placed flops
 # Routability mode is off: on this floorplan it spent 270 s and left the same overflow (run 004).
-export PLACE_DENSITY = 0.60
+# At 0.60 the logic packed to 60% on the spine side, and detailed route took over two hours on
+# Metal2 (run 011).
+export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 4

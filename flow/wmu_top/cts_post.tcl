@@ -112,6 +112,23 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# Capture controller on the capture gates' own clock
+# The tree builder balances u_occ with the registers behind the five clock controllers, about 800 ps
+# after the capture gates that its enable opens (run 016). Its flops feed only those gates, so they
+# go back onto the net of the gates' clock pins.
+set gate_net [[[$block findInst u_clk_ctl_top.u_capture_gate.u_icg] findITerm CLK] getNet]
+set found 0
+foreach inst [$block getInsts] {
+  if {![string match u_occ.* [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} continue
+  incr found
+  if {[$clock getNet] eq $gate_net} continue
+  $clock disconnect
+  $clock connect $gate_net
+}
+if {$found != 5} { error "cts_post.tcl: $found capture controller flops, 5 expected" }
+
 # The tree builder's own latency balancing already counts the insertion delay of the bank views.
 # Banks that it leaves more than half a buffer stage off are trimmed in whole BUFx8 stages (about
 # 22 ps at SS): late banks first lose delay buffers that feed only late banks, then the top branch

@@ -118,11 +118,11 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set north_y [expr {[$core yMax] - $row_height}]
 set south_y [$core yMin]
 set port_groups {
-  {^u_link_rx0\.(port_flit|port_valid|u_credit\.credit)}
-  {^u_link_rx1\.(port_flit|port_valid|u_credit\.credit)}
-  {^u_rsp_tx\.g_lane\[[01]\]\.(port_flit|port_valid)}
-  {^u_snp_rx\.(port_flit|port_valid|u_credit\.credit)}
-  {^u_wb_tx\.(port_flit|wb_valid|snp_cmp_valid)}
+  {^u_link_rx0\.(port_flit|port_valid|port_active|u_credit\.credit)}
+  {^u_link_rx1\.(port_flit|port_valid|port_active|u_credit\.credit)}
+  {^u_rsp_tx\.(g_lane\[[01]\]\.(port_flit|port_valid)|active_seen)}
+  {^u_snp_rx\.(port_flit|port_valid|active_seen|u_credit\.credit)}
+  {^u_wb_tx\.(port_flit|wb_valid|snp_cmp_valid|wb_active_seen|wb_active_out)}
 }
 foreach pattern $port_groups {
   set cells {north {} south {}}
@@ -146,6 +146,10 @@ foreach pattern $port_groups {
   incr count [pack [dict get $cells south] 1]
   puts "preplace.tcl: $count registers of $pattern at their pins"
 }
+
+# The dispatch clusters and the configuration registers below stay with the placer until the
+# queue pops no longer gather the selects of every bank (run 014).
+if {![info exists ::env(PREPLACE_DISPATCH)] || !$::env(PREPLACE_DISPATCH)} { return }
 
 # Dispatch clusters
 # Each bank's dispatch counters and link priority sit in the spine beside its in_valid and credit

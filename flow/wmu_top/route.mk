@@ -2,6 +2,7 @@
 # No repair here: the tree stage repairs setup and hold on placement estimates, and the ECO step
 # repairs both again on extracted parasitics, which are closer to sign-off's.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 
 # Detailed route and fill

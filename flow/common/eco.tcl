@@ -1,4 +1,4 @@
-# Timing ECO on the routed top, written as the eco variant's 6_1_fill.odb
+# Timing ECO on a routed level, written as the eco variant's 6_1_fill.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/../base/6_final.odb
@@ -6,12 +6,13 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 # Constraints against the built tree
-# The routed database's own SDC is not read first, because its port delays carry reference pins
-# and OpenSTA crashes some time after such a delay is replaced.
+# ECO_SDC names them from the project's root. The routed database's own SDC is not read first:
+# its port delays carry reference pins, and OpenSTA crashes some time after such a delay is
+# replaced.
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(PROJECT_DIR)
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(ECO_SDC)
 cd $here
 set_propagated_clock [all_clocks]
 
@@ -46,8 +47,19 @@ set before [net_signatures $block]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# Ports that leave straight from a flop or a partition pin get a buffer (ECO_PORT_BUFFERS).
+source $::env(PROJECT_DIR)/flow/common/port_buffers.tcl
+buffer_unbuffered_outputs $::env(ECO_PORT_BUFFERS)
+
+# Slew on the extracted wires, setup, then hold with the one delay cell that the clock-tree stage
+# also frees
+repair_design
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
+set_opt_config -disable_buffer_pruning true
 repair_timing_helper -hold
+set_opt_config -disable_buffer_pruning false
+set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -67,16 +79,33 @@ set touched {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
 }
-puts "eco.tcl: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $touched] nets touched"
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco.tcl: $added cells added, [llength $touched] nets touched"
+
+proc unroute {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 
 # Incremental route of the touched nets
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+# On a routed block, detailed_route can stop with DRT-1231 (a pin without an access point) on a net
+# that repair did not touch. That net loses its wires as well, and the route runs again.
+unroute $block $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {[llength $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message]} break
+    if {$attempt >= 3 || ![regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name]} { error $message }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error $message }
+    set iterm [$inst findITerm $pin_name]
+    puts "eco.tcl: detailed route stopped at $inst_name/$pin_name, which is unrouted and routed again"
+    global_route -start_incremental
+    unroute $block [list [[$iterm getNet] getName]]
+    global_route -end_incremental
+  }
 }
 
 # Fill and supplies
