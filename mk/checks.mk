@@ -1,5 +1,7 @@
-# Own checks of the targets that sign-off does not measure. Each leaves build/checks/NAME.result.
+# Own checks of the targets that sign-off does not measure. Each leaves CHECKS_OUT/NAME.result.
 CHECKS_RUN := scripts/checks/run_check.sh
+CHECKS_OUT ?= build/checks
+export CHECKS_OUT
 CHECKS_THREADS := 2
 
 # Folders of the flows, from their own make files where they name them
@@ -45,7 +47,7 @@ checks_each = status=0; for name in $(1); do $(MAKE) --no-print-directory check-
 
 checks:
 	@($(call checks_each,$(CHECKS_ALL))) || failed=1; \
-	  echo "checks: $$(cat $(foreach name,$(CHECKS_ALL),build/checks/$(name).result) | grep -c ' PASS ') of $(words $(CHECKS_ALL)) passed"; \
+	  echo "checks: $$(cat $(foreach name,$(CHECKS_ALL),$(CHECKS_OUT)/$(name).result) | grep -c ' PASS ') of $(words $(CHECKS_ALL)) passed"; \
 	  exit $${failed:-0}
 
 check-fourstate:
@@ -140,8 +142,8 @@ check-mbist_flat:
 
 # Bad inputs that each check must reject, and the reason it must give
 CHECKS_CASES := tests/cases/checks
-CHECKS_CASE_NAMES := scan_shift_bank_long_chain scan_shift_top_wrong_phase flat_timing_no_spef port_skew_late_register \
-  hold_buffers_no_database
+CHECKS_CASE_NAMES := scan_shift_bank_long_chain scan_shift_top_wrong_phase flat_timing_no_spef flat_timing_unclocked_register \
+  flat_timing_short_period port_skew_late_register hold_buffers_no_database
 .PHONY: check-cases $(addprefix check-case-,$(CHECKS_CASE_NAMES))
 
 check-cases:
@@ -149,25 +151,38 @@ check-cases:
 
 check-case-scan_shift_bank_long_chain:
 	@$(CHECKS_RUN) case_scan_shift_bank_long_chain 300 scripts/checks/scan_shift.py bank $(CHECKS_CASES)/scan_shift_bank.v \
-	  $(CHECKS_CASES)/scan_shift_bank_long_chain.tsv; grep -q 'arrives after 3 cycles' build/checks/case_scan_shift_bank_long_chain.result
+	  $(CHECKS_CASES)/scan_shift_bank_long_chain.tsv; grep -q 'arrives after 3 cycles' $(CHECKS_OUT)/case_scan_shift_bank_long_chain.result
 
 check-case-scan_shift_top_wrong_phase:
 	@$(CHECKS_RUN) case_scan_shift_top_wrong_phase 300 scripts/checks/scan_shift.py top $(CHECKS_CASES)/scan_shift_top_wrong_phase.v \
 	  $(CHECKS_CASES)/scan_shift_top.tsv $(CHECKS_CASES)/scan_shift_bank.v $(CHECKS_CASES)/scan_shift_bank.tsv; \
-	  grep -q 'chain 24 (phase 0) .* clocked on another phase' build/checks/case_scan_shift_top_wrong_phase.result
+	  grep -q 'chain 24 (phase 0) .* clocked on another phase' $(CHECKS_OUT)/case_scan_shift_top_wrong_phase.result
 
 check-case-flat_timing_no_spef:
 	@LEVEL=bank MODE=func CORNER=slow BANK_NETLIST=$(CHECKS_CASES)/scan_shift_bank.v BANK_SPEF=$(CHECKS_CASES)/none.spef \
 	  $(CHECKS_RUN) case_flat_timing_no_spef 300 sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
-	  grep -q 'no parasitics' build/checks/case_flat_timing_no_spef.result
+	  grep -q 'no parasitics' $(CHECKS_OUT)/case_flat_timing_no_spef.result
+
+# The register behind the clock gate must be timed in shift, and the one on tck must not pass
+check-case-flat_timing_unclocked_register:
+	@LEVEL=bank MODE=shift CORNER=slow BANK_NETLIST=$(CHECKS_CASES)/flat_timing_bank.v BANK_SPEF=$(CHECKS_CASES)/flat_timing_bank.spef \
+	  SDC=$(CHECKS_CASES)/flat_timing_unclocked_register.sdc $(CHECKS_RUN) case_flat_timing_unclocked_register 300 \
+	  sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
+	  grep -q '1 untimed registers, .* untimed registers (first flop2)' $(CHECKS_OUT)/case_flat_timing_unclocked_register.result
+
+check-case-flat_timing_short_period:
+	@LEVEL=bank MODE=func CORNER=slow BANK_NETLIST=$(CHECKS_CASES)/flat_timing_bank.v BANK_SPEF=$(CHECKS_CASES)/flat_timing_bank.spef \
+	  SDC=$(CHECKS_CASES)/flat_timing_short_period.sdc $(CHECKS_RUN) case_flat_timing_short_period 300 \
+	  sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
+	  grep -q 'setup -[0-9.]* ps .* negative slack' $(CHECKS_OUT)/case_flat_timing_short_period.result
 
 # Needs a routed bank with its parasitics
 check-case-port_skew_late_register:
 	@LEVEL=bank MODE=func CORNER=slow $(CHECKS_FLAT_SOURCES) SDC="constraints/wmu_bank/func.sdc $(CHECKS_CASES)/port_skew_late_register.sdc" \
 	  $(CHECKS_RUN) case_port_skew_late_register 900 sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/port_skew.tcl; \
-	  grep -q 'off the mean' build/checks/case_port_skew_late_register.result
+	  grep -q 'off the mean' $(CHECKS_OUT)/case_port_skew_late_register.result
 
 check-case-hold_buffers_no_database:
 	@RESULTS=$(CHECKS_CASES) $(CHECKS_RUN) case_hold_buffers_no_database 300 \
 	  openroad -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/hold_buffers.tcl; \
-	  grep -q 'no complete database' build/checks/case_hold_buffers_no_database.result
+	  grep -q 'no complete database' $(CHECKS_OUT)/case_hold_buffers_no_database.result

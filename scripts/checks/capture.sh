@@ -5,8 +5,9 @@ set -uo pipefail
 source=$1
 bank_netlist=${2:-}
 name=${CHECK_NAME:-capture_top}
-work=build/checks/$name
-models=build/checks/models/asap7_cells.v
+out=${CHECKS_OUT:-build/checks}
+work=$out/$name
+models=$out/models/asap7_cells.v
 
 read_files=""
 stamp() { echo "$1 ($(date -u -r "$1" +%H:%M))"; }

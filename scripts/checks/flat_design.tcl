@@ -108,6 +108,38 @@ foreach sdc $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
+# Clock gates in shift
+# The gates' SE pins are held at 0, where the SDC holds scan_en at 1. At 1, OpenSTA keeps only the
+# gate's conditional falling arc and leaves the registers behind it untimed, while at 0 the clock
+# takes every arc and ENA is checked too, which is the more pessimistic reading. scan_en itself is
+# freed and its other loads keep the SDC's value, because a case against a driven constant crashes OpenSTA.
+if {$mode eq "shift"} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {$scan_enable eq ""} { fail - "no port scan_en" }
+  set gate_pins {}
+  set load_values {}
+  foreach pin [get_fanout -from $scan_enable -flat -trace_arcs all -endpoints_only] {
+    if {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gate_pins $pin
+    } else {
+      lappend load_values $pin [sta::pin_sim_logic_value $pin]
+    }
+  }
+  unset_case_analysis $scan_enable
+
+  set held {0 {} 1 {}}
+  foreach {pin value} $load_values {
+    if {$value in {0 1} && [sta::pin_sim_logic_value $pin] ni {0 1}} { dict lappend held $value $pin }
+  }
+  foreach pin $gate_pins {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} { dict lappend held 0 $pin }
+  }
+  dict for {value pins} $held {
+    if {[llength $pins]} { set_case_analysis $value $pins }
+  }
+  puts "shift: scan_en held on [llength [dict get $held 1]] loads at 1 and [llength [dict get $held 0]] at 0, [llength $gate_pins] of them clock gates"
+}
+
 # The top's SDC knows no macros, so the banks' register files get here the derate that the bank's
 # SDC gives them, because they have only a typical view.
 if {$level eq "top"} {
@@ -131,9 +163,10 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^Found} $line]} {
     set listed 0
   } elseif {$listed && [string trim $line] ne ""} {
-    set pin [get_pins -quiet [string trim $line]]
-    if {$pin eq ""} { set pin [get_ports -quiet [string trim $line]] }
-    set net [get_nets -quiet -of_objects $pin]
+    # get_nets takes no port, but a port's net carries the port's name
+    set driver [string trim $line]
+    set pin [get_pins -quiet $driver]
+    set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $driver]}]
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
   }
 }

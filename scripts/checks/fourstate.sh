@@ -6,8 +6,9 @@ level=$1
 source=$2
 bank_netlist=${3:-}
 name=${CHECK_NAME:-fourstate_${level}}
-work=build/checks/$name
-models=build/checks/models/asap7_cells.v
+out=${CHECKS_OUT:-build/checks}
+work=$out/$name
+models=$out/models/asap7_cells.v
 
 read_files=""
 stamp() { echo "$1 ($(date -u -r "$1" +%H:%M))"; }

@@ -3,8 +3,9 @@
 # Usage: mbist_flat.sh TOP_ODB BANK_ODB (final layouts) or mbist_flat.sh rtl
 set -uo pipefail
 name=${CHECK_NAME:-mbist_flat}
-work=build/checks/$name
-models=build/checks/models/asap7_cells.v
+out=${CHECKS_OUT:-build/checks}
+work=$out/$name
+models=$out/models/asap7_cells.v
 sram_model=${SRAM_MODEL:-tb/models/fakeregfile_128x64.sv}
 
 read_files=""

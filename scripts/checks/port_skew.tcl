@@ -2,8 +2,9 @@
 set check_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "port_skew"}]
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Sign-off holds port registers within 5% of the period or 30 ps of their mean at one level. We
-# take the tighter of the two, so that a pass holds under either reading of the rule.
+# The specification allows port registers 5% of the period from their mean (41.7 ps at 1.2 GHz,
+# 200 ps in shift). We hold them to 30 ps, a margin of our own and the other figure of sign-off's
+# rule for the kit, so that a pass holds under either reading of that rule.
 set share_limit 0.05
 set ps_limit 30.0
 
@@ -26,8 +27,9 @@ proc registers_of {cells} {
   return $found
 }
 
-# Registers behind each bank port and at the top's end of the same paths. The test controls are
-# held by case analysis in every mode timed here, so they carry no port path.
+# Registers behind each bank port and at the top's end of the same paths. The test controls carry
+# no port path, because case analysis holds them in every mode timed here (scan_en at the scan
+# flops in shift).
 set inside {}
 set outside {}
 set parts [expr {[llength $banks] ? $banks : {""}}]

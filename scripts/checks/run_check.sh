@@ -1,11 +1,11 @@
 #!/bin/bash
-# Runs one check under a time limit and leaves exactly one verdict in build/checks/NAME.result.
+# Runs one check under a time limit and leaves exactly one verdict in CHECKS_OUT/NAME.result.
 # Usage: run_check.sh NAME SECONDS COMMAND...
 set -uo pipefail
 name=$1
 limit=$2
 shift 2
-out=build/checks
+out=${CHECKS_OUT:-build/checks}
 result=$out/$name.result
 log=$out/$name.log
 mkdir -p "$out"

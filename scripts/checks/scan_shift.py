@@ -12,8 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from newest_database import newest_database  # noqa: E402
 
 NAME = os.environ.get("CHECK_NAME", f"scan_shift_{sys.argv[1]}")
-WORK = f"build/checks/{NAME}"
-MODELS = "build/checks/models/asap7_cells.v"
+OUT = os.environ.get("CHECKS_OUT", "build/checks")
+WORK = f"{OUT}/{NAME}"
+MODELS = f"{OUT}/models/asap7_cells.v"
 EXTRA_BITS = 256
 BANK_CHAINS = 4
 BANKS = ["w0", "w1", "w2", "w3", "e0", "e1", "e2", "e3"]
