@@ -450,6 +450,16 @@
     wait_cycles(4);
   endtask
 
+  // Netlists prefix and escape the macro names (u_g_macro[2].u_rf.u_macro), so every pattern
+  // starts with a wildcard and must still pick exactly one model
+  task automatic check_pattern(input string pattern);
+    int match_count;
+    match_count = fakeregfile_faults::count_matches(pattern);
+    if (match_count != 1)
+      bench_fail($sformatf("stuck-cell pattern %s matches %0d of %0d SRAM models", pattern, match_count,
+                           fakeregfile_faults::macro_path.size()));
+  endtask
+
   // Stuck cells in the SRAM models: each macro alone, two at once, none, and a march in test mode
   task automatic test_mbist_fault();
     logic [9:0] expected;
@@ -465,6 +475,7 @@
     for (int macro = 0; macro < MACROS; macro++) begin
       word = (macro == 0) ? 0 : (macro == MACROS - 1) ? LINES - 1 : below(LINES);
       bit_index = below(64);
+      check_pattern($sformatf("*g_macro[%0d].*", macro));
       stick_cell($sformatf("*g_macro[%0d].*", macro), word, bit_index, macro % 2);
       $display("macro %0d: word %0d bit %0d stuck at %0d", macro, word, bit_index, macro % 2);
       expected = '0;
@@ -473,6 +484,8 @@
       clear_cells();
     end
 
+    check_pattern("*g_macro[3].*");
+    check_pattern("*g_macro[9].*");
     stick_cell("*g_macro[3].*", below(LINES), below(64), 1'b1);
     stick_cell("*g_macro[9].*", below(LINES), below(64), 1'b0);
     run_march(10'b10_0000_1000);

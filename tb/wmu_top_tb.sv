@@ -41,10 +41,15 @@ module wmu_top_tb;
     request snoop_request;
   endclass
 
-  // Sending end of a link (client or home agent)
+  // Sending end of a link (client or home agent). The far end is up while both it and the WMU
+  // are, and the WMU's side alone is up for one more cycle after the far end goes inactive.
   class sender;
     string name;
     bit up;
+    bit wmu_up;
+    bit active_seen;
+    int late_credits = 0;
+    int credit_pulses = 0;
     bit active_in;
     int credits;
     int announce;
@@ -66,6 +71,9 @@ module wmu_top_tb;
   class sink;
     string name;
     bit up;
+    bit wmu_up;
+    bit active_seen;
+    int late_flits = 0;
     int depth = 4;
     int given;
     int occupied;
@@ -643,10 +651,11 @@ module wmu_top_tb;
   // Sampling, once per cycle at the rising edge of clk
 
   task automatic sink_take(sink s, string what);
-    if (!s.up) begin
+    if (!s.wmu_up) begin
       fail($sformatf("%s sent while its link is down", what));
       return;
     end
+    if (!s.up) s.late_flits++;
     if (s.given == 0) fail($sformatf("%s sent without a credit", what));
     else s.given--;
     s.occupied++;
@@ -658,8 +667,16 @@ module wmu_top_tb;
   task automatic take_credit(sender s, bit pulse);
     request r;
     if (!pulse) return;
-    if (!s.up) begin
+    s.credit_pulses++;
+    if (!s.wmu_up) begin
       fail($sformatf("%s credit returned while the link is down", s.name));
+      return;
+    end
+
+    // The far end has cleared its credits and its flits in flight, so a credit in the last cycle
+    // of the WMU's side is dropped
+    if (!s.up) begin
+      s.late_credits++;
       return;
     end
     s.credits++;
@@ -787,7 +804,13 @@ module wmu_top_tb;
     end
   endtask
 
-  task automatic link_state(sender s, bit next_up);
+  // The WMU's side of a link acts on active_in through its port register, so it sees the far end's
+  // signal one cycle after the far end does
+  task automatic link_state(sender s, bit active_out, bit active_in);
+    bit next_up;
+    s.wmu_up = active_out & s.active_seen;
+    s.active_seen = active_in;
+    next_up = s.wmu_up & active_in;
     if (s.up && !next_up) begin
       s.credits = 0;
       foreach (s.awaiting[i]) if (s.awaiting[i].delivered_cycle < 0) mark_delivered(s.awaiting[i]);
@@ -801,19 +824,22 @@ module wmu_top_tb;
     s.up = next_up;
   endtask
 
-  task automatic sink_state(sink s, bit next_up);
-    if (!next_up) s.given = 0;
-    s.up = next_up;
+  // The WMU drops the credits that it holds only when its own side goes down
+  task automatic sink_state(sink s, bit active_out, bit active_in);
+    s.wmu_up = active_out & s.active_seen;
+    s.active_seen = active_in;
+    if (!s.wmu_up) s.given = 0;
+    s.up = s.wmu_up & active_in;
   endtask
 
   task automatic update_links();
-    link_state(client[0], cl0_active_out & client_active_in[0]);
-    link_state(client[1], cl1_active_out & client_active_in[1]);
-    link_state(snooper, snp_active_out & snp_active_in);
-    sink_state(result_sink[0], rsp_active_out & rsp_active_in);
-    sink_state(result_sink[1], rsp_active_out & rsp_active_in);
-    sink_state(writeback_sink, wb_active_out & wb_active_in);
-    sink_state(completion_sink, snp_active_out & snp_active_in);
+    link_state(client[0], cl0_active_out, client_active_in[0]);
+    link_state(client[1], cl1_active_out, client_active_in[1]);
+    link_state(snooper, snp_active_out, snp_active_in);
+    sink_state(result_sink[0], rsp_active_out, rsp_active_in);
+    sink_state(result_sink[1], rsp_active_out, rsp_active_in);
+    sink_state(writeback_sink, wb_active_out, wb_active_in);
+    sink_state(completion_sink, snp_active_out, snp_active_in);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1446,6 +1472,31 @@ module wmu_top_tb;
                      snooper.first_send_after_up, snooper.first_credit_after_up));
   endtask
 
+  // Far ends go inactive in a cycle right after the WMU sent on their link, so that the last
+  // cycle of the WMU's side is likely to carry a flit or a credit as well
+  localparam int SENT_RESULT = 0;
+  localparam int SENT_WRITEBACK = 1;
+  localparam int SENT_COMPLETION = 2;
+  localparam int SENT_CLIENT1_CREDIT = 3;
+
+  function automatic int sent_count(int link);
+    case (link)
+      SENT_RESULT: return results;
+      SENT_WRITEBACK: return writebacks;
+      SENT_COMPLETION: return completions;
+      default: return client[1].credit_pulses;
+    endcase
+  endfunction
+
+  task automatic wait_for_send(int link);
+    int previous;
+    for (int t = 0; t < 200; t++) begin
+      previous = sent_count(link);
+      wait_cycles(1);
+      if (sent_count(link) != previous) return;
+    end
+  endtask
+
   task automatic set_sinks(int depth, int delay_min, int delay_max);
     result_sink[0].depth = depth;
     result_sink[1].depth = depth;
@@ -1678,19 +1729,39 @@ module wmu_top_tb;
     result_sink[0].withhold = 1'b1;
     result_sink[1].withhold = 1'b1;
     wait_until_cycle(1750);
+
+    // Each far end goes inactive while a backlog drains through wide sinks
+    set_sinks(8, 1, 1);
     result_sink[0].withhold = 1'b0;
     result_sink[1].withhold = 1'b0;
+    wait_cycles(3);
+    wait_for_send(SENT_RESULT);
     rsp_far_active = 1'b0;
     wait_cycles(25);
     rsp_far_active = 1'b1;
+    set_sinks(3, 1, 4);
+    wait_until_cycle(1870);
+    writeback_sink.withhold = 1'b1;
     wait_until_cycle(1900);
+    set_sinks(8, 1, 1);
+    writeback_sink.withhold = 1'b0;
+    wait_cycles(3);
+    wait_for_send(SENT_WRITEBACK);
     wb_far_active = 1'b0;
     wait_cycles(30);
     wb_far_active = 1'b1;
+    set_sinks(3, 1, 4);
+    wait_until_cycle(2020);
+    completion_sink.withhold = 1'b1;
     wait_until_cycle(2050);
+    set_sinks(8, 1, 1);
+    completion_sink.withhold = 1'b0;
+    wait_cycles(3);
+    wait_for_send(SENT_COMPLETION);
     snooper.active_in = 1'b0;
     wait_cycles(30);
     snooper.active_in = 1'b1;
+    set_sinks(3, 1, 4);
     wait_until_cycle(2300);
     drain();
     $display("FIGURE credits_nobuf_completions %0d", nobuf_completions);
@@ -1984,9 +2055,19 @@ module wmu_top_tb;
     // mid-march must still show no fail bit, because they are qualified by done.
     expected = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
+      string pattern;
+      int match_count;
       macro = (2 + 3 * bank) % MACROS;
-      stick_cell($sformatf("*.u_bank_%s%0d.g_macro[%0d].*", (bank < 4) ? "w" : "e", bank % 4, macro),
-                 random_range(0, LINES - 1), random_range(0, 63), bank % 2);
+
+      // Netlists prefix and escape instance names (u_u_bank_w0 at the top, u_g_macro[2].u_rf.u_macro
+      // in a bank netlist), so the pattern leaves the text ahead of each name open
+      pattern = $sformatf("*u_bank_%s%0d.*g_macro[%0d].*", (bank < 4) ? "w" : "e", bank % 4, macro);
+      match_count = fakeregfile_faults::count_matches(pattern);
+      if (match_count != 1)
+        fail($sformatf("stuck-cell pattern %s matches %0d of %0d SRAM models", pattern, match_count,
+                       fakeregfile_faults::macro_path.size()));
+      if (bank == 0) $display("bank 0 stuck cell in %s", fakeregfile_faults::matching_path(pattern));
+      stick_cell(pattern, random_range(0, LINES - 1), random_range(0, 63), bank % 2);
       expected[bank * MACROS + macro] = 1'b1;
     end
     mbist_write(1'b0);
@@ -2106,6 +2187,7 @@ module wmu_top_tb;
     reserved_percent = 10;
     set_snoop_policy(2, 12, 0, 5);
     wait_cycles(300);
+    wait_for_send(SENT_CLIENT1_CREDIT);
     client[1].active_in = 1'b0;
     wait_cycles(20);
     client[1].active_in = 1'b1;
@@ -2486,6 +2568,9 @@ module wmu_top_tb;
              shared_merges, partial_merges, fill_checked);
     $display("active signals rose %0d, %0d, %0d and %0d cycles after the last core reset",
              active_rise[0], active_rise[1], active_rise[2], active_rise[3]);
+    $display("last cycle of a link: %0d result, %0d writeback and %0d completion flits taken, %0d credits dropped",
+             result_sink[0].late_flits + result_sink[1].late_flits, writeback_sink.late_flits,
+             completion_sink.late_flits, client[0].late_credits + client[1].late_credits + snooper.late_credits);
     if (fakeregfile_faults::held_reads != 0 || fakeregfile_faults::held_writes != 0)
       fail($sformatf("%0d SRAM reads and %0d writes while test_mode or scan_en was high",
                      fakeregfile_faults::held_reads, fakeregfile_faults::held_writes));

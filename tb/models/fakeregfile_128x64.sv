@@ -24,6 +24,13 @@ package fakeregfile_faults;
     if (enables_held && !is_write) held_reads++;
   endfunction
 
+  // Every model instance, by its path as plain_path() gives it
+  string       macro_path [$];
+
+  function automatic void add_macro(input string path);
+    macro_path.push_back(path);
+  endfunction
+
   function automatic void stick_cell(input string path, input int word, input int bit_index, input bit value);
     fault_path.push_back(path);
     fault_word.push_back(word);
@@ -79,6 +86,23 @@ package fakeregfile_faults;
     return p == pattern.len();
   endfunction
 
+  // A pattern that matches no macro sticks nothing, so benches count its matches first
+  function automatic int count_matches(input string pattern);
+    int count;
+    count = 0;
+    for (int i = 0; i < macro_path.size(); i++) begin
+      if (path_matches(pattern, macro_path[i])) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic string matching_path(input string pattern);
+    for (int i = 0; i < macro_path.size(); i++) begin
+      if (path_matches(pattern, macro_path[i])) return macro_path[i];
+    end
+    return "";
+  endfunction
+
 endpackage
 
 module fakeregfile_128x64 (
@@ -93,7 +117,7 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
-  import fakeregfile_faults::count_access;
+  import fakeregfile_faults::count_access, fakeregfile_faults::add_macro;
 
   logic [63:0] memory [128];
 
@@ -131,6 +155,7 @@ module fakeregfile_128x64 (
 
   initial begin
     instance_path = fakeregfile_faults::plain_path($sformatf("%m"));
+    add_macro(instance_path);
     load_faults();
   end
 
