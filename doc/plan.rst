@@ -223,12 +223,16 @@ unit                     job
                          bank select on entry, credit return, link activation
 ``wmu_hash``             bank select from the line address by the configured hash, over the enabled banks
 ``wmu_cfg``              hash select and bank enables, applied once every bank is idle and nothing is in flight
-``wmu_dispatch``         at mid-spine: up to two requests per cycle, at most one input per bank, per-bank request (0 to 3)
-                         and snoop (0 to 2) credit counters, order kept within a link, round-robin between links
+``wmu_dispatch``         one slice beside each bank (request 0 to 3 and snoop 0 to 2 credit counters, link priority,
+                         hold and reset registers), and two copies of that state that pop the queues, beside the client
+                         receivers and beside the snoop receiver; up to two requests per cycle, at most one input per bank,
+                         order kept within a link, round-robin between links
 ``wmu_bank_port`` (x8)   3:1 mux from the two request buses and the snoop bus onto one bank's ``in_`` pins
 ``wmu_snp_rx``           snoop link receiver at the south end, six entries, one shared snoop bus up the spine
-``wmu_rsp_tx``           two result lanes, each a 4:1 round-robin over one half (banks 0, 1, 4, 5 and banks 2, 3, 6, 7)
-``wmu_wb_tx``            4:1 round-robin per half, then 2:1 onto the writeback and completion links
+``wmu_rsp_tx``           two result lanes, each a 4:1 round-robin over one half (banks 0, 1, 4, 5 and banks 2, 3, 6, 7),
+                         whose data mux merges each bank row's two banks first
+``wmu_wb_tx``            4:1 round-robin per half, with the same row-first data mux, then 2:1 onto the writeback and
+                         completion links
 ``wmu_tap``              IEEE 1149.1 TAP with IDCODE, BYPASS, ``MBIST_CTRL`` and ``MBIST_STATUS``
 ``wmu_mbist_ctl``        start bit across to ``clk``, done and the 80 fail bits back to ``tck``
 ``wmu_clk_ctl`` (x5)     clock controllers, one per phase group and one for the top's registers
@@ -237,10 +241,11 @@ unit                     job
 =======================  ===================================================================================================
 
 The two request buses run once down the spine from the north-end queue heads, and the snoop bus runs once up from the south end.
-The dispatcher sees only the heads' bank selects and the credits.
-It drives the select of each ``wmu_bank_port`` and pops the queues, and a dispatched flit is written into the bank's buffer at the end of the dispatch cycle with no register between.
+Each bank's slice sees only the heads' bank selects and that bank's credits, and drives the select of its ``wmu_bank_port``.
+A dispatched flit is written into the bank's buffer at the end of the dispatch cycle with no register between.
 A returned bank credit is usable in the cycle it arrives.
-The path from a partition's credit register through the dispatcher to a partition's buffer crosses the spine twice in one cycle and is the top's key timing path.
+The two pop copies see the same head targets and credit pulses and therefore take the same decisions as the slices, which ``make proof-dispatch`` proves.
+A credit pulse thus crosses the spine once, to its slice beside the bank and to each copy, and the path from a partition's credit register to its buffer stays beside the partition.
 
 A snoop goes ahead of a request to the same bank in the same cycle, because the bank's ``in_`` port takes one flit per cycle.
 When a configuration applies, the bank select of every flit still queued in both client receivers and in the snoop receiver is computed again before dispatch resumes.
