@@ -118,10 +118,10 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set north_y [expr {[$core yMax] - $row_height}]
 set south_y [$core yMin]
 set port_groups {
-  {^u_link_rx0\.(port_flit|port_valid|port_active|u_credit\.credit)}
-  {^u_link_rx1\.(port_flit|port_valid|port_active|u_credit\.credit)}
-  {^u_rsp_tx\.(g_lane\[[01]\]\.(port_flit|port_valid)|active_seen)}
-  {^u_snp_rx\.(port_flit|port_valid|active_seen|u_credit\.credit)}
+  {^u_link_rx0\.(port_flit|port_valid|port_active|u_credit\.(credit|active_out))}
+  {^u_link_rx1\.(port_flit|port_valid|port_active|u_credit\.(credit|active_out))}
+  {^u_rsp_tx\.(g_lane\[[01]\]\.(port_flit|port_valid)|active_seen|active_out)}
+  {^u_snp_rx\.(port_flit|port_valid|active_seen|u_credit\.(credit|active_out))}
   {^u_wb_tx\.(port_flit|wb_valid|snp_cmp_valid|wb_active_seen|wb_active_out)}
 }
 foreach pattern $port_groups {
