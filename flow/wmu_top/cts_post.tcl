@@ -115,8 +115,23 @@ proc remove_buffer {inst} {
 # Capture controller on the capture gates' own clock
 # The tree builder balances u_occ with the registers behind the five clock controllers, about 800 ps
 # after the capture gates that its enable opens (run 016). Its flops feed only those gates, so they
-# go back onto the net of the gates' clock pins.
-set gate_net [[[$block findInst u_clk_ctl_top.u_capture_gate.u_icg] findITerm CLK] getNet]
+# go onto the clock net of the latest gate: the enable then keeps its hold at every gate and has
+# most of a cycle of setup to the earliest.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set gate_net NULL
+set gate_arrival 0
+foreach group {g0 g1 g2 g3 top} {
+  set pin u_clk_ctl_$group.u_capture_gate.u_icg/CLK
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set arrival [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::at_vertex $vertex rise] clk]]]
+  puts [format "cts_post.tcl: capture gate %s clocked at %.1f ps" $group [expr {1e12 * $arrival}]]
+  if {$gate_net eq "NULL" || $arrival > $gate_arrival} {
+    set gate_arrival $arrival
+    set gate_net [[[$block findInst u_clk_ctl_$group.u_capture_gate.u_icg] findITerm CLK] getNet]
+  }
+}
 set found 0
 foreach inst [$block getInsts] {
   if {![string match u_occ.* [$inst getName]]} continue

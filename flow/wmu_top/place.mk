@@ -6,10 +6,9 @@ export PLACE_DENSITY = 0.50
 # detailed placement instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
-# Link port registers go under their pins before global placement (preplace.tcl). Without them, the
-# placer left the snoop credit register mid-die, 500 ps of wire from its pin (run 020).
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/preplace.tcl
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/preplace.tcl
+# preplace.tcl puts the link port registers under their pins. It is not used: the stock tree then
+# clocked the snoop port registers at the die's edge about 220 ps after the mean at FF, and hold
+# repair stopped at 20,981 buffers (run 022).
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export TNS_END_PERCENT = 10
