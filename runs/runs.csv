@@ -16,3 +16,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 018,wmu_top,placement with setup repair (routed bank views),-197.1,-323806,0.1,,,12866,018-top-placement-on-routed-bank-views.rst
 019,wmu_bank,whole sign-off of the run 011 database (verdict FAIL),-50.1,-4096,-2.4,,0,5821,019-bank-sign-off.rst
 020,wmu_top,clock tree with hold repair (140 um spine); global route stopped with overflow,-412.2,-887231,-95.8,,,,020-top-wider-spine-clock-tree.rst
+022,wmu_top,clock tree stopped in hold repair (port registers at their pins; RSZ-0060),-447.9,,-274.4,,,,022-top-preplaced-port-registers.rst

@@ -6,6 +6,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 
 # Detailed route and fill
+# The router stops after 20 rounds and leaves what it has not cleared to the routing check, so that
+# the first full pass of the top ends within a working day.
+export DETAILED_ROUTE_END_ITERATION = 20
 export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 
 # Final report
