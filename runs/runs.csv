@@ -17,3 +17,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 019,wmu_bank,whole sign-off of the run 011 database (verdict FAIL),-50.1,-4096,-2.4,,0,5821,019-bank-sign-off.rst
 020,wmu_top,clock tree with hold repair (140 um spine); global route stopped with overflow,-412.2,-887231,-95.8,,,,020-top-wider-spine-clock-tree.rst
 022,wmu_top,clock tree stopped in hold repair (port registers at their pins; RSZ-0060),-447.9,,-274.4,,,,022-top-preplaced-port-registers.rst
+024,wmu_top,placement with setup repair (row-merged arbiters),-97.0,-77242,,,,,024-top-row-merged-arbiters.rst
+024,wmu_top,clock tree with hold repair; global route stopped after five overflow rounds,-275.0,-291331,-79.4,45784,,,024-top-row-merged-arbiters.rst
