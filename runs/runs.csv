@@ -19,3 +19,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 022,wmu_top,clock tree stopped in hold repair (port registers at their pins; RSZ-0060),-447.9,,-274.4,,,,022-top-preplaced-port-registers.rst
 024,wmu_top,placement with setup repair (row-merged arbiters),-97.0,-77242,,,,,024-top-row-merged-arbiters.rst
 024,wmu_top,clock tree with hold repair; global route stopped after five overflow rounds,-275.0,-291331,-79.4,45784,,,024-top-row-merged-arbiters.rst
+023,wmu_top,placement with setup repair (third-round RTL; port registers and dispatch slices preplaced; branch),-223.9,,,,,,025-top-third-round-placements.rst
+025,wmu_top,placement with setup repair (third-round RTL; port registers preplaced; branch),-299.4,-472500,,,,,025-top-third-round-placements.rst
+026,wmu_top,placement with setup repair (third-round RTL; no hook; branch),-253.2,-426260,,,,,025-top-third-round-placements.rst
