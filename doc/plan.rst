@@ -611,7 +611,7 @@ The last two are caught at the bank level, by ``test=models`` (a lone snoop into
 RTL freeze
 ----------
 
-The RTL is not frozen yet, because the top's placed timing still calls for RTL changes (the queue pops, the configuration hold and the result and writeback grants).
+The RTL is not frozen yet, because the top's placed timing still misses the specification's -42 ps (-97.0 ps in run 024, on the dispatch loop and the link outputs), and the change that closes the dispatch loop may still touch the RTL: the pop copies of the third round (branch ``top-timing-2``) placed slower, and a placement region for each bank's dispatch slice and port mux is the next step.
 Until it is, the cell counts, the outlines and the chain lengths above are planning estimates.
 CI runs line and branch coverage at both levels already.
 At freeze the outline from the first synthesis joins the specification's limits.

@@ -5,42 +5,42 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 ![routed bank partition](runs/011-bank-detailed-route.png)
 
-*The routed bank partition (run 011), shown as placement density: the macro columns in facing pairs, the fill-bus corridor, and the logic packed on the spine side while the strip between the two west columns stays almost empty.*
+*The routed bank partition (run 011), shown as placement density: the macro columns in facing pairs, the fill-bus corridor, and the logic on the spine side.*
 
-![top after its clock tree](runs/016-top-clock-tree-and-global-route.png)
+![top placed with row-merged arbiters](runs/024-top-row-merged-arbiters.png)
 
-*The top after its clock tree (run 016): clock buffers in green and hold buffers in purple, with the eight bank abstracts in two columns along the spine.*
+*The top placed on the 140 um spine (run 024): client receivers in green and yellow at the north end, the snoop receiver in red, the writeback sender in dark green and the result sender in purple, beside the eight bank abstracts.*
 
 ## Status
 
-The design is **not signed off**.
-The bank partition is routed to GDS with its hand-off views.
-Its whole `signoff run` of this session (commit 32857a8, verdict FAIL) passed lock, placement, grid, design, size, structure, equiv, crossings, macros, coverage, power, parasitics, corners, bench, rtl, gatesim, mutants, exceptions, clocks, constrained, sdc and goals, and found nothing in LVS, routing and DRC (it reported those three as failures only because the pending list of that moment still held rows for them, since removed).
-It missed slack (setup -50.1 ps at SS, hold -2.4 ps at FF), electrical (slew up to 0.371 ns against 0.32 ns) and IR drop (0.83% against 0.4%), and record, because the run was made without `--record`.
-The top has been placed and taken through its clock tree, but its global route does not clear along the spine and its timing is far from met, so the top has no GDS and no whole sign-off.
+The design is **not signed off**, and neither level has passed a whole `signoff run`.
 What is known to miss stands in `signoff/pending` with its figure.
+
+BANK_STATUS
+
+The top is placed at -97.0 ps at SS on commit 796dcd4 (run 024), against the -42 ps that the specification allows at placement, and has been taken through its clock tree (-275.0 ps setup, -79.4 ps hold after 11,884 hold buffers).
+Its global route still overflows, now in bands 8 to 16 um into the spine beside the bank edges rather than across the spine (run 024), so the top has no detailed route, GDS or whole sign-off.
 
 Closed:
 
 - the specification, the review table, the protocol models, and the RTL of both levels with their testbenches, coverage and mutant runs (CI);
 - the bank's clock-gate enables: no port input reaches a clock gate at either level (bank commit d25cc1e, top commit 425d0c4);
-- the bank's hold buffers (3.76% of cell area, run 011) and its detailed route (no violations, run 011);
-- the project's own checks that can run before a routed top: four-state and capture on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share and hold buffers at both levels.
+- the top's second round of timing RTL (per-partition `mbist_start`, registered active inputs, grants from registered bank valids) with the testbench on its link-down rule, and the row-first data muxes of the writeback and result arbiters, which took the densest cut of the spine from 4,966 to 4,196 nets (runs 020, 024);
+- gate-level simulation of the top's MBIST run with stuck cells on the synthesized netlist (the fault patterns now match netlist paths);
+- the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode (shift now times the registers behind clock gates).
 
 Open:
 
-- bank setup after routing, -50.1 ps at SS on the same-line forward (run 011); the ECO stage is scripted but has not run on the routed bank;
-- the top's timing: -197.1 ps at placement on the routed bank's views (run 018), -419 ps after the clock tree on the earlier placement (run 016), against the -42 ps that the specification allows at placement. Runs 010 and 014 name the RTL changes still needed: the queue pops and the configuration hold reach every bank in one cycle, and the result and writeback grants read the banks' valids directly. A second round of top RTL changes (per-partition `mbist_start`, registered active inputs, grants from registered valids) is on branch `top-timing-2`, where the testbench's link test still has to follow the new link-down cycle;
-- the top's global route: the spine carries up to 3,950 nets at one cut against 3,377 free tracks (run 016);
-- the top's routing, GDS, IR drop, DRC and LVS, its whole `signoff run`, the flat timing and port-skew checks, and the flat MBIST run on the final netlists;
-- the top's clock tree: port registers are clocked 156 ps after the mean at FF, which cost most of its 11,228 hold buffers, and the capture controller's registers sit about 800 ps after the gates that they enable (run 016);
+- issue 2, the top's placed timing: -97.0 ps (run 024). The dispatch loop (a bank's credit pulse to its select and back into the same bank) and the link outputs miss. A third round of RTL (pop copies of the dispatch state, hold and reset per slice, one `*_active_out` register per link) passes its bench, coverage, mutants and an induction proof that the copies agree, but places slower (-224 to -299 ps, runs 023 to 026), so it stays on branch `top-timing-2`. The next change is a placement region for each bank's dispatch slice and port mux;
+- issue 3, the top's global route: its horizontal overflow beside the bank edges (run 024); then detailed route (capped at 20 rounds for the first pass), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- the top's clock tree: the client link port registers are clocked after the mean arrival that the input budgets count from, so hold repair needs about 100 ps a bit and stops short (-79.4 ps, 11,884 buffers, run 024); placing those registers at their pins made it worse (run 022). They need a tree of their own;
+- the ECO stage: its first run on the routed bank was stopped when detailed route reported 656,803 violations at 40% of its first pass (this session); the bank now takes its margins at global route instead;
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
-- synthesis merges the reset registers of two partitions that share a clock branch (4 of 8 in the run 010 netlist), so one register drives two banks; branch `top-timing-2` keeps them apart;
-- gate-level simulation of the top's MBIST run with stuck cells: the SRAM model's fault patterns name RTL instance paths, which the flattened netlist does not keep.
+- two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1); the first needs a snoop timed to the cycle a configuration applies.
 
-The RTL is not frozen.
+The RTL is not frozen, because the top still calls for RTL or placement-region changes (see doc/plan.rst, section RTL freeze).
 
-The figures below come from the runs named in the last column. The RTL is that of commits d25cc1e (bank) and 425d0c4 (top), the benches those of commit a9df8ed; the run records are in `runs/`.
+The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,21 +48,20 @@ The figures below come from the runs named in the last column. The RTL is that o
 | atomic latency, ingress to bank output | at most 6 cycles | 5 | bank bench `test=atomic` |
 | top throughput, requests delivered to banks | at least 2000 per 1000 cycles | 2000 | top bench `test=workload` |
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
-| bank cells | 52,000 | 31,040 at synthesis (7,920 flops), 38,997 routed | runs 009, 011 |
-| top cells of its own | 36,000 | 41,176 at synthesis (15,376 flops) | runs 010, 018 |
-| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.1% | CI (`make ci`) |
-| mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI |
-| core clock 1.2 GHz at SS, bank | slack not negative | -50.1 ps routed (flow constraints and sign-off alike) | run 011, bank sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -197.1 ps placed (routed bank views), -419 ps after the clock tree (run 010 placement) | runs 018, 016 |
-| hold at FF | not negative | bank -2.4 ps on scan inputs (routed); top -131 ps after its clock tree | runs 011, 016 |
-| partition utilization | 53% | 51.3% | run 011, own check |
-| SLVT share | at most 25% of cells | bank 12.3% (routed), top 7.3% (clock tree) | own check |
-| hold buffers | under 8% of cell area | bank 3.76% (routed), top 5.84% (clock tree) | own check |
-| routing | clean | bank: no router violations; top: global route overflows | runs 011, 016 |
+| bank cells | 52,000 | 31,040 at synthesis (7,920 flops), 38,997 routed (run 011) | runs 009, 011 |
+| top cells of its own | 36,000 (sign-off allows 1.5 times) | 43,027 at synthesis without the eight banks (commit 796dcd4), 15,424 flops | runs 020, 024 |
+| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.4% | CI (`make ci`) |
+| mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI, branch runs |
+| core clock 1.2 GHz at SS, bank | slack not negative | BANK_SETUP | BANK_SETUP_RUN |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -97.0 ps placed, -275.0 ps after the clock tree | run 024 |
+| hold at FF | not negative | BANK_HOLD; top -79.4 ps after its clock tree | BANK_HOLD_RUN, run 024 |
+| partition utilization | 53% | BANK_UTIL | BANK_UTIL_RUN |
+| SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
+| routing | clean | BANK_ROUTING; top: global route overflows beside the bank edges | BANK_ROUTING_RUN, run 024 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
-| static IR drop | 0.4% bank, 2.0% top | bank 0.83% (VDD) and 0.73% (VSS), functional peak; top not routed | bank sign-off |
+| static IR drop | 0.4% bank, 2.0% top | BANK_IR; top not routed | BANK_IR_RUN |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
-| DRC, LVS | clean | bank passes both (LVS traces metal to pins, as the kit has no LVS deck); top not routed | bank sign-off |
+| DRC, LVS | clean | BANK_DRC; top not routed | BANK_DRC_RUN |
 
 ## Use
 
