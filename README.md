@@ -16,7 +16,8 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 The design is **not signed off**, and neither level has passed a whole `signoff run`.
 What is known to miss stands in `signoff/pending` with its figure.
 
-BANK_STATUS
+The bank partition of commit 32857a8 is routed to GDS with its hand-off views (run 011), and its whole `signoff run` (run 019, verdict FAIL) missed slack (setup -50.1 ps at SS, hold -2.4 ps at FF), electrical (slew up to 0.371 ns against 0.32 ns, and no buffer on the four scan outputs) and IR drop (0.83% against 0.4%), with 22 checks passing and LVS, routing and DRC clean.
+Run 021 rebuilds it with M5 straps every 2.7 um (the 0.83% sat on rails beside the macro halos, 5 um from the nearest strap), a place density of 0.55, repair margins at global route and buffered scan outputs; it cleared global route with no overflow at -1.9 ps of setup (flow constraints) and is in detailed route.
 
 The top is placed at -97.0 ps at SS on commit 796dcd4 (run 024), against the -42 ps that the specification allows at placement, and has been taken through its clock tree (-275.0 ps setup, -79.4 ps hold after 11,884 hold buffers).
 Its global route still overflows, now in bands 8 to 16 um into the spine beside the bank edges rather than across the spine (run 024), so the top has no detailed route, GDS or whole sign-off.
@@ -52,16 +53,16 @@ The figures below come from the runs named in the last column, on main at the co
 | top cells of its own | 36,000 (sign-off allows 1.5 times) | 43,027 at synthesis without the eight banks (commit 796dcd4), 15,424 flops | runs 020, 024 |
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.4% | CI (`make ci`) |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI, branch runs |
-| core clock 1.2 GHz at SS, bank | slack not negative | BANK_SETUP | BANK_SETUP_RUN |
+| core clock 1.2 GHz at SS, bank | slack not negative | -50.1 ps routed (run 011); -1.9 ps at global route in run 021 | runs 011, 019, 021 |
 | core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -97.0 ps placed, -275.0 ps after the clock tree | run 024 |
-| hold at FF | not negative | BANK_HOLD; top -79.4 ps after its clock tree | BANK_HOLD_RUN, run 024 |
-| partition utilization | 53% | BANK_UTIL | BANK_UTIL_RUN |
+| hold at FF | not negative | bank -2.4 ps on scan inputs (run 011); top -79.4 ps after its clock tree | run 019, run 024 |
+| partition utilization | 53% | 51.3% (run 011) | own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | BANK_ROUTING; top: global route overflows beside the bank edges | BANK_ROUTING_RUN, run 024 |
+| routing | clean | bank: no router violations (run 011); top: global route overflows beside the bank edges | runs 011, 024 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
-| static IR drop | 0.4% bank, 2.0% top | BANK_IR; top not routed | BANK_IR_RUN |
+| static IR drop | 0.4% bank, 2.0% top | bank 0.83% (VDD) and 0.73% (VSS) in run 019, grid changed for run 021; top not routed | run 019 |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
-| DRC, LVS | clean | BANK_DRC; top not routed | BANK_DRC_RUN |
+| DRC, LVS | clean | bank passes both (run 019; LVS traces metal to pins, as the kit has no LVS deck); top not routed | run 019 |
 
 ## Use
 
