@@ -92,8 +92,9 @@ The status says how far the covering test or run has got, from the bench runs of
      - serious
      - Link queues at the north end, two request buses run once down the spine, one shared snoop bus, a 3:1 mux beside each partition's single ``in_`` port, and results and writebacks arbitrated 4:1 in each half.
        About 2,720 wires in a 100 um spine, with M7 over the partitions' spine-side strips.
+       The first global routes counted up to 3,950 nets at one cut (run 016), so the spine is 140 um wide and the half arbiters merge each bank row's pair first.
      - Global route of the top with no overflow, kept as a run record
-     - not yet run (the top is being placed)
+     - open: the densest cut holds 4,196 nets against 4,714 tracks (run 024), but the route still overflows in the bands beside the bank edges (run 024)
    * - R9
      - The 80 macros at 2.5 mW draw 1.1 W/mm2 over 0.18 mm2 from the SRAMs alone.
        With one feed point per bump and each rail on alternate bumps, the top alone could drop about 2.7%, more than the whole 2.4% (the sign-off tool's closing notes give that figure for ASAP7 at 1.6 W/mm2 and a 50 um bump pitch).
