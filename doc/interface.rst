@@ -268,6 +268,8 @@ A configuration packet is taken from its link's queue when it reaches the head.
 From then on neither link sends a request to a bank until the WMU is empty, which means that every bank reports idle (no open line, nothing in its buffers, pipeline or output queues) and no request, result or writeback is in flight in the top.
 The new hash and enables then apply, the bank select of every flit still queued in both client receivers and in the snoop receiver is computed again under the new configuration, and dispatch resumes in the following cycle.
 The packet's credit is returned when it applies.
+If both links hold a configuration packet, the one that reached its queue head first applies first, and link 0's when both arrive in the same cycle.
+The other packet waits at its head until the first has applied, and then starts its own sequence.
 A packet whose enables are all zero changes the hash select and keeps the previous enables.
 Snoops continue to flow while a configuration waits, so that the open lines can close.
 The WMU samples the banks' idle outputs two cycles late, so a snoop can still be sent to a bank up to two cycles before a packet applies.
