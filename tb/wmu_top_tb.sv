@@ -15,6 +15,7 @@ module wmu_top_tb;
     bit [ID_W-1:0] id;
     bit [DATA_W-1:0] data;
     bit [MASK_W-1:0] mask;
+    int sent_cycle = -1;
     int delivered_cycle = -1;
     int generation;
     bit closed;
@@ -849,6 +850,7 @@ module wmu_top_tb;
     int gap;
     s.awaiting.push_back(r);
     s.sent++;
+    r.sent_cycle = cycle + 1;
     if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
       s.window_sent++;
       gap = cycle + 1 - s.last_send;
@@ -1874,6 +1876,73 @@ module wmu_top_tb;
     generate_enable = 2'b11;
   endtask
 
+  // Two configuration packets on different links while a held line keeps the WMU busy. The packet
+  // that reaches its empty queue first must apply first, and link 0's on a tie. The later packet
+  // carries no enables, so the configuration left in force has the enables of the earlier packet and
+  // the hash of the later one, which the bank probes then check.
+  task automatic config_pair(int first, bit same_cycle, bit hash_select, bit [BANKS-1:0] enables);
+    int second;
+    int applied;
+    bit [ADDR_W-1:0] line;
+    request write;
+    request packet [2];
+    second = 1 - first;
+
+    // Empty client queues
+    generate_enable = 2'b00;
+    for (int t = 0; t < 2000 && (client[0].txq.size() + client[1].txq.size() +
+                                 client[0].awaiting.size() + client[1].awaiting.size() > 0); t++)
+      wait_cycles(1);
+
+    // One open line that the home agent leaves alone
+    line = random_address();
+    line_of(line).hold = 1'b1;
+    write = make_write(second, line, random_mask());
+    client[second].txq.push_back(write);
+    for (int t = 0; t < 500 && write.delivered_cycle < 0; t++) wait_cycles(1);
+    if (client[0].awaiting.size() + client[1].awaiting.size() > 0)
+      fail("client queues not empty before the configuration pair");
+
+    // Packets, each with a write and an atomic to a fresh line behind it
+    applied = configs_applied;
+    packet[first] = make_config(first, hash_select, enables);
+    packet[second] = make_config(second, !hash_select, '0);
+    for (int i = 0; i < 2; i++) begin
+      int k;
+      bit [ADDR_W-1:0] fresh;
+      k = (i == 0) ? first : second;
+      fresh = random_address();
+      client[k].txq.push_back(packet[k]);
+      client[k].txq.push_back(make_write(k, fresh, '1));
+      client[k].txq.push_back(make_atomic(k, fresh, AOP_ADD, 2'(random32())));
+      if (i == 0 && !same_cycle) wait_cycles(8);
+    end
+    wait_cycles(40);
+    if (configs_applied != applied)
+      fail($sformatf("configuration applied while line %h was open", line));
+
+    // Release the line and let both packets apply
+    line_of(line).hold = 1'b0;
+    for (int t = 0; t < 2000 && configs_applied < applied + 2; t++) wait_cycles(1);
+    if (same_cycle && packet[0].sent_cycle != packet[1].sent_cycle)
+      fail($sformatf("bench: packets sent in cycles %0d and %0d, expected one cycle",
+                     packet[0].sent_cycle, packet[1].sent_cycle));
+    if (!same_cycle && packet[first].sent_cycle + 4 > packet[second].sent_cycle)
+      fail($sformatf("bench: link %0d packet sent in cycle %0d, link %0d packet in cycle %0d",
+                     first, packet[first].sent_cycle, second, packet[second].sent_cycle));
+    if (packet[0].delivered_cycle < 0 || packet[1].delivered_cycle < 0)
+      fail($sformatf("configuration pair: credits of link 0 and 1 packets in cycles %0d and %0d",
+                     packet[0].delivered_cycle, packet[1].delivered_cycle));
+    else if (packet[first].delivered_cycle >= packet[second].delivered_cycle)
+      fail($sformatf("link %0d packet reached its head first but its credit came in cycle %0d, link %0d's in cycle %0d",
+                     first, packet[first].delivered_cycle, second, packet[second].delivered_cycle));
+    if (generation_hash[generation] != !hash_select || generation_enables[generation] != enables)
+      fail($sformatf("configuration pair left hash %0d enables %b, expected hash %0d enables %b",
+                     generation_hash[generation], generation_enables[generation], !hash_select, enables));
+    generate_enable = 2'b11;
+    probe_quietly(8);
+  endtask
+
   task automatic test_config();
     traffic_kind = KIND_RANDOM;
     random_pool(48, 4);
@@ -1894,11 +1963,17 @@ module wmu_top_tb;
     wait_cycles(300);
     change_config(0, 1'b1, 8'b1111_1111);
     probe_quietly(8);
+    wait_cycles(100);
+    config_pair(1, 1'b0, 1'b0, 8'b1010_0110);
+    wait_cycles(100);
+    config_pair(0, 1'b0, 1'b1, 8'b0011_1100);
+    wait_cycles(100);
+    config_pair(0, 1'b1, 1'b0, 8'b1111_1111);
     wait_cycles(200);
     drain();
     $display("closest snoop to a configuration: its credit came %0d cycles before the packet's", config_snoop_gap);
-    if (configs_applied != BANKS + 3)
-      fail($sformatf("%0d configurations applied, expected %0d", configs_applied, BANKS + 3));
+    if (configs_applied != BANKS + 9)
+      fail($sformatf("%0d configurations applied, expected %0d", configs_applied, BANKS + 9));
   endtask
 
   // Core reset in mid-traffic, then an access in the first cycle that each link allows
