@@ -42,9 +42,17 @@ module wmu_rsp_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_seen <= 1'b0;
-      active_out <= 1'b0;
     end else begin
       active_seen <= active_in;
+    end
+  end
+
+  // Kept apart from the other links' active outputs, which load the same value
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_out <= 1'b0;
+    end else begin
       active_out <= link_enable;
     end
   end

@@ -36,16 +36,24 @@ module wmu_top_rx_credit
   assign credit_next = link_up & up_next & (releasing != 3'd0);
   assign occupancy_next = occupancy + {2'b00, push} - {2'b00, pop};
 
+  // Kept apart from the other links' active outputs, which load the same value
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_out <= 1'b0;
+    end else begin
+      active_out <= link_enable;
+    end
+  end
+
   // The count is rebuilt from the queue in every cycle that starts with the link down. Nothing is
   // taken from the pins in such a cycle, so the port register is empty at its end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_out <= 1'b0;
       link_up <= 1'b0;
       credit <= 1'b0;
       owed <= ENTRIES;
     end else begin
-      active_out <= link_enable;
       link_up <= up_next;
       credit <= credit_next;
       if (link_up) begin

@@ -81,9 +81,17 @@ module wmu_wb_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_active_seen <= 1'b0;
-      wb_active_out <= 1'b0;
     end else begin
       wb_active_seen <= wb_active_in;
+    end
+  end
+
+  // Kept apart from the other links' active outputs, which load the same value
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_active_out <= 1'b0;
+    end else begin
       wb_active_out <= link_enable;
     end
   end
