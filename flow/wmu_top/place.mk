@@ -6,9 +6,16 @@ export PLACE_DENSITY = 0.50
 # detailed placement instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
-# preplace.tcl puts the link port registers under their pins. It is not used: the stock tree then
+# Ahead of global placement, each bank's select logic and port mux get a region beside the bank
+# (bank_regions.tcl), released again ahead of detailed placement. preplace.tcl can put the link port
+# registers under their pins, but is off (none). With every port register there, the stock tree
 # clocked the snoop port registers at the die's edge about 220 ps after the mean at FF, and hold
-# repair stopped at 20,981 buffers (run 022).
+# repair stopped at 20,981 buffers (run 022). With only the output registers there, the receivers
+# and senders spread from the die's ends towards the banks, and the configuration and reset paths
+# across them missed by up to 369 ps (run 028).
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_pre.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_pre.tcl
+export PREPLACE_PORTS = none
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export TNS_END_PERCENT = 10

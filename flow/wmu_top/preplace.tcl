@@ -1,4 +1,5 @@
 # Registers placed at their pins ahead of global placement
+if {[info exists ::env(PREPLACE_PORTS)] && $::env(PREPLACE_PORTS) eq "none"} { return }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -118,11 +119,18 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set north_y [expr {[$core yMax] - $row_height}]
 set south_y [$core yMin]
 set port_groups {
-  {^u_link_rx0\.(port_flit|port_valid|port_active|u_credit\.credit)}
-  {^u_link_rx1\.(port_flit|port_valid|port_active|u_credit\.credit)}
-  {^u_rsp_tx\.(g_lane\[[01]\]\.(port_flit|port_valid)|active_seen)}
-  {^u_snp_rx\.(port_flit|port_valid|active_seen|u_credit\.credit)}
+  {^u_link_rx0\.(port_flit|port_valid|port_active|u_credit\.(credit|active_out))}
+  {^u_link_rx1\.(port_flit|port_valid|port_active|u_credit\.(credit|active_out))}
+  {^u_rsp_tx\.(g_lane\[[01]\]\.(port_flit|port_valid)|active_seen|active_out)}
+  {^u_snp_rx\.(port_flit|port_valid|active_seen|u_credit\.(credit|active_out))}
   {^u_wb_tx\.(port_flit|wb_valid|snp_cmp_valid|wb_active_seen|wb_active_out)}
+}
+
+# PREPLACE_PORTS = outputs leaves the input port registers to the placer, so that the tree reaches
+# them near the mean (run 022), and places only the registers that drive output pins.
+set directions {INPUT OUTPUT}
+if {[info exists ::env(PREPLACE_PORTS)] && $::env(PREPLACE_PORTS) eq "outputs"} {
+  set directions {OUTPUT}
 }
 foreach pattern $port_groups {
   set cells {north {} south {}}
@@ -133,6 +141,7 @@ foreach pattern $port_groups {
       lappend unmatched [$inst getName]
       continue
     }
+    if {[$bterm getIoType] ni $directions} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
