@@ -22,3 +22,9 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 023,wmu_top,placement with setup repair (third-round RTL; port registers and dispatch slices preplaced; branch),-223.9,,,,,,025-top-third-round-placements.rst
 025,wmu_top,placement with setup repair (third-round RTL; port registers preplaced; branch),-299.4,-472500,,,,,025-top-third-round-placements.rst
 026,wmu_top,placement with setup repair (third-round RTL; no hook; branch),-253.2,-426260,,,,,025-top-third-round-placements.rst
+027,wmu_bank,global route with repair margins (rebuild of run 021's settings on a new machine),-41.9,-3151,5.0,0,,,027-bank-rebuild-and-sign-off.rst
+028,wmu_top,placement with setup repair (bank regions; output port registers at their pins; early bank views),-366.8,-17718,,,,,028-top-bank-regions.rst
+029,wmu_top,placement with setup repair (bank regions; second-round RTL; early bank views),-302.2,-25294,,,,,028-top-bank-regions.rst
+030,wmu_top,placement with setup repair (bank regions; third-round RTL; early bank views),-70.7,-7621,,,,,028-top-bank-regions.rst
+030,wmu_top,clock tree with hold repair (stopped at RSZ-0064 after 12971 buffers),-293.9,-264008,-74.1,,,,028-top-bank-regions.rst
+027,wmu_bank,detailed route and GDS; whole sign-off of its database (verdict OPEN: ir; slack; electrical; record),-50.8,-5399,-0.4,,0,6094,027-bank-rebuild-and-sign-off.rst

@@ -3,43 +3,49 @@
 The write-merge unit (WMU) of a GPU's coherent home slice collects partial writes and 16-byte integer atomics from two client links, lays the home agent's snoop data under the bytes that clients wrote, returns atomic results to the NoC and writes merged lines back to the last-level cache.
 It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 128 line buffers in ten register-file macros each) and a top (`wmu_top`) that hashes lines over the banks, runs the links, the TAP-driven MBIST and the staggered-shift scan clocking.
 
-![routed bank partition](runs/011-bank-detailed-route.png)
+![routed bank partition](runs/027-bank-routed.png)
 
-*The routed bank partition (run 011), shown as placement density: the macro columns in facing pairs, the fill-bus corridor, and the logic on the spine side.*
+*The routed bank partition (run 027): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
-![top placed with row-merged arbiters](runs/024-top-row-merged-arbiters.png)
+![top placed with bank regions](runs/030-top-bank-regions.png)
 
-*The top placed on the 140 um spine (run 024): client receivers in green and yellow at the north end, the snoop receiver in red, the writeback sender in dark green and the result sender in purple, beside the eight bank abstracts.*
+*The top placed on the 140 um spine (run 030): client receivers in green and yellow at the north end, the snoop receiver in red, the writeback sender in dark green and the result sender in purple, and each bank's select logic and port mux in the grey strip beside its pins.*
 
 ## Status
 
 The design is **not signed off**, and neither level has passed a whole `signoff run`.
 What is known to miss stands in `signoff/pending` with its figure.
 
-The bank partition of commit 32857a8 is routed to GDS with its hand-off views (run 011), and its whole `signoff run` (run 019, verdict FAIL) missed slack (setup -50.1 ps at SS, hold -2.4 ps at FF), electrical (slew up to 0.371 ns against 0.32 ns, and no buffer on the four scan outputs) and IR drop (0.83% against 0.4%), with 22 checks passing and LVS, routing and DRC clean.
-Run 021 rebuilds it with M5 straps every 2.7 um (the 0.83% sat on rails beside the macro halos, 5 um from the nearest strap), a place density of 0.55, repair margins at global route and buffered scan outputs; it cleared global route with no overflow at -1.9 ps of setup (flow constraints) and is in detailed route.
+The bank partition of commit 5ab97fc is routed to GDS with its hand-off views (run 027, rebuilt on a new machine with the settings of run 021).
+Its whole `signoff run` gives SIGNOFF OPEN: 25 checks pass, among them equivalence, LVS, DRC, routing, crossings and gate-level simulation, and slack, electrical and IR drop miss.
+Setup misses by 50.8 ps at SS on the writeback queue's reload (`wb_ready` into the queue head, and the head out to `wb_data`), hold by 0.4 ps at FF on two scan inputs, slew by up to 0.026 ns on 12 pins at SS, and static drop reads 0.48% on VDD and 0.67% on VSS against 0.4%, at clock buffers beside the macro columns.
+The shift workload passes IR.
 
-The top is placed at -97.0 ps at SS on commit 796dcd4 (run 024), against the -42 ps that the specification allows at placement, and has been taken through its clock tree (-275.0 ps setup, -79.4 ps hold after 11,884 hold buffers).
-Its global route still overflows, now in bands 8 to 16 um into the spine beside the bank edges rather than across the spine (run 024), so the top has no detailed route, GDS or whole sign-off.
+The top is placed at -70.7 ps at SS (run 030, commit 7dce9bf), against the -42 ps that the specification allows at placement, with the third round of timing RTL and a region for each bank's select logic and port mux during global placement.
+That figure rests on early views of the bank taken after its clock tree, not on the routed views, which were written only after it.
+After its clock tree the top reads -293.9 ps of setup, and hold repair stops at -74.1 ps after 12,971 buffers, because the tree clocks the link input port registers up to 46 ps after the mean arrival that the input budgets count from.
+The top has no detailed route, GDS or whole sign-off yet.
 
 Closed:
 
 - the specification, the review table, the protocol models, and the RTL of both levels with their testbenches, coverage and mutant runs (CI);
 - the bank's clock-gate enables: no port input reaches a clock gate at either level (bank commit d25cc1e, top commit 425d0c4);
-- the top's second round of timing RTL (per-partition `mbist_start`, registered active inputs, grants from registered bank valids) with the testbench on its link-down rule, and the row-first data muxes of the writeback and result arbiters, which took the densest cut of the spine from 4,966 to 4,196 nets (runs 020, 024);
-- gate-level simulation of the top's MBIST run with stuck cells on the synthesized netlist (the fault patterns now match netlist paths);
-- the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode (shift now times the registers behind clock gates).
+- the top's second and third rounds of timing RTL: per-partition `mbist_start`, registered active inputs, grants from registered bank valids, row-first data muxes in the writeback and result arbiters (the densest spine cut fell from 4,966 to 4,196 nets, runs 020 and 024), and the pop copies of the dispatch state beside the queues with hold and reset per slice, proved equal to the slices by `make proof-dispatch`; one `active_out` register per link, kept apart in synthesis, which had merged all five into one;
+- the bank's routing, DRC, LVS, equivalence and gate-level simulation on its routed database (run 027);
+- gate-level simulation of the top's MBIST run with stuck cells on the synthesized netlist;
+- the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. These last ran on the run 011 database and were not run again on run 027's.
 
 Open:
 
-- issue 2, the top's placed timing: -97.0 ps (run 024). The dispatch loop (a bank's credit pulse to its select and back into the same bank) and the link outputs miss. A third round of RTL (pop copies of the dispatch state, hold and reset per slice, one `*_active_out` register per link) passes its bench, coverage, mutants and an induction proof that the copies agree, but places slower (-224 to -299 ps, runs 023 to 026), so it stays on branch `top-timing-2`. The next change is a placement region for each bank's dispatch slice and port mux;
-- issue 3, the top's global route: its horizontal overflow beside the bank edges (run 024); then detailed route (capped at 20 rounds for the first pass), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
-- the top's clock tree: the client link port registers are clocked after the mean arrival that the input budgets count from, so hold repair needs about 100 ps a bit and stops short (-79.4 ps, 11,884 buffers, run 024); placing those registers at their pins made it worse (run 022). They need a tree of their own;
-- the ECO stage: its first run on the routed bank was stopped when detailed route reported 656,803 violations at 40% of its first pass (this session); the bank now takes its margins at global route instead;
+- issue 2, the top's placed timing: -70.7 ps (run 030). The snoop queue's pop from its copy of the dispatch state, the queue head buses into the port muxes and the result link outputs (an output buffer left 324 ps of wire from its pin) miss;
+- issue 3: the top's clock tree, global and detailed route (capped at 20 rounds for the first pass), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- the top's link input port registers need an early clock of their own: a tap high on the branch, near them, with a short trunk tuned to arrive just ahead of the mean. Giving their leaf nets buffers fed one to three levels up made them later (run 030);
+- the bank's last 51 ps of setup, its slew and its hold misses are for the ECO stage, whose detailed route on a routed bank has not yet run to the end (its one attempt, on the run 011 database, was stopped at 656,803 violations 40% into its first pass). The 40 ps margin at global route was used up by detailed route and extraction (47 ps in run 027);
+- the bank's IR drop at its clock buffers (run 027);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
-- two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1); the first needs a snoop timed to the cycle a configuration applies.
+- two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-The RTL is not frozen, because the top still calls for RTL or placement-region changes (see doc/plan.rst, section RTL freeze).
+The RTL is not frozen, because the top's placed timing may still call for an RTL change (the plan, section RTL freeze).
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -49,20 +55,20 @@ The figures below come from the runs named in the last column, on main at the co
 | atomic latency, ingress to bank output | at most 6 cycles | 5 | bank bench `test=atomic` |
 | top throughput, requests delivered to banks | at least 2000 per 1000 cycles | 2000 | top bench `test=workload` |
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
-| bank cells | 52,000 | 31,040 at synthesis (7,920 flops), 38,997 routed (run 011) | runs 009, 011 |
-| top cells of its own | 36,000 (sign-off allows 1.5 times) | 43,027 at synthesis without the eight banks (commit 796dcd4), 15,424 flops | runs 020, 024 |
+| bank cells | 52,000 | 31,030 at synthesis, 41,838 placed and routed (run 027) | run 027 sign-off |
+| top cells of its own | 36,000 (sign-off allows 1.5 times) | 43,267 at synthesis without the eight banks (commit 7dce9bf), 15,513 flops | run 030 |
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.4% | CI (`make ci`) |
-| mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI, branch runs |
-| core clock 1.2 GHz at SS, bank | slack not negative | -50.1 ps routed (run 011); -1.9 ps at global route in run 021 | runs 011, 019, 021 |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -97.0 ps placed, -275.0 ps after the clock tree | run 024 |
-| hold at FF | not negative | bank -2.4 ps on scan inputs (run 011); top -79.4 ps after its clock tree | run 019, run 024 |
-| partition utilization | 53% | 51.3% (run 011) | own check |
+| mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI (`make ci`) |
+| core clock 1.2 GHz at SS, bank | slack not negative | -50.8 ps routed | run 027 sign-off |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -70.7 ps placed on early bank views, -293.9 ps after the clock tree | run 030 |
+| hold at FF | not negative | bank -0.4 ps on two scan inputs; top -74.1 ps after its clock tree and 12,971 hold buffers | runs 027, 030 |
+| partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | bank: no router violations (run 011); top: global route overflows beside the bank edges | runs 011, 024 |
+| routing | clean | bank: no router violations (run 027); top: global route overflows beside the bank edges (run 024) | runs 027, 024 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
-| static IR drop | 0.4% bank, 2.0% top | bank 0.83% (VDD) and 0.73% (VSS) in run 019, grid changed for run 021; top not routed | run 019 |
+| static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.67% (VSS) for the functional peak, shift passes; top not routed | run 027 sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
-| DRC, LVS | clean | bank passes both (run 019; LVS traces metal to pins, as the kit has no LVS deck); top not routed | run 019 |
+| DRC, LVS | clean | bank passes both (run 027; LVS traces metal to pins, as the kit has no LVS deck); top not routed | run 027 sign-off |
 
 ## Use
 
