@@ -86,7 +86,7 @@ The status says how far the covering test or run has got, from the bench runs of
      - Four columns of 3, 3, 2 and 2 in two facing pairs around shared logic strips.
        The partition is about 120 x 125 um and the die about 360 x 550 um.
      - CI floorplan check (macro positions, orientation, legality), sign-off placement and macros on the first placed partition
-     - the floorplan check passes on the placed bank; sign-off placement and macros not yet run
+     - the floorplan check passes on the placed bank, and sign-off placement and macros pass on the routed bank (run 027)
    * - R8
      - With a dedicated bus per bank, the cut below the north end needs about 9,580 wires against 2,916 M5 and M7 tracks in an 80 um spine.
      - serious
@@ -94,7 +94,7 @@ The status says how far the covering test or run has got, from the bench runs of
        About 2,720 wires in a 100 um spine, with M7 over the partitions' spine-side strips.
        The first global routes counted up to 3,950 nets at one cut (run 016), so the spine is 140 um wide and the half arbiters merge each bank row's pair first.
      - Global route of the top with no overflow, kept as a run record
-     - open: the densest cut holds 4,196 nets against 4,714 tracks (run 024), but the route still overflows in the bands beside the bank edges (run 024)
+     - open: the densest cut holds 4,196 nets against 4,714 tracks (run 024), but the route still overflows in the bands beside the bank edges, where the banks' writeback data turns towards the arbiters (runs 024 and 030)
    * - R9
      - The 80 macros at 2.5 mW draw 1.1 W/mm2 over 0.18 mm2 from the SRAMs alone.
        With one feed point per bump and each rail on alternate bumps, the top alone could drop about 2.7%, more than the whole 2.4% (the sign-off tool's closing notes give that figure for ASAP7 at 1.6 W/mm2 and a 50 um bump pitch).

@@ -81,7 +81,29 @@ the registers. Only the lowest levels qualified, so 788 registers on 94 new buff
 and became later (worst 55.5 ps after the mean, 1,982 data-pin hold misses). An early clock for the
 port registers needs a tap high on the branch, close by but about 150 ps early, with a short trunk
 of its own tuned to arrive just ahead of the mean (``clock_tree_synthesis -clk_nets`` on that
-trunk). Global route, detailed route and sign-off of the top were not run in this session.
+trunk).
+
+Global route of run 030
+-----------------------
+
+Global route on the run 030 tree database took 933 s for pin access and then went into extra
+rounds for overflow. It was stopped after its fifth round's report, which lists overflow in
+10,000 gcells of each direction (it writes no more), against 13,647 gcells in all at the same
+point of run 024. The horizontal overflow still lies beside the bank edges:
+
+============================  ================  =================
+horizontal overflow by x      tracks over       share of listed
+============================  ================  =================
+x = 145 to 160 um             18,674            41%
+x = 260 to 280 um             21,649            48%
+============================  ================  =================
+
+So the regions, which moved the port muxes into the first 8 um beside each bank at 12% density,
+did not relieve these bands. Among the named nets listed there, the banks' writeback data
+(``bank_wb_data``, 14,084 entries) lead, then their result data (3,541) and writeback address
+(1,079). Most entries name nets that the flow's buffering created, which carry no unit name. The writeback
+data of every bank leaves its pins on M4 and M6 and turns towards the row-merged arbiters within
+these bands. Detailed route, GDS and sign-off of the top were not run.
 
 .. image:: 030-top-bank-regions.png
    :width: 400

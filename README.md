@@ -38,7 +38,7 @@ Closed:
 Open:
 
 - issue 2, the top's placed timing: -70.7 ps (run 030). The snoop queue's pop from its copy of the dispatch state, the queue head buses into the port muxes and the result link outputs (an output buffer left 324 ps of wire from its pin) miss;
-- issue 3: the top's clock tree, global and detailed route (capped at 20 rounds for the first pass), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- issue 3: the top's clock tree, its global route (which still overflows in bands beside the bank edges, where the banks' writeback data turns towards the arbiters, run 030), detailed route (capped at 20 rounds for the first pass), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
 - the top's link input port registers need an early clock of their own: a tap high on the branch, near them, with a short trunk tuned to arrive just ahead of the mean. Giving their leaf nets buffers fed one to three levels up made them later (run 030);
 - the bank's last 51 ps of setup, its slew and its hold misses are for the ECO stage, whose detailed route on a routed bank has not yet run to the end (its one attempt, on the run 011 database, was stopped at 656,803 violations 40% into its first pass). The 40 ps margin at global route was used up by detailed route and extraction (47 ps in run 027);
 - the bank's IR drop at its clock buffers (run 027);
@@ -64,7 +64,7 @@ The figures below come from the runs named in the last column, on main at the co
 | hold at FF | not negative | bank -0.4 ps on two scan inputs; top -74.1 ps after its clock tree and 12,971 hold buffers | runs 027, 030 |
 | partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | bank: no router violations (run 027); top: global route overflows beside the bank edges (run 024) | runs 027, 024 |
+| routing | clean | bank: no router violations (run 027); top: global route overflows beside the bank edges (runs 024, 030) | runs 027, 024, 030 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
 | static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.67% (VSS) for the functional peak, shift passes; top not routed | run 027 sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
