@@ -616,7 +616,7 @@ The last two are caught at the bank level, by ``test=models`` (a lone snoop into
 RTL freeze
 ----------
 
-The RTL is not frozen yet, because the top's placed timing still misses the specification's -42 ps. With the third round's pop copies and a placement region for each bank's slice and port mux it reads -70.7 ps (run 030, on early bank views), and the snoop queue's pop from its copy, the queue head buses into the port muxes and the result link outputs miss. The first of these may still need an RTL change.
+The RTL is not frozen yet, because the top's placed timing still misses the specification's -42 ps. With the third round's pop copies and a placement region for each bank's slice and port mux it reads -70.7 ps on early bank views (run 030) and -153.3 ps on the routed ones (run 031), and the snoop queue's pop from its copy, the queue head buses into the port muxes and the result link outputs miss. The first of these may still need an RTL change.
 Until it is, the cell counts, the outlines and the chain lengths above are planning estimates.
 CI runs line and branch coverage at both levels already.
 At freeze the outline from the first synthesis joins the specification's limits.

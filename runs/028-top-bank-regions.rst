@@ -4,8 +4,8 @@ Top placements with a region for each bank's select logic and port mux
 These runs placed the top on a new machine, against early views of the bank written from the
 bank's clock-tree database of run 027 (placement parasitics; insertion delay 182 to 221 ps at SS,
 108 to 130 ps at FF). Runs 024 to 026 used the routed views of run 011, so the figures here compare
-among themselves and only roughly with those runs. All three used eight threads. Run numbers 028,
-029 and 030 share this record, and run 030 was also taken through the clock tree.
+among themselves and only roughly with those runs. All three used eight threads. Run numbers 028
+to 031 share this record, and run 030 was also taken through the clock tree.
 
 Each bank's select logic and 3:1 port mux went into an exclusive region of 8 um beside the bank's
 spine-side pins for global placement (``bank_regions.tcl``). The hook walks back from the bank's
@@ -47,6 +47,24 @@ merged into main on this evidence. Its worst paths are now the snoop queue's pop
 (the head target crosses 128 ps of wire into the copy), the queue head buses into the port muxes,
 and the result link outputs, whose output buffer stays beside its register 324 ps of wire from the
 pin (the setup repair takes only the worst tenth of the failing endpoints).
+
+Run 031 placed the same commit (7dce9bf, the merged third round with the regions) again, in the
+main checkout, on the routed views of run 027 that were written after run 030 started. It read
+-153.3 ps, on the same worst path as run 030 (the snoop head target into its pop copy, through a
+57.5 fF wire and an inverter of 228.6 ps that repair left there), and by interface:
+
+==================================  ==========  ==========
+interface                           run 030     run 031
+==================================  ==========  ==========
+credit to bank input (dispatch)     -48.8       -51.2
+queue head to bank input            -56.5       -50.8
+link outputs                        -58.8       -91.4
+top registers                       -75.9       -159.4
+==================================  ==========  ==========
+
+Global placement is not timing driven, so the two runs differ in what the setup repair did with the
+other bank views, which repairs only the worst tenth of the failing endpoints. The -70.7 ps of run
+030 is therefore not a stable figure, and the snoop pop needs a change of its own.
 
 Run 028 also put the registers that drive link output pins under their pins. It found one
 register where it looked for five: synthesis had merged the five ``active_out`` registers into

@@ -21,9 +21,9 @@ Its whole `signoff run` gives SIGNOFF OPEN: 25 checks pass, among them equivalen
 Setup misses by 50.8 ps at SS on the writeback queue's reload (`wb_ready` into the queue head, and the head out to `wb_data`), hold by 0.4 ps at FF on two scan inputs, slew by up to 0.026 ns on 12 pins at SS, and static drop reads 0.48% on VDD and 0.67% on VSS against 0.4%, at clock buffers beside the macro columns.
 The shift workload passes IR.
 
-The top is placed at -70.7 ps at SS (run 030, commit 7dce9bf), against the -42 ps that the specification allows at placement, with the third round of timing RTL and a region for each bank's select logic and port mux during global placement.
-That figure rests on early views of the bank taken after its clock tree, not on the routed views, which were written only after it.
-After its clock tree the top reads -293.9 ps of setup, and hold repair stops at -74.1 ps after 12,971 buffers, because the tree clocks the link input port registers up to 46 ps after the mean arrival that the input budgets count from.
+The top of commit 7dce9bf, with the third round of timing RTL and a region for each bank's select logic and port mux during global placement, is placed at -153.3 ps at SS on the routed bank views (run 031), against the -42 ps that the specification allows at placement.
+On early views of the bank, taken after its clock tree, the same commit read -70.7 ps (run 030), on the same worst path (the snoop queue's pop from its copy), so the placed figure is not yet stable.
+After its clock tree (run 030) the top reads -293.9 ps of setup, and hold repair stops at -74.1 ps after 12,971 buffers, because the tree clocks the link input port registers up to 46 ps after the mean arrival that the input budgets count from.
 The top has no detailed route, GDS or whole sign-off yet.
 
 Closed:
@@ -37,7 +37,7 @@ Closed:
 
 Open:
 
-- issue 2, the top's placed timing: -70.7 ps (run 030). The snoop queue's pop from its copy of the dispatch state, the queue head buses into the port muxes and the result link outputs (an output buffer left 324 ps of wire from its pin) miss;
+- issue 2, the top's placed timing: -153.3 ps on the routed bank views (run 031), -70.7 ps on early ones (run 030). The snoop queue's pop from its copy of the dispatch state, the queue head buses into the port muxes and the result link outputs (an output buffer left 324 ps of wire from its pin) miss;
 - issue 3: the top's clock tree, its global route (which still overflows in bands beside the bank edges, where the banks' writeback data turns towards the arbiters, run 030), detailed route (capped at 20 rounds for the first pass), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
 - the top's link input port registers need an early clock of their own: a tap high on the branch, near them, with a short trunk tuned to arrive just ahead of the mean. Giving their leaf nets buffers fed one to three levels up made them later (run 030);
 - the bank's last 51 ps of setup, its slew and its hold misses are for the ECO stage, whose detailed route on a routed bank has not yet run to the end (its one attempt, on the run 011 database, was stopped at 656,803 violations 40% into its first pass). The 40 ps margin at global route was used up by detailed route and extraction (47 ps in run 027);
@@ -60,7 +60,7 @@ The figures below come from the runs named in the last column, on main at the co
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.4% | CI (`make ci`) |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI (`make ci`) |
 | core clock 1.2 GHz at SS, bank | slack not negative | -50.8 ps routed | run 027 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -70.7 ps placed on early bank views, -293.9 ps after the clock tree | run 030 |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -153.3 ps placed on the routed bank views (run 031); -70.7 ps on early views and -293.9 ps after the clock tree (run 030) | runs 030, 031 |
 | hold at FF | not negative | bank -0.4 ps on two scan inputs; top -74.1 ps after its clock tree and 12,971 hold buffers | runs 027, 030 |
 | partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
