@@ -28,10 +28,12 @@ the writeback queue.
 Sign-off
 --------
 
-The verdict was SIGNOFF OPEN: 25 checks passed (among them equivalence, LVS, DRC, routing,
-crossings, gate-level simulation, coverage and mutants), five had nothing to judge, and four are
-open, all on the pending list. The fourth is ``record``, because this run was made without
-``--record``. The checks that miss:
+The first run gave SIGNOFF OPEN: 25 checks passed (among them equivalence, LVS, DRC, routing,
+crossings, gate-level simulation, coverage and mutants), five had nothing to judge, and four were
+open, all on the pending list. The fourth was ``record``, because that run was made without
+``--record``. A second run with ``--record`` wrote the bank's figures into ``runs/signoff.csv``
+(the command writes that file; the project does not edit it) and failed only ``record``, on the
+pending row for the missing figures, which is now removed. The checks that miss:
 
 ===========  ==========================================================================================
 check        figure

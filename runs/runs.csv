@@ -27,5 +27,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 029,wmu_top,placement with setup repair (bank regions; second-round RTL; early bank views),-302.2,-25294,,,,,028-top-bank-regions.rst
 030,wmu_top,placement with setup repair (bank regions; third-round RTL; early bank views),-70.7,-7621,,,,,028-top-bank-regions.rst
 030,wmu_top,clock tree with hold repair (stopped at RSZ-0064 after 12971 buffers),-293.9,-264008,-74.1,,,,028-top-bank-regions.rst
-027,wmu_bank,detailed route and GDS; whole sign-off of its database (verdict OPEN: ir; slack; electrical; record),-50.8,-5399,-0.4,,0,6094,027-bank-rebuild-and-sign-off.rst
+027,wmu_bank,detailed route and GDS; whole sign-off of its database (verdict OPEN: ir; slack; electrical),-50.8,-5399,-0.4,,0,6094,027-bank-rebuild-and-sign-off.rst
 031,wmu_top,placement with setup repair (commit 7dce9bf again; routed bank views of run 027),-153.3,-14712,,,,,028-top-bank-regions.rst
