@@ -2,11 +2,12 @@ Bank rebuilt to GDS on a new machine, and its whole sign-off
 ============================================================
 
 The machine was replaced between sessions, and with it every database. This run rebuilt the bank
-from the commit of run 021 (M5 straps every 2.7 um, place density 0.55, repair margins at global
-route, buffered scan outputs) with ``make bank-final`` on six threads, wrote the hand-off views with
-``make bank-handoff``, and ran the whole sign-off (``signoff run signoff/wmu_bank.toml``, without
-``--record``) and the shift IR variant. Run 021 itself died in detailed route with the old
-machine, so this is the first routed database with those settings.
+from commit 5ab97fc, whose bank sources and settings are those of run 021 (M5 straps every 2.7 um,
+place density 0.55, repair margins at global route, buffered scan outputs) with ``make bank-final``
+on six threads, wrote the hand-off views with ``make bank-handoff``, and ran the whole sign-off
+(``signoff run signoff/wmu_bank.toml``, without ``--record``) and the shift IR variant. Run 021
+itself died in detailed route with the old machine, so this is the first routed database with those
+settings.
 
 ==============  ==========  ==================================================================
 stage           time (s)    result

@@ -4,7 +4,9 @@ Top placements with a region for each bank's select logic and port mux
 These runs placed the top on a new machine, against early views of the bank written from the
 bank's clock-tree database of run 027 (placement parasitics; insertion delay 182 to 221 ps at SS,
 108 to 130 ps at FF). Runs 024 to 026 used the routed views of run 011, so the figures here compare
-among themselves and only roughly with those runs. All three used eight threads. Run numbers 028
+among themselves and only roughly with those runs. All used eight threads. Run 028 ran on commit bbe2992 with the hooks that commit d324b67 holds,
+but with ``PREPLACE_PORTS = outputs``; run 029 ran on d324b67; run 030 ran on the merged branch at
+26a2942, whose flow and RTL commit 7dce9bf repeats; run 031 ran on 7dce9bf. Run numbers 028
 to 031 share this record, and run 030 was also taken through the clock tree.
 
 Each bank's select logic and 3:1 port mux went into an exclusive region of 8 um beside the bank's
