@@ -34,7 +34,8 @@ crossings, gate-level simulation, coverage and mutants), five had nothing to jud
 open, all on the pending list. The fourth was ``record``, because that run was made without
 ``--record``. A second run with ``--record`` wrote the bank's figures into ``runs/signoff.csv``
 (the command writes that file; the project does not edit it) and failed only ``record``, on the
-pending row for the missing figures, which is now removed. The checks that miss:
+pending row for the missing figures. With that row removed, a third run gave SIGNOFF OPEN with 26
+checks passed and ``record`` among them. The checks that miss:
 
 ===========  ==========================================================================================
 check        figure

@@ -17,7 +17,7 @@ The design is **not signed off**, and neither level has passed a whole `signoff 
 What is known to miss stands in `signoff/pending` with its figure.
 
 The bank partition of commit 5ab97fc is routed to GDS with its hand-off views (run 027, rebuilt on a new machine with the settings of run 021).
-Its whole `signoff run` gives SIGNOFF OPEN: 25 checks pass, among them equivalence, LVS, DRC, routing, crossings and gate-level simulation, and slack, electrical and IR drop miss.
+Its whole `signoff run` gives SIGNOFF OPEN: 26 checks pass, the record of its figures included, among them equivalence, LVS, DRC, routing, crossings and gate-level simulation, and slack, electrical and IR drop miss.
 Setup misses by 50.8 ps at SS on the writeback queue's reload (`wb_ready` into the queue head, and the head out to `wb_data`), hold by 0.4 ps at FF on two scan inputs, slew by up to 0.026 ns on 12 pins at SS, and static drop reads 0.48% on VDD and 0.67% on VSS against 0.4%, at clock buffers beside the macro columns.
 The shift workload passes IR.
 
