@@ -53,7 +53,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-report top-report-cts \
-  top-report-grt top-bumps top-early ci-top-early
+  top-report-skew top-report-grt top-bumps top-early ci-top-early
 
 # The synthesized database carries the bank abstract, and the die follows the same abstract, so a
 # new abstract rebuilds the database even where the netlist stays the same.
@@ -106,6 +106,14 @@ top-report-cts: top-cts
 	@set -o pipefail; ODB=$(CURDIR)/$(TOP_RESULTS)/4_cts.odb SDC=$(CURDIR)/$(TOP_RESULTS)/4_cts.sdc OUT=$(TOP_REPORT)/cts PROPAGATED=1 \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wmu_top/report_paths.tcl 2>&1 | tee $(TOP_REPORT)/cts/report_paths.log
 	@test -s $(TOP_REPORT)/cts/path_interfaces.txt || { echo "top-report-cts: no interface table"; exit 1; }
+
+# Clock arrival and slack at the queue heads' clock gates and the late-pop registers after the tree,
+# and the first failing endpoints by group
+top-report-skew: top-cts
+	@mkdir -p $(TOP_REPORT)/skew
+	@set -o pipefail; ODB=$(CURDIR)/$(TOP_RESULTS)/4_cts.odb SDC=$(CURDIR)/$(TOP_RESULTS)/4_cts.sdc OUT=$(TOP_REPORT)/skew \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wmu_top/report_skew.tcl RUN_LOG_NAME_STEM=report_skew 2>&1 | tee $(TOP_REPORT)/skew/report_skew.log
+	@test -s $(TOP_REPORT)/skew/skew_endpoints.txt || { echo "top-report-skew: no endpoint table"; exit 1; }
 
 top-report-grt: top-grt
 	@mkdir -p $(TOP_REPORT)/grt
