@@ -3,8 +3,8 @@ Top clock tree with late clocks at the head gates (branch)
 
 Runs 041a and 041b took the top through the tree stage again on run 037's placement (commit bb093fe),
 four threads, on branch top-cts-skew, whose tree step is not merged. Every stage before the tree
-said "inputs unchanged". The new step ``cts_skew.tcl`` runs after the constraints are read against the built tree and before hold
-repair. The slack figures come from the flow's own session (both corners, placement parasitics,
+said "inputs unchanged". The new step ``cts_skew.tcl`` runs after the constraints are read against
+the built tree and before hold repair. The slack figures come from the flow's own session (both corners, placement parasitics,
 propagated clocks, the SDC's 5% derates) and from ``make top-report-skew`` on each ``4_cts.odb``.
 
 Cause

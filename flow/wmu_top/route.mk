@@ -10,6 +10,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 # dropped the clock nets' rules and began ten more. Without extra rounds the first route left
 # 913,795 tracks over, 70% of them on M3 (run 032). So there are five.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The kit has no antenna rules, and the stock antenna repair after the route dropped the kept
+# overflow's routes, so that the parasitics estimate after it stopped with EST-0005 (run 040).
+export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route and fill
 # The router stops after its first two rounds and leaves what it has not cleared to the routing and
