@@ -5,9 +5,8 @@ set_global_routing_layer_adjustment M5-M7 0.10
 
 # No incremental rounds
 # With no repair and no power recovery in this stage, ORFS's incremental pair around power recovery
-# has nothing to reroute. Its -end_incremental on the overflow that the main route was allowed to
-# keep either stops with GRT-0116 (run 032) or, with -allow_congestion, drops the routes, and the
-# parasitics estimate after it then stops with EST-0005 (run 040). Both calls are skipped.
+# has nothing to reroute, and its -end_incremental stopped with GRT-0116 on the overflow that the
+# main route was allowed to keep (run 032). Both calls are skipped.
 if {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER) && [info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
