@@ -1,0 +1,72 @@
+Top global route on run 038's tree, and the start of its detailed route
+======================================================================
+
+Run 040 took run 038's clock tree (the RTL of commit bb093fe, main's hooks) into global and detailed
+route on main, eight threads, as the first full pass of issue 3.
+
+Global route
+------------
+
+Runs 036 and 038 never ended their global route, because the router kept dropping the tree's
+non-default rules on a few clock nets after its five extra rounds and then started five more.
+``grt_pre.tcl`` now takes the rules off all 650 nets that carry one before the route. The rounds then
+ran once. The first two attempts still stopped after the route, with EST-0005 in the parasitics
+estimate. In the second one the incremental pair around the disabled power recovery was already
+skipped, and the only steps between the estimate that worked and the one that failed were the
+stock antenna repair and its check. The kit has no antenna rules, so the third attempt sets
+``SKIP_ANTENNA_REPAIR`` and passed.
+
+=====================  =================  =================  =================
+attempt                040a               040b               040c
+=====================  =================  =================  =================
+clock rules off        650 nets           650 nets           650 nets
+incremental pair       run                skipped            skipped
+antenna repair         run                run                skipped
+pin access (s)         577                567                598
+route, 5 rounds (s)    1,877              1,921              2,034
+result                 EST-0005           EST-0005           passed, 2,750 s
+=====================  =================  =================  =================
+
+All three routes gave the same figures (112,091 nets, 4,715,615 um of wire)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             3031057       1092897           36.06%            15 /  2 / 65974
+  M3             4042121       2033531           50.31%             2 / 11 / 41294
+  M4             3056104       1325453           43.37%            11 /  1 / 49947
+  M5             3362195       1531064           45.54%             1 /  8 / 11572
+  M6             2428727        898522           37.00%            11 /  1 / 28042
+  M7             2442832        760048           31.11%             0 /  6 / 3597
+  Total         18363036       7641515           41.61%            40 / 29 / 200426
+
+That is 200,426 tracks over after five rounds, against 913,795 after the first route of run 032 (an
+older RTL and placement). The congestion report lists only its first 20,000 cells (58,197 tracks
+over). Among them, the two 15 um strips of the spine along the bank edges hold 26,451 (21,438
+horizontal), 45% of the sample, and the 110 um between them 13,700 (10,612 horizontal). The strips carry the banks' spine-side pins
+and the port logic that the placement regions put beside them, so each pin's wire into the spine
+meets that logic's own wiring. The vertical overflow lies mostly just inside the bank edges
+(12,073), where the top has only M7.
+
+The global-route timing report (``make top-report-grt``) stayed in OpenSTA's path search for
+44 minutes on the first interface class and was stopped. Global-route timing was not measured.
+
+Detailed route
+--------------
+
+Detailed route started at 02:17 with two rounds allowed. The first round's progress::
+
+  Completing 10% with 2037 violations.     elapsed time = 00:06:54, memory = 15914.50 (MB).
+  Completing 20% with 128624 violations.   elapsed time = 00:26:28, memory = 32725.02 (MB).
+  Completing 30% with 128672 violations.   elapsed time = 00:26:53, memory = 32742.59 (MB).
+  Completing 40% with 178734 violations.   elapsed time = 00:46:59, memory = 36174.71 (MB).
+
+The spans over the spine take about 20 minutes each and those over the banks seconds. At that pace
+the first round alone ends after about 100 minutes, and its memory grows towards the machine's 47 GB.
+The route was still running when these records were written, so there is no routed top, GDS or
+sign-off run of the top from this session.
+
+Not run
+-------
+
+- Global-route timing (stopped, see above), detailed route to its end, the final report, GDS,
+  ``signoff run`` of the top, and the own checks that need the routed top.
+- A picture of the congestion: the report is cut at 20,000 cells, so the counts above are a sample.

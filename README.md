@@ -23,8 +23,10 @@ The shift workload passes IR.
 
 The top's fourth and fifth rounds of timing RTL (far queue heads, a target register for each pop copy, credit pulses and pops that select precomputed values in the last gate, and the queues' clock gates in groups of at most 64 flops), with regions that move each queue's ring towards mid-die and its far head beside the mid-die channel during global placement, place at -4.4 ps at SS on the routed bank views (run 037, commit bb093fe), within the -42 ps that the specification allows at placement; 28 endpoints fail, none by more than 4.4 ps.
 The same RTL without the ring regions placed at -84.7 ps (run 035), and the RTL before these rounds at -153.3 ps (run 031).
-After its clock tree (run 038) the top reads -242.3 ps of setup, on the queue heads' clock-gate enables, which the tree clocks about 210 ps before the registers while a bank's late credit pulse drives them; hold is met at FF (+3.8 ps after 13,952 buffers).
-The first full pass of the top stopped in global route (run 032, on the RTL before these rounds): nine extra rounds took 80 minutes and left the overflow, and the stock reroute after power recovery stopped on it. The top has no detailed route, GDS or whole sign-off yet.
+After its clock tree (run 038) the top reads -242.3 ps of setup, on the queue heads' clock-gate enables, which a bank's late credit pulse drives through the pop and which the tree clocks 74 to 124 ps ahead of their own flops; hold is met at FF (+3.8 ps after 13,952 buffers).
+Later clocks at those gates and at the late-pop registers (run 041, branch top-cts-skew) take the tree to -140.2 ps, but need 8.19% hold buffers against the 8% target and put the head registers up to 205 ps off the clock mean, where the port-register rule allows 30 ps, so that branch is not merged.
+The top's global route now ends on run 038's tree (run 040): with the tree's clock rules taken off first and the stock antenna repair skipped, five extra rounds leave 200,426 tracks over, 45% of the report's sample in the two 15 um strips of the spine along the bank edges, where the banks' pins and their port logic meet.
+Its detailed route was in its first round when these records were written (40% after 47 minutes, 178,734 violations, 36 GB), so the top has no detailed route, GDS or whole sign-off yet.
 
 Closed:
 
@@ -35,12 +37,12 @@ Closed:
 - issue 2: both levels placed within 5% of the period, the top at -4.4 ps with the paths into and out of the partitions (run 037), the bank at -22.0 ps in the repair log of run 027's placement;
 - the top's fourth and fifth rounds of timing RTL (runs 033 and 035), with induction proofs that the far heads and target copies equal the head and its target (`make proof-queue`) and that every precomputed pick equals the expression it replaces (`make proof-dispatch`, 172 assertions), and the output port buffers placed under their pins (the worst link output went from -91.4 ps to +23.5 ps before repair);
 - gate-level simulation of the top's MBIST run with stuck cells on the synthesized netlist;
-- the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. The bank's four-state, utilization (52.9%), SLVT share (14.1%), hold-buffer share (5.49%) and scan shift checks passed again on run 027's database; flat timing and port skew of the bank alone ran on the run 011 database and were not run again.
+- the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. The bank's four-state, utilization (52.9%), SLVT share (14.1%), hold-buffer share (5.49%) and scan shift checks passed again on run 027's database; flat timing and port skew of the bank alone ran again on it (`LEVEL=bank`): port skew passes in every mode at both corners (+24.6 ps against 30 ps), and flat timing shows the bank's known setup and hold misses (-51.0 ps at SS, -1.4 ps of hold on two scan inputs).
 
 Open:
 
-- issue 3: the top's global route (five extra rounds and the overflow kept; on runs 036 and 038 the router kept dropping the clock nets' non-default rules and starting five more rounds, and neither route had ended when these records were written), detailed route (two rounds for the first pass), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
-- after the top's clock tree (run 038) the queue heads' clock gates, which the tree clocks about 210 ps before the registers, take a pop from a bank's late credit pulse as their enable (-242.3 ps); loading the heads through a mux on the late pop made placement worse (-143.3 ps) and the tree worse (-329.4 ps, run 039, branch top-timing-6, not merged), so the enables need another answer and the RTL is not frozen. The credit counters, the configuration state and the bank inputs follow (-167 to -141 ps);
+- issue 3: the top's routing overflow (200,426 tracks over after global route, run 040), its detailed route (two rounds for the first pass, still in the first when these records were written), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- after the top's clock tree (run 038) the queue heads' clock gates, which the tree clocks about 210 ps before the registers, take a pop from a bank's late credit pulse as their enable (-242.3 ps); loading the heads through a mux on the late pop made placement worse (-143.3 ps) and the tree worse (-329.4 ps, run 039, branch top-timing-6, not merged), and later clocks at the gates cost more hold buffers and port-register skew than the limits allow (run 041, branch top-cts-skew, not merged), so the enables need another answer and the RTL is not frozen. The credit counters, the configuration state and the bank inputs follow (-167 to -141 ps). Inside the bank, the request credit register is clocked 282.6 ps after the bank's clock pin and has 28.1 ps to spare at its data input (a timing query on run 027's database at SS with sign-off's parasitics), so an early clock there would need a shorter accept path too;
 - the bank's last 51 ps of setup, its slew and its hold misses: the ECO stage's repair reaches -15.9 ps in the flow's own extraction, but its detailed route takes every net of the routed bank up again, at the time and memory of a full route (2.3 hours, 28.7 GB in run 027), and was stopped (run 034);
 - the bank's IR drop at its clock buffers (run 027). The worst VSS point lies on the first cell row above a macro, where the core's M5 straps stop 0.5 um short of the row because of the macro grid's 1.0 um halo; branch bank-pdn-halo cuts that halo to 0.3 um above and below and has not been built;
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
@@ -61,11 +63,11 @@ The figures below come from the runs named in the last column, on main at the co
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.4% | CI (`make ci`) |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI (`make ci`) |
 | core clock 1.2 GHz at SS, bank | slack not negative | -50.8 ps routed | run 027 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -4.4 ps placed on the routed bank views (run 037); -242.3 ps after the clock tree (run 038) | runs 037, 038 |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -4.4 ps placed on the routed bank views (run 037); -242.3 ps after the clock tree (run 038); -140.2 ps with useful skew on branch top-cts-skew, which breaks the hold-buffer and port-register limits (run 041) | runs 037, 038, 041 |
 | hold at FF | not negative | bank -0.4 ps on two scan inputs; top +3.8 ps after its clock tree and 13,952 hold buffers | runs 027, 038 |
 | partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | bank: no router violations (run 027); top: global route overflows (runs 024, 030, 032; 913,795 tracks over with no extra rounds) | runs 027, 024, 030, 032 |
+| routing | clean | bank: no router violations (run 027); top: 200,426 tracks over after global route with five extra rounds (run 040); detailed route not ended | runs 027, 040 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
 | static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.67% (VSS) for the functional peak, shift passes; top not routed | run 027 sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
