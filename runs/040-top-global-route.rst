@@ -46,6 +46,14 @@ and the port logic that the placement regions put beside them, so each pin's wir
 meets that logic's own wiring. The vertical overflow lies mostly just inside the bank edges
 (12,073), where the top has only M7.
 
+In height the sample falls into two bands, y 400 to 500 um and y 150 to 275 um. They are the
+placement regions of run 037: the two link rings (``ring_link0`` and ``ring_link1``, 3,210 cells each,
+y 418.8 to 476.6 um, together x 151.1 to 272.9 um) and the snoop ring with the heads beside it
+(``ring_snoop``, ``heads_south`` and ``heads_north``, y 199.8 to 326.7 um). The link rings reach to
+within 1 um of the port-logic strips (x 142.0 to 150.1 um and 273.9 to 281.9 um). The banks' own
+pins are spread evenly along their spine-side edges (1,388 pins, 801 on M4 and 587 on M6,
+46 to 72 on M4 and 34 to 56 on M6 in every full 10 um), so it is the rings' wiring on top of the pins' that overflows there.
+
 The global-route timing report (``make top-report-grt``) stayed in OpenSTA's path search for
 44 minutes on the first interface class and was stopped. Global-route timing was not measured.
 
