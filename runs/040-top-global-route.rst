@@ -41,18 +41,18 @@ All three routes gave the same figures (112,091 nets, 4,715,615 um of wire)::
 That is 200,426 tracks over after five rounds, against 913,795 after the first route of run 032 (an
 older RTL and placement). The congestion report lists only its first 20,000 cells (58,197 tracks
 over). Among them, the two 15 um strips of the spine along the bank edges hold 26,451 (21,438
-horizontal), 45% of the sample, and the 110 um between them 13,700 (10,612 horizontal). The strips carry the banks' spine-side pins
-and the port logic that the placement regions put beside them, so each pin's wire into the spine
-meets that logic's own wiring. The vertical overflow lies mostly just inside the bank edges
-(12,073), where the top has only M7.
+horizontal), 45% of the sample, and the 110 um between them 13,700 (10,612 horizontal). The strips
+carry the banks' spine-side pins and the port logic that the placement regions put beside them.
+The vertical overflow lies mostly just inside the bank edges (12,073), where the top has only M7.
 
-In height the sample falls into two bands, y 400 to 500 um and y 150 to 275 um. They are the
-placement regions of run 037: the two link rings (``ring_link0`` and ``ring_link1``, 3,210 cells each,
-y 418.8 to 476.6 um, together x 151.1 to 272.9 um) and the snoop ring with the heads beside it
-(``ring_snoop``, ``heads_south`` and ``heads_north``, y 199.8 to 326.7 um). The link rings reach to
-within 1 um of the port-logic strips (x 142.0 to 150.1 um and 273.9 to 281.9 um). The banks' own
-pins are spread evenly along their spine-side edges (1,388 pins, 801 on M4 and 587 on M6,
-46 to 72 on M4 and 34 to 56 on M6 in every full 10 um), so it is the rings' wiring on top of the pins' that overflows there.
+In height the sample falls into two bands, y 400 to 500 um and y 150 to 275 um. The upper band is
+the placement region of run 037's two link rings (``ring_link0`` and ``ring_link1``, 3,210 cells
+each, y 418.8 to 476.6 um, together x 151.1 to 272.9 um), which reach to within 1 um of the
+port-logic strips (x 142.0 to 150.1 um and 273.9 to 281.9 um). The lower band covers the snoop
+ring's region (``ring_snoop``, y 199.8 to 253.8 um) and reaches 50 um below it. The banks' own pins
+are spread evenly along their spine-side edges (1,388 pins, 801 on M4 and 587 on M6, with 46 to 72
+on M4 and 34 to 56 on M6 in every full 10 um), so the overflow comes from the rings' wiring on top
+of the pins' wiring.
 
 The global-route timing report (``make top-report-grt``) stayed in OpenSTA's path search for
 44 minutes on the first interface class and was stopped. Global-route timing was not measured.
