@@ -51,11 +51,11 @@ each, y 418.8 to 476.6 um, together x 151.1 to 272.9 um), which reach to within 
 port-logic strips (x 142.0 to 150.1 um and 273.9 to 281.9 um). The lower band covers the snoop
 ring's region (``ring_snoop``, y 199.8 to 253.8 um) and reaches 50 um below it. The banks' own pins
 are spread evenly along their spine-side edges (1,388 pins, 801 on M4 and 587 on M6, with 46 to 72
-on M4 and 34 to 56 on M6 in every full 10 um), so the overflow comes from the rings' wiring on top
-of the pins' wiring.
+on M4 and 34 to 56 on M6 in every full 10 um), so the bands point at the rings' wiring on top of
+the pins' wiring.
 
-The global-route timing report (``make top-report-grt``) stayed in OpenSTA's path search for
-44 minutes on the first interface class and was stopped. Global-route timing was not measured.
+The global-route timing report (``make top-report-grt``) was still in OpenSTA's path search after
+44 minutes and was stopped. Global-route timing was not measured.
 
 Detailed route
 --------------
