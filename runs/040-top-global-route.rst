@@ -54,6 +54,14 @@ are spread evenly along their spine-side edges (1,388 pins, 801 on M4 and 587 on
 on M4 and 34 to 56 on M6 in every full 10 um), so the bands point at the rings' wiring on top of
 the pins' wiring.
 
+.. image:: 040-top-routing-demand.png
+
+The picture is the estimated routing demand (RUDY) over the global-route database, drawn by
+``flow/wmu_top/picture.tcl`` with ``CONGESTION=1`` and scaled down with ImageMagick's ``convert -resize
+700x1000``. The banks show as full because the top cannot route over them below M7. The two red
+bands across the spine lie at the link rings (upper) and at the mid-die heads (lower), and the
+spine's edges beside the second and third bank rows are red as well.
+
 The global-route timing report (``make top-report-grt``) was still in OpenSTA's path search after
 44 minutes and was stopped. Global-route timing was not measured.
 

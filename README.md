@@ -11,6 +11,10 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 *The top placed on the 140 um spine (run 037): the client receivers' rings in green and yellow on the channel between the two northern bank rows, the snoop receiver's ring in red beside the third row, the far heads as small blocks at mid-die, and each bank's select logic and port mux in the grey strip beside its pins.*
 
+![top routing demand after global route](runs/040-top-routing-demand.png)
+
+*The top's estimated routing demand after global route (run 040): red across the spine at the link rings and at the mid-die heads, and along the spine's edges beside the middle bank rows. The banks show as full, since the top routes over them only on M7.*
+
 ## Status
 
 The design is **not signed off**, and neither level has passed a whole `signoff run`.
