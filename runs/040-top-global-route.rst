@@ -68,21 +68,23 @@ The global-route timing report (``make top-report-grt``) was still in OpenSTA's 
 Detailed route
 --------------
 
-Detailed route started at 02:17 with two rounds allowed. The first round's progress::
+Detailed route started with two rounds allowed. The first round's progress::
 
   Completing 10% with 2037 violations.     elapsed time = 00:06:54, memory = 15914.50 (MB).
   Completing 20% with 128624 violations.   elapsed time = 00:26:28, memory = 32725.02 (MB).
   Completing 30% with 128672 violations.   elapsed time = 00:26:53, memory = 32742.59 (MB).
   Completing 40% with 178734 violations.   elapsed time = 00:46:59, memory = 36174.71 (MB).
+  Completing 50% with 261237 violations.   elapsed time = 00:58:26, memory = 37000.04 (MB).
 
-The spans over the spine take about 20 minutes each and those over the banks seconds. At that pace
-the first round alone ends after about 100 minutes, and its memory grows towards the machine's 47 GB.
-The route was still running when these records were written, so there is no routed top, GDS or
-sign-off run of the top from this session.
+The spans over the spine took about 20 minutes each and those over the banks seconds. At that pace
+the first round alone would have ended after about 100 minutes, near 40 GB, and the second could
+not have ended within the session. The route was stopped at 50% of its first round, and the
+machine went to the region experiment of run 042. There is no routed top, GDS or sign-off run of
+the top from this session.
 
 Not run
 -------
 
-- Global-route timing (stopped, see above), detailed route to its end, the final report, GDS,
+- Global-route timing (stopped, see above), detailed route beyond half of its first round, the final report, GDS,
   ``signoff run`` of the top, and the own checks that need the routed top.
 - A picture of the congestion: the report is cut at 20,000 cells, so the counts above are a sample.

@@ -37,6 +37,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 037,wmu_top,placement with setup repair (queue ring and far-head regions),-4.4,,,,,,037-top-ring-regions.rst
 038,wmu_top,clock tree with hold repair (run 037 placement),-242.3,,3.8,,,,038-top-clock-tree-on-run-037.rst
 039,wmu_top,placement and clock tree (heads loaded through a mux; branch),-143.3,,2.6,,,,039-top-head-mux-load.rst
-040,wmu_top,global route with five extra rounds (run 038 tree; clock rules off; detailed route not ended),,,,200426,,,040-top-global-route.rst
+040,wmu_top,global route with five extra rounds (run 038 tree; clock rules off; detailed route stopped at half its first round),,,,200426,,,040-top-global-route.rst
 041a,wmu_top,clock tree with useful skew at the head gates (run 037 placement; branch),-140.6,-200213,-187.0,,,,041-top-head-gate-skew.rst
 041b,wmu_top,clock tree with useful skew and scan-input hold buffers (run 037 placement; branch),-140.2,-200462,3.2,,,,041-top-head-gate-skew.rst
