@@ -40,3 +40,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 040,wmu_top,global route with five extra rounds (run 038 tree; clock rules off; detailed route stopped at half its first round),,,,200426,,,040-top-global-route.rst
 041a,wmu_top,clock tree with useful skew at the head gates (run 037 placement; branch),-140.6,-200213,-187.0,,,,041-top-head-gate-skew.rst
 041b,wmu_top,clock tree with useful skew and scan-input hold buffers (run 037 placement; branch),-140.2,-200462,3.2,,,,041-top-head-gate-skew.rst
+042,wmu_top,clock tree and global route with 25% placement regions (branch; placed at -16.0),-254.1,-274863,-28.7,196090,,,042-top-region-density.rst
