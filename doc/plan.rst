@@ -634,7 +634,9 @@ RTL freeze
 ----------
 
 The RTL is not frozen yet. The top now places within the specification's -42 ps: with the far heads, the pop target registers, the late pulse and pop selects and the gate groups (see `Top units`_), and with placement regions that put each queue's ring between its pins and mid-die and its far head beside the mid-die channel, it reads -4.4 ps (run 037).
-After the clock tree, though, it reads -242.3 ps (run 038), on the queue heads' clock-gate enables, which the tree clocks about 210 ps early while a late pop drives them, and that calls for one more RTL change.
+After the clock tree, though, it reads -242.3 ps (run 038), on the queue heads' clock-gate enables, which a late pop drives and which the tree clocks 74 to 124 ps ahead of their own flops.
+Later clocks at those gates meet most of the enables (-140.2 ps, run 041), but cost more hold buffers than the 8% limit and put the head registers up to 205 ps off the clock mean, so the answer has to come from the RTL.
+One such answer keeps two head slots per queue with an output select from a register that the pop only toggles, and refills the vacated slot from the ring in the next cycle on an enable from registers. The pop then drives a few flops instead of the gates, and the head paths, which have 82 to 274 ps to spare in run 038 outside the target bits, take the slot mux.
 Until the tree and the route of the top are judged, the cell counts, the outlines and the chain lengths above are planning estimates.
 CI runs line and branch coverage at both levels already.
 At freeze the outline from the first synthesis joins the specification's limits.
