@@ -637,6 +637,7 @@ The RTL is not frozen yet. The top now places within the specification's -42 ps:
 After the clock tree, though, it reads -242.3 ps (run 038), on the queue heads' clock-gate enables, which a late pop drives and which the tree clocks 74 to 124 ps ahead of their own flops.
 Later clocks at those gates meet most of the enables (-140.2 ps, run 041), but cost more hold buffers than the 8% limit and put the head registers up to 205 ps off the clock mean, so the answer has to come from the RTL.
 One such answer keeps two head slots per queue with an output select from a register that the pop only toggles, and refills the vacated slot from the ring in the next cycle on an enable from registers. The pop then drives a few flops instead of the gates, and the head paths, which have 82 to 274 ps to spare in run 038 outside the target bits, take the slot mux.
+Its cost is a second slot of each head and far head, about 3,700 flops and as many mux cells over the three queues, which would take the top from 46,100 cells at synthesis to about 53,500, just inside the 54,000 that sign-off allows.
 Until the tree and the route of the top are judged, the cell counts, the outlines and the chain lengths above are planning estimates.
 CI runs line and branch coverage at both levels already.
 At freeze the outline from the first synthesis joins the specification's limits.
