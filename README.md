@@ -46,7 +46,7 @@ Closed:
 Open:
 
 - issue 3: the top's routing overflow (200,426 tracks over after global route, run 040; the placement regions of the queue rings at 25% instead of 35% left it within 2% and made the tree worse, run 042, branch top-region-density, not merged), its detailed route (two rounds for the first pass; run 040 stopped halfway through the first), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
-- after the top's clock tree (run 038) the queue heads' clock gates, which the tree clocks about 210 ps before the registers, take a pop from a bank's late credit pulse as their enable (-242.3 ps); loading the heads through a mux on the late pop made placement worse (-143.3 ps) and the tree worse (-329.4 ps, run 039, branch top-timing-6, not merged), and later clocks at the gates cost more hold buffers and port-register skew than the limits allow (run 041, branch top-cts-skew, not merged), so the enables need another answer and the RTL is not frozen. The credit counters, the configuration state and the bank inputs follow (-167 to -141 ps). Inside the bank, the request credit register is clocked 282.6 ps after the bank's clock pin and has 28.1 ps to spare at its data input (a timing query on run 027's database at SS with sign-off's parasitics), so an early clock there would need a shorter accept path too;
+- after the top's clock tree (run 038) the queue heads' clock gates, which the tree clocks 74 to 124 ps ahead of their own flops, take a pop from a bank's late credit pulse as their enable (-242.3 ps); loading the heads through a mux on the late pop made placement worse (-143.3 ps) and the tree worse (-329.4 ps, run 039, branch top-timing-6, not merged), and later clocks at the gates cost more hold buffers and port-register skew than the limits allow (run 041, branch top-cts-skew, not merged), so the enables need another answer (the plan, section RTL freeze, sketches a two-slot head) and the RTL is not frozen. The credit counters, the configuration state and the bank inputs follow (-167 to -141 ps). Inside the bank, the request credit register is clocked 282.6 ps after the bank's clock pin and has 28.1 ps to spare at its data input (a timing query on run 027's database at SS with sign-off's parasitics), so an early clock there would need a shorter accept path too;
 - the bank's last 51 ps of setup, its slew and its hold misses: the ECO stage's repair reaches -15.9 ps in the flow's own extraction, but its detailed route takes every net of the routed bank up again, at the time and memory of a full route (2.3 hours, 28.7 GB in run 027), and was stopped (run 034);
 - the bank's IR drop at its clock buffers (run 027). The worst VSS point lies on the first cell row above a macro, where the core's M5 straps stop 0.5 um short of the row because of the macro grid's 1.0 um halo; branch bank-pdn-halo cuts that halo to 0.3 um above and below and has not been built;
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
