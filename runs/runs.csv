@@ -41,3 +41,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 041a,wmu_top,clock tree with useful skew at the head gates (run 037 placement; branch),-140.6,-200213,-187.0,,,,041-top-head-gate-skew.rst
 041b,wmu_top,clock tree with useful skew and scan-input hold buffers (run 037 placement; branch),-140.2,-200462,3.2,,,,041-top-head-gate-skew.rst
 042,wmu_top,clock tree and global route with 25% placement regions (branch; placed at -16.0),-254.1,-274863,-28.7,196090,,,042-top-region-density.rst
+043,wmu_top,detailed route first round on run 040 (stopped in the second round; 46.2 GB peak),,,,,564587,,043-top-detailed-route.rst

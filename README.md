@@ -30,7 +30,7 @@ The same RTL without the ring regions placed at -84.7 ps (run 035), and the RTL 
 After its clock tree (run 038) the top reads -242.3 ps of setup, on the queue heads' clock-gate enables, which a bank's late credit pulse drives through the pop and which the tree clocks 74 to 124 ps ahead of their own flops; hold is met at FF (+3.8 ps after 13,952 buffers).
 Later clocks at those gates and at the late-pop registers (run 041, branch top-cts-skew) take the tree to -140.2 ps, but need 8.19% hold buffers against the 8% target and put the head registers up to 205 ps off the clock mean, where the port-register rule allows 30 ps, so that branch is not merged.
 The top's global route now ends on run 038's tree (run 040): with the tree's clock rules taken off first and the stock antenna repair skipped, five extra rounds leave 200,426 tracks over, 45% of the report's sample in the two 15 um strips of the spine along the bank edges, where the banks' pins and their port logic meet.
-Its detailed route was stopped halfway through its first round (261,237 violations after 58 minutes, 37 GB), as two rounds could not end within the session, so the top has no detailed route, GDS or whole sign-off yet.
+Its detailed route ended the first round after 2 hours 46 minutes with 564,587 violations at a peak of 46.2 GB of the machine's 47 GB, and the second round was stopped, as it could not end within the session (run 043). So the top has no detailed route, GDS or whole sign-off yet, and its global-route overflow must come down before the next detailed route.
 
 Closed:
 
@@ -45,7 +45,7 @@ Closed:
 
 Open:
 
-- issue 3: the top's routing overflow (200,426 tracks over after global route, run 040; the placement regions of the queue rings at 25% instead of 35% left it within 2% and made the tree worse, run 042, branch top-region-density, not merged), its detailed route (two rounds for the first pass; run 040 stopped halfway through the first), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- issue 3: the top's routing overflow (200,426 tracks over after global route, run 040; the placement regions of the queue rings at 25% instead of 35% left it within 2% and made the tree worse, run 042, branch top-region-density, not merged), its detailed route (run 043: the first round left 564,587 violations at 46.2 GB, and the second was stopped), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
 - after the top's clock tree (run 038) the queue heads' clock gates, which the tree clocks 74 to 124 ps ahead of their own flops, take a pop from a bank's late credit pulse as their enable (-242.3 ps); loading the heads through a mux on the late pop made placement worse (-143.3 ps) and the tree worse (-329.4 ps, run 039, branch top-timing-6, not merged), and later clocks at the gates cost more hold buffers and port-register skew than the limits allow (run 041, branch top-cts-skew, not merged), so the enables need another answer (the plan, section RTL freeze, sketches a two-slot head) and the RTL is not frozen. The credit counters, the configuration state and the bank inputs follow (-167 to -141 ps). Inside the bank, the request credit register is clocked 282.6 ps after the bank's clock pin and has 28.1 ps to spare at its data input (a timing query on run 027's database at SS with sign-off's parasitics), so an early clock there would need a shorter accept path too;
 - the bank's last 51 ps of setup, its slew and its hold misses: the ECO stage's repair reaches -15.9 ps in the flow's own extraction, but its detailed route takes every net of the routed bank up again, at the time and memory of a full route (2.3 hours, 28.7 GB in run 027), and was stopped (run 034);
 - the bank's IR drop at its clock buffers (run 027). The worst VSS point lies on the first cell row above a macro, where the core's M5 straps stop 0.5 um short of the row because of the macro grid's 1.0 um halo; branch bank-pdn-halo cuts that halo to 0.3 um above and below and has not been built;
@@ -71,7 +71,7 @@ The figures below come from the runs named in the last column, on main at the co
 | hold at FF | not negative | bank -0.4 ps on two scan inputs; top +3.8 ps after its clock tree and 13,952 hold buffers | runs 027, 038 |
 | partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | bank: no router violations (run 027); top: 200,426 tracks over after global route with five extra rounds (run 040); detailed route not ended | runs 027, 040 |
+| routing | clean | bank: no router violations (run 027); top: 200,426 tracks over after global route with five extra rounds (run 040); 564,587 violations after the first detailed-route round, not ended (run 043) | runs 027, 040, 043 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
 | static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.67% (VSS) for the functional peak, shift passes; top not routed | run 027 sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
