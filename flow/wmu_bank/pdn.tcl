@@ -20,7 +20,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Register-file macros
 # Their supply pins are M4 stripes across the full width, so M5 straps over each macro pick them up.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+# The core straps stop 0.3 um above and below a macro, short of the first cell row at 0.54 um, so
+# that row's rails meet a strap over the macro's width. A 1.0 um halo left them fed from the
+# macro's ends only, and the functional-peak drop peaked there (run 027).
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY} -halo {1.0 0.3 1.0 0.3}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
