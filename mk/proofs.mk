@@ -22,13 +22,18 @@ proof-dispatch: proof-queue
 	@grep -q "Induction step proven: SUCCESS" $(DISPATCH_PROOF_OUT)/yosys.log
 	@echo "proof-dispatch: the pop copies take the slices' decision in every cycle"
 
-# Queue head and target copies against the originals
-# The far head and each pop target copy of wmu_top_queue must equal the original in every cycle
-# (the far head once the head is valid). The pop's late picks must equal the plain expressions,
-# and every clock-gated group of the ring and the head must equal a register on the free-running
-# clock. The queue is built small, with a link's configuration bit, two pop copies and gate groups
-# of 20 bits (20, 20 and 8). Its clock gates are the kit cell's latch model of the top bench, and
-# clk2fflogic gives every gated register its real clock, so a group with the wrong enable fails.
+# Two-slot queue against a plain one-head queue
+# Yosys proves the WMU_QUEUE_PROOF assertions of wmu_top_queue by temporal induction. From every
+# reset until scan_en rises, the queue's outputs (head valid, head and far head data, the targets
+# and the occupancy) must equal those of a plain queue of the same depth with one head register,
+# for every input sequence that pushes only into a queue with room and pops only a valid head. The
+# far slots, the far select and each pop target copy must equal the originals, the pop's late picks
+# the plain expressions, and every clock-gated group of the ring and the slots a register on the
+# free-running clock. A few invariants of the slot state and of the flits' order make the proof
+# inductive. The queue is built small, with a link's configuration bit, two pop copies and gate
+# groups of 20 bits (20, 20 and 8). Its clock gates are the kit cell's latch model of the top
+# bench, and clk2fflogic gives every gated register its real clock, so a group with the wrong
+# enable fails.
 QUEUE_PROOF_RTL ?= rtl/wmu_pkg.sv rtl/wmu_clock_gate.sv rtl/wmu_hash.sv rtl/wmu_top_queue.sv
 QUEUE_PROOF_OUT ?= build/queue_proof
 
@@ -42,9 +47,9 @@ proof-queue: $(BENCH_TOP_DIR)/models/kit_cells.sv
 	  prep -top wmu_top_queue; \
 	  flatten; \
 	  chformal -lower; \
-	  select -assert-count 10 t:\$$assert; \
+	  select -assert-count 27 t:\$$assert; \
 	  clk2fflogic; \
-	  sat -tempinduct -prove-asserts -set-init-zero -maxsteps 8 \
+	  sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 8 \
 	    -show-inputs -show-outputs -dump_vcd $(QUEUE_PROOF_OUT)/counterexample.vcd -verify"
 	@grep -q "Induction step proven: SUCCESS" $(QUEUE_PROOF_OUT)/yosys.log
-	@echo "proof-queue: the far head, the pop target copies and the gated groups equal the queue's own in every cycle"
+	@echo "proof-queue: the two-slot queue shows what a one-head queue shows, and its copies and gated groups equal the originals"

@@ -1,12 +1,9 @@
-// Receive queue of one link. Flits are written from the receiver's port register into a ring
-// of entries, and the oldest moves on into a head register, so the dispatcher and the bus down
-// the spine start from flops. The head's target bank is hashed from the ring output as it loads
-// and again from the head itself in every other cycle, so a new configuration reaches a waiting
-// head one cycle after it applies. A second head register, loaded in the same cycle, drives the
-// port muxes of the far half of the die, and each pop copy of the dispatcher gets its own copy
-// of the target. The dispatcher's pop arrives late, so every register and clock gate enable that
-// it steers gets both of its next values from registers, and the pop picks one in the last gate.
-// Ring entries and heads are clock gated in groups of at most GATE_WIDTH flops.
+// Receive queue of one link. Flits are written from the receiver's port register into a ring of
+// entries and move on into two head slots, so the dispatcher and the bus down the spine start
+// from flops. A select register names the slot that holds the head, and a pop only toggles it,
+// while the slot it leaves is refilled from the ring in a later cycle on an enable from registers.
+// Every slot has a far copy for the port muxes of the far half of the die, and the head's target
+// is hashed again in every cycle, so a new configuration reaches a waiting head one cycle later.
 module wmu_top_queue
   import wmu_pkg::*;
 #(
@@ -38,83 +35,109 @@ module wmu_top_queue
   output logic [2:0]                       occupancy
 );
 
-  localparam int RING = DEPTH - 1;
+  localparam int SLOTS = 2;
+  localparam int RING = DEPTH - SLOTS;
   localparam int GROUPS = (WIDTH + GATE_WIDTH - 1) / GATE_WIDTH;
   localparam logic [RING-1:0] FIRST_SLOT = {{(RING - 1){1'b0}}, 1'b1};
 
-  logic [RING-1:0]            write_slot;
-  logic [RING-1:0]            read_slot;
-  logic [RING-1:0]            next_slot;
-  logic [RING-1:0]            read_slot_next;
-  logic [2:0]                 buffered;
-  logic [2:0]                 buffered_next;
-  logic                       head_load;
-  logic                       head_valid_next;
-  logic [RING-1:0][WIDTH-1:0] ring;
-  logic [WIDTH-1:0]           ring_out;
-  logic [BANKS-1:0]           ring_bank;
-  logic [BANKS-1:0]           current_bank;
-  logic                       ring_config;
-  logic                       head_config;
-  logic                       stay_config;
-  logic [BANKS-1:0]           target_next;
+  logic [RING-1:0]             write_slot;
+  logic [RING-1:0]             read_slot;
+  logic [RING-1:0]             next_slot;
+  logic [2:0]                  buffered;
+  logic                        ring_busy;
+  logic                        ring_read;
+  logic [RING-1:0][WIDTH-1:0]  ring;
+  logic [WIDTH-1:0]            ring_out;
+  logic                        second_valid;
+  logic                        select;
+  logic                        fill;
+  logic [SLOTS-1:0]            slot_load;
+  logic                        head_valid_next;
+  logic                        second_valid_next;
+  logic                        select_next;
+  logic [BANKS-1:0]            target_next;
+  logic [BANKS-1:0]            ring_bank;
+  logic [SLOTS-1:0][BANKS-1:0] slot_bank;
+  logic [BANKS-1:0]            head_bank;
+  logic [BANKS-1:0]            second_bank;
+  logic                        ring_config;
+  logic [SLOTS-1:0]            slot_config;
+  logic                        head_config;
+  logic                        second_config;
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0]           head_inverted;
-  logic [WIDTH-1:0]           far_inverted;
+  logic [SLOTS-1:0][WIDTH-1:0] head_inverted;
+  logic [SLOTS-1:0][WIDTH-1:0] far_inverted;
   /* verilator lint_on MULTIDRIVEN */
 
   // Next values after a pop and while the head stays
-  (* keep *) logic             ring_busy;
-  (* keep *) logic             stay_load;
+  (* keep *) logic             popped_valid;
   (* keep *) logic             stay_valid;
-  (* keep *) logic [2:0]       popped_buffered;
-  (* keep *) logic [2:0]       stay_buffered;
-  (* keep *) logic [RING-1:0]  popped_slot;
-  (* keep *) logic [RING-1:0]  stay_slot;
+  (* keep *) logic             stay_second;
+  (* keep *) logic             stay_select;
+  (* keep *) logic [BANKS-1:0] held_target;
   (* keep *) logic [BANKS-1:0] popped_target;
   (* keep *) logic [BANKS-1:0] stay_target;
+  (* keep *) logic             far_select;
 
-  // Flow control
-  // An early pop comes from registers (a configuration packet that applies), so it is folded into
-  // the values for a staying head. After a pop the head loads whenever the ring holds a flit.
+  // Ring
+  // The ring feeds the slots whenever one is free, and fill names the slot that takes the next
+  // flit. Neither depends on the pop, so the ring's count, its read slot and every clock gate
+  // enable of the queue come from registers alone.
   assign ring_busy = buffered != 3'd0;
+  assign ring_read = ring_busy & ~(head_valid & second_valid);
   assign next_slot = {read_slot[RING-2:0], read_slot[RING-1]};
-
-  assign stay_load = (early_pop | ~head_valid) & ring_busy;
-  assign stay_valid = (head_valid & ~early_pop) | ring_busy;
-  assign stay_buffered = buffered + {2'b00, push} - {2'b00, stay_load};
-  assign stay_slot = stay_load ? next_slot : read_slot;
-  assign popped_buffered = buffered + {2'b00, push} - {2'b00, ring_busy};
-  assign popped_slot = ring_busy ? next_slot : read_slot;
-
-  // The pop's selects are AND-OR terms. Synthesis would fold a mux here back into the count's
-  // adder and the slot's enable, which puts the pop ahead of several gates again.
-  assign head_load = (pop & ring_busy) | (~pop & stay_load);
-  assign head_valid_next = (pop & ring_busy) | (~pop & stay_valid);
-  assign buffered_next = ({3{pop}} & popped_buffered) | ({3{~pop}} & stay_buffered);
-  assign read_slot_next = ({RING{pop}} & popped_slot) | ({RING{~pop}} & stay_slot);
+  assign slot_load[0] = ring_read & ~fill;
+  assign slot_load[1] = ring_read & fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
       buffered <= 3'd0;
       write_slot <= FIRST_SLOT;
       read_slot <= FIRST_SLOT;
+      fill <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      buffered <= buffered_next;
-      read_slot <= read_slot_next;
+      buffered <= buffered + {2'b00, push} - {2'b00, ring_read};
       if (push) begin
         write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
+      end
+      if (ring_read) begin
+        read_slot <= next_slot;
+        fill <= ~fill;
       end
     end
   end
 
-  assign occupancy = buffered + {2'b00, head_valid};
+  // Head state
+  // An early pop comes from registers (a configuration packet that applies), so it is folded into
+  // the values for a staying head. The slot left by a pop is never loaded in the same cycle, which
+  // would put the pop on its clock gate, so the second slot is always empty after a pop.
+  assign popped_valid = second_valid | ring_busy;
+  assign stay_valid = early_pop ? popped_valid : head_valid | ring_busy;
+  assign stay_second = ~early_pop & (second_valid | (head_valid & ring_busy));
+  assign stay_select = select ^ early_pop;
+
+  // The pop's selects are AND-OR terms, so that the pop stays in the last gate
+  assign head_valid_next = (pop & popped_valid) | (~pop & stay_valid);
+  assign second_valid_next = ~pop & stay_second;
+  assign select_next = (pop & ~select) | (~pop & stay_select);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+      select <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      second_valid <= second_valid_next;
+      select <= select_next;
+    end
+  end
+
+  assign occupancy = buffered + {2'b00, head_valid} + {2'b00, second_valid};
 
   // Ring entries
-  // Each gate group writes its own slice of the entry and head registers, which keeps the flops'
-  // names (the placement scripts find the far heads by them).
+  // Each gate group writes its own slice of the entry and slot registers, which keeps the flops'
+  // names (the placement scripts find the rings and far heads by them).
   /* verilator lint_off MULTIDRIVEN */
   for (genvar entry = 0; entry < RING; entry++) begin : g_entry
     logic [WIDTH-1:0] value;
@@ -148,51 +171,63 @@ module wmu_top_queue
     end
   end
 
-  // Head registers
-  // The head is stored inverted. The kit's flops have only an inverted output, so the head
-  // buses then leave the flops at their true value and the bank input muxes need no inverters.
-  // The far head loads with the head and drives only the port muxes of the far half of the die,
-  // so the flit crosses the spine before a register, in a whole cycle, and not after one, inside
-  // the banks' 600 ps input budget. Each group of either head has its own clock gate, so that
-  // the gate sits low in the clock tree and its enable, which the late pop drives, is checked
-  // against a clock close to that of the flops.
+  // Head slots
+  // Slots are stored inverted. The kit's flops have only an inverted output, so the slot mux
+  // then drives the head buses at their true value. The far slots load with the near ones and
+  // feed only the port muxes of the far half of the die, so the flit crosses the spine before a
+  // register, in a whole cycle, and not after one, inside the banks' 600 ps input budget. Every
+  // group of every slot has its own clock gate, which keeps the gates low in the clock tree.
+  /* verilator lint_off MULTIDRIVEN */
   for (genvar group = 0; group < GROUPS; group++) begin : g_head
     localparam int LSB = group * GATE_WIDTH;
     localparam int BITS = (WIDTH - LSB < GATE_WIDTH) ? WIDTH - LSB : GATE_WIDTH;
 
-    logic head_clk;
-    logic far_clk;
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic head_clk;
+      logic far_clk;
 
-    wmu_clock_gate u_head_gate (
-      .clk      (clk),
-      .enable   (head_load),
-      .scan_en  (scan_en),
-      .gated_clk(head_clk)
-    );
+      wmu_clock_gate u_head_gate (
+        .clk      (clk),
+        .enable   (slot_load[slot]),
+        .scan_en  (scan_en),
+        .gated_clk(head_clk)
+      );
 
-    always_ff @(posedge head_clk) begin
-      head_inverted[LSB +: BITS] <= ~ring_out[LSB +: BITS];
+      always_ff @(posedge head_clk) begin
+        head_inverted[slot][LSB +: BITS] <= ~ring_out[LSB +: BITS];
+      end
+
+      wmu_clock_gate u_far_gate (
+        .clk      (clk),
+        .enable   (slot_load[slot]),
+        .scan_en  (scan_en),
+        .gated_clk(far_clk)
+      );
+
+      // Kept, or synthesis would merge it with the near slot
+      (* keep *)
+      always_ff @(posedge far_clk) begin
+        far_inverted[slot][LSB +: BITS] <= ~ring_out[LSB +: BITS];
+      end
     end
+  end
+  /* verilator lint_on MULTIDRIVEN */
 
-    wmu_clock_gate u_far_gate (
-      .clk      (clk),
-      .enable   (head_load),
-      .scan_en  (scan_en),
-      .gated_clk(far_clk)
-    );
-
-    // Kept, or synthesis would merge it with the head
-    (* keep *)
-    always_ff @(posedge far_clk) begin
-      far_inverted[LSB +: BITS] <= ~ring_out[LSB +: BITS];
+  // Slot muxes
+  // The far mux has its own select register beside it, kept apart from the near one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_select <= 1'b0;
+    end else begin
+      far_select <= select_next;
     end
   end
 
-  assign head_data = ~head_inverted;
-  assign far_head_data = ~far_inverted;
+  assign head_data = ~(select ? head_inverted[1] : head_inverted[0]);
+  assign far_head_data = ~(far_select ? far_inverted[1] : far_inverted[0]);
 
-  // Head target, one-hot and zero for an empty head or a configuration packet. Both candidates
-  // are hashed ahead of the late pop, and each bank's bit goes only to that bank's dispatch logic.
+  // Head target, one-hot and zero for an empty head or a configuration packet. The ring output
+  // and both slots are hashed from registers, so the pop only picks between two targets.
   wmu_hash u_ring_hash (
     .addr       (ring_out[ADDR_LSB +: ADDR_W]),
     .hash_select(hash_select),
@@ -200,24 +235,34 @@ module wmu_top_queue
     .bank       (ring_bank)
   );
 
-  wmu_hash u_head_hash (
-    .addr       (head_data[ADDR_LSB +: ADDR_W]),
-    .hash_select(hash_select),
-    .remap      (remap),
-    .bank       (current_bank)
-  );
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_hash
+    wmu_hash u_hash (
+      .addr       (~head_inverted[slot][ADDR_LSB +: ADDR_W]),
+      .hash_select(hash_select),
+      .remap      (remap),
+      .bank       (slot_bank[slot])
+    );
+  end
 
   if (HAS_CONFIG) begin : g_config
     assign ring_config = ring_out[CONFIG_BIT];
-    assign head_config = head_data[CONFIG_BIT];
+    assign slot_config[0] = ~head_inverted[0][CONFIG_BIT];
+    assign slot_config[1] = ~head_inverted[1][CONFIG_BIT];
   end else begin : g_no_config
     assign ring_config = 1'b0;
-    assign head_config = 1'b0;
+    assign slot_config = '0;
   end
 
-  assign stay_config = stay_load ? ring_config : head_config;
-  assign stay_target = {BANKS{stay_valid & ~stay_config}} & (stay_load ? ring_bank : current_bank);
-  assign popped_target = {BANKS{ring_busy & ~ring_config}} & ring_bank;
+  assign head_bank = select ? slot_bank[1] : slot_bank[0];
+  assign second_bank = select ? slot_bank[0] : slot_bank[1];
+  assign head_config = select ? slot_config[1] : slot_config[0];
+  assign second_config = select ? slot_config[0] : slot_config[1];
+
+  assign held_target = ({BANKS{head_valid & ~head_config}} & head_bank)
+                     | ({BANKS{~head_valid & ring_busy & ~ring_config}} & ring_bank);
+  assign popped_target = ({BANKS{second_valid & ~second_config}} & second_bank)
+                       | ({BANKS{~second_valid & ring_busy & ~ring_config}} & ring_bank);
+  assign stay_target = early_pop ? popped_target : held_target;
   assign target_next = ({BANKS{pop}} & popped_target) | ({BANKS{~pop}} & stay_target);
 
   // Kept as well, or synthesis folds it into a pop copy's target and the slices read that one
@@ -233,7 +278,7 @@ module wmu_top_queue
   // Pop copy targets
   // Each pop copy of the dispatcher gets its own target register, which can sit beside it. One
   // register shared with the slices along the spine was placed between the two, and the pop
-  // crossed that wire twice in one cycle. Kept for the same reason as the far head.
+  // crossed that wire twice in one cycle. Kept for the same reason as the far slots.
   for (genvar copy = 0; copy < POP_COPIES; copy++) begin : g_pop_target
     (* keep *)
     always_ff @(posedge clk) begin
@@ -246,10 +291,33 @@ module wmu_top_queue
   end
 
 `ifdef WMU_QUEUE_PROOF
-  // Copies against the originals. Neither head is loaded before the first flit arrives.
+  // Protocol
+  // The credits never let a flit into a full queue, and nothing pops an empty head.
   always_comb begin
-    if (head_valid) begin
-      assert (far_inverted == head_inverted);
+    assume (!(push && occupancy == 3'(DEPTH)));
+    assume (!((pop || early_pop) && !head_valid));
+  end
+
+  // Slot state
+  // A slot holds a flit when it is the head and the head is valid, or the other and the second is.
+  logic [SLOTS-1:0] slot_valid;
+
+  assign slot_valid[0] = select ? second_valid : head_valid;
+  assign slot_valid[1] = select ? head_valid : second_valid;
+
+  always_comb begin
+    assert (!second_valid || head_valid);
+    assert (fill == (select ^ head_valid ^ second_valid));
+    assert (buffered <= 3'(RING));
+  end
+
+  // Copies against the originals
+  always_comb begin
+    assert (far_select == select);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_valid[slot]) begin
+        assert (far_inverted[slot] == head_inverted[slot]);
+      end
     end
   end
 
@@ -261,31 +329,44 @@ module wmu_top_queue
 
   // The pop's picks against the plain expressions, with either pop counting as a pop
   logic             any_pop;
-  logic             plain_load;
-  logic             plain_valid;
-  logic             plain_config;
+  logic [SLOTS-1:0] plain_slot_valid;
+  logic             plain_select;
+  logic [WIDTH-1:0] plain_head;
+  logic [BANKS-1:0] plain_bank;
   logic [BANKS-1:0] plain_target;
 
   assign any_pop = pop | early_pop;
-  assign plain_load = (any_pop | ~head_valid) & ring_busy;
-  assign plain_valid = (head_valid & ~any_pop) | ring_busy;
-  assign plain_config = plain_load ? ring_config : head_config;
-  assign plain_target = (plain_valid && !plain_config)
-                        ? (plain_load ? ring_bank : current_bank)
-                        : '0;
+  assign plain_select = select ^ any_pop;
 
   always_comb begin
-    assert (head_load == plain_load);
-    assert (head_valid_next == plain_valid);
-    assert (buffered_next == buffered + {2'b00, push} - {2'b00, plain_load});
-    assert (read_slot_next == (plain_load ? next_slot : read_slot));
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      plain_slot_valid[slot] = slot_load[slot] || (slot_valid[slot] && !(any_pop && select == slot));
+    end
+  end
+
+  assign plain_head = slot_load[plain_select] ? ring_out : ~head_inverted[plain_select];
+
+  wmu_hash u_plain_hash (
+    .addr       (plain_head[ADDR_LSB +: ADDR_W]),
+    .hash_select(hash_select),
+    .remap      (remap),
+    .bank       (plain_bank)
+  );
+
+  assign plain_target = (plain_slot_valid[plain_select] && !(HAS_CONFIG && plain_head[CONFIG_BIT])) ? plain_bank : '0;
+
+  always_comb begin
+    assert (select_next == plain_select);
+    assert (head_valid_next == plain_slot_valid[plain_select]);
+    assert (second_valid_next == plain_slot_valid[!plain_select]);
     assert (target_next == plain_target);
   end
 
-  // Every gate group against one register per entry and one head on the free-running clock. A
-  // gate also opens for scan_en, so the plain registers load with it too.
-  logic [RING-1:0][WIDTH-1:0] plain_ring;
-  logic [WIDTH-1:0]           plain_head;
+  // Every gate group against one register per entry and slot on the free-running clock. A gate
+  // also opens for scan_en, so the plain registers load with it too.
+  logic [RING-1:0][WIDTH-1:0]  plain_ring;
+  logic [SLOTS-1:0][WIDTH-1:0] plain_slot;
+  logic [SLOTS-1:0][WIDTH-1:0] plain_far;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < RING; entry++) begin
@@ -293,14 +374,123 @@ module wmu_top_queue
         plain_ring[entry] <= push_data;
       end
     end
-    if (plain_load || scan_en) begin
-      plain_head <= ~ring_out;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_load[slot] || scan_en) begin
+        plain_slot[slot] <= ~ring_out;
+        plain_far[slot] <= ~ring_out;
+      end
     end
   end
 
   always_comb begin
     assert (ring == plain_ring);
-    assert (head_inverted == plain_head);
+    assert (head_inverted == plain_slot);
+    assert (far_inverted == plain_far);
+  end
+
+  // Reference queue
+  // A plain queue of the same depth with one head register, which loads from a shifting ring
+  // after a pop or while empty, and a target register hashed from the next head. Its outputs are
+  // compared from the first reset until scan_en rises, because a shift overwrites every flit.
+  logic                        tracking;
+  logic [DEPTH-2:0][WIDTH-1:0] reference_ring;
+  logic [2:0]                  reference_buffered;
+  logic                        reference_valid;
+  logic [WIDTH-1:0]            reference_head;
+  logic [BANKS-1:0]            reference_target;
+  logic                        reference_load;
+  logic                        reference_valid_next;
+  logic [WIDTH-1:0]            reference_head_next;
+  logic [BANKS-1:0]            reference_bank;
+
+  assign reference_load = (any_pop || !reference_valid) && reference_buffered != 3'd0;
+  assign reference_valid_next = (reference_valid && !any_pop) || reference_buffered != 3'd0;
+  assign reference_head_next = reference_load ? reference_ring[0] : reference_head;
+
+  wmu_hash u_reference_hash (
+    .addr       (reference_head_next[ADDR_LSB +: ADDR_W]),
+    .hash_select(hash_select),
+    .remap      (remap),
+    .bank       (reference_bank)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracking <= 1'b1;
+    end else if (scan_en) begin
+      tracking <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference_buffered <= 3'd0;
+      reference_valid <= 1'b0;
+      reference_target <= '0;
+    end else begin
+      reference_valid <= reference_valid_next;
+      reference_head <= reference_head_next;
+      if (reference_valid_next && !(HAS_CONFIG && reference_head_next[CONFIG_BIT])) begin
+        reference_target <= reference_bank;
+      end else begin
+        reference_target <= '0;
+      end
+      for (int entry = 0; entry < DEPTH - 1; entry++) begin
+        if (reference_load && entry < DEPTH - 2) begin
+          reference_ring[entry] <= reference_ring[entry + 1];
+        end
+        if (push && 32'(entry) == 32'(reference_buffered) - 32'(reference_load)) begin
+          reference_ring[entry] <= push_data;
+        end
+      end
+      reference_buffered <= reference_buffered + 3'(push) - 3'(reference_load);
+    end
+  end
+
+  // The queue's flits in order behind the head, against the reference ring
+  logic [$clog2(RING)-1:0]     read_index;
+  logic [DEPTH-2:0][WIDTH-1:0] waiting;
+  logic [RING-1:0]             expected_write;
+
+  always_comb begin
+    read_index = '0;
+    for (int entry = 0; entry < RING; entry++) begin
+      if (read_slot[entry]) begin
+        read_index = read_index | $clog2(RING)'(entry);
+      end
+    end
+    waiting = '0;
+    if (second_valid) begin
+      waiting[0] = ~head_inverted[!select];
+    end
+    for (int entry = 0; entry < RING; entry++) begin
+      waiting[entry + 32'(second_valid)] = ring[(32'(read_index) + entry) % RING];
+    end
+    expected_write = '0;
+    for (int entry = 0; entry < RING; entry++) begin
+      if (read_slot[entry]) begin
+        expected_write[(entry + 32'(buffered)) % RING] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (tracking) begin
+      assert (read_slot != 0 && (read_slot & (read_slot - 1)) == 0);
+      assert (write_slot == expected_write);
+      assert (head_valid == reference_valid);
+      assert (occupancy == reference_buffered + 3'(reference_valid));
+      assert (head_target == reference_target);
+      if (head_valid) begin
+        assert (head_data == reference_head);
+        assert (far_head_data == reference_head);
+      end
+      for (int entry = 0; entry < DEPTH - 1; entry++) begin
+        if (32'(entry) < 32'(reference_buffered)) begin
+          assert (waiting[entry] == reference_ring[entry]);
+        end
+      end
+    end
   end
 `endif
 
