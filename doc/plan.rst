@@ -241,28 +241,60 @@ unit                     job
 =======================  ===================================================================================================
 
 The two request buses run once down the spine from the north-end queues, and the snoop bus runs once up from the south end.
-Each queue has two head registers that load the same flit in the same cycle.
-The head beside the queue feeds the port muxes of the near half of the die, and the far head those of the other half (banks 0, 1, 4 and 5 form the north half).
+Each receive queue (``wmu_top_queue``) holds six flits, in a ring of four entries and two head slots, A and B.
+A flit is written into the ring from the receiver's port register and moves on into a free slot in the next cycle.
+A select register names the slot that holds the head, and the other slot holds the next flit when there is one.
+A pop only toggles the select, so the next flit is at the head in the following cycle, and the slot it left is refilled from the ring one cycle later.
+For example, with flits 1 and 2 in slots A and B and flit 3 in the ring, a pop in cycle n puts flit 2 at the head in cycle n+1, and slot A loads flit 3 at the end of cycle n+1.
+A second pop in cycle n+1 then puts flit 3 at the head in cycle n+2, so the queue still delivers one flit per cycle.
+
+Every slot has a far copy that loads in the same cycle, and the far slots have a select register of their own.
+The near slots feed the port muxes of the near half of the die, and the far slots those of the other half (banks 0, 1, 4 and 5 form the north half).
 A flit bound for the far half therefore crosses the spine before a register, with the whole cycle for it, and not after one, where the ``in_*`` budget leaves the top 600 ps (see `Partition port budgets`_).
+
+=================================  ==============  ==========================================================  =============
+registers                          flops           job                                                         pop reaches
+=================================  ==============  ==========================================================  =============
+ring entries (``g_entry*``)        4 x W           flits in arrival order, written on a push                   no
+near slots (``head_inverted``)     2 x W           head and next flit, stored inverted                         no
+far slots (``far_inverted``)       2 x W           copies of the near slots for the far half                   no
+``buffered``, ``*_slot``           3 + 4 + 4       ring count, read and write slots                            no
+``fill``                           1               slot that takes the next flit from the ring                 no
+``head_valid``, ``second_valid``   2               the head slot and the other slot hold a flit                yes
+``select``, ``far_select``         2               slot that holds the head, for the near and the far mux      yes
+``head_target``, ``pop_target``    8 per copy      the head's bank select for the slices and each pop copy     yes
+=================================  ==============  ==========================================================  =============
+
+W is 632 bits in a link queue and 552 in the snoop queue.
+A slot loads when it is the fill slot, it is free and the ring holds a flit, which depends on registers alone.
+Its clock gate takes that enable, and so does every gate of the ring, so no clock gate of the queue sees the pop.
+The pop reaches the D inputs of 20 flops in a link queue and 28 in the snoop queue, which has two pop copies.
+Seen from outside the queue, the two-slot head behaves as the single head register that it replaced, cycle for cycle, with one exception.
+An empty head showed the last flit popped, and now shows what the selected slot last held (the flit popped two pops earlier, or an unloaded slot after a reset).
+Nothing reads the head's data while it is empty, and the top bench gives the same logs, figures and cycle counts for every run as with the single head.
+
 Each bank's slice sees only the heads' bank selects and that bank's credits, and drives the select of its ``wmu_bank_port``.
 A dispatched flit is written into the bank's buffer at the end of the dispatch cycle with no register between.
 A returned bank credit is usable in the cycle it arrives.
 The two pop copies see the same head targets and credit pulses and therefore take the same decisions as the slices, which ``make proof-dispatch`` proves.
 Every queue loads a separate target register for each copy that reads it, in the same cycle as the slices' one, so that the copy's pop starts from a register beside it.
-``make proof-queue`` proves that these target registers and the far head equal the queue's own in every cycle.
 A credit pulse thus crosses the spine once, to its slice beside the bank and to each copy, and the path from a partition's credit register to its buffer stays beside the partition.
 
 The credit pulses and the pops that they decide are the latest signals of the top, so they are kept to the last gates.
 Each slice and copy works out every decision and counter from registers for each value of its bank's two pulses, and the pulses only pick among them.
 A snoop pulse then passes an AND-OR to the snoop pop, which is the pop without any pulse ORed with each pulse gated by its bank's snoop want.
-In the queue, every register and clock gate enable that the pop steers (head valid, ring count, read slot, the targets and the head loads) has its value after a pop and its value while the head stays computed from registers, and the pop selects one in the last gate.
+In the queue, every register that the pop steers (the two valid bits, the two selects and the targets) has its value after a pop and its value while the head stays computed from registers, and the pop selects one in the last gate.
 A configuration pop is known from registers, so it is folded into the values for a staying head.
-The selections are written as AND-OR terms, because synthesis folds a mux back into the counters' adders and the read slot's enable ahead of it.
-Both proofs also hold every selection equal to the plain expression that it replaces.
+The selections are written as AND-OR terms, because synthesis otherwise folds a mux back into the logic ahead of it.
 
-The ring entries and both heads are clock gated in groups of at most 64 flops: ten gates for each 632-bit link register and nine for each 552-bit snoop register.
-In the top's clock tree a gate over the whole snoop head (552 flops) sat six buffer levels above its flops, so the late pop on its enable was checked about 270 ps before the flops' clock edge.
+The ring entries and the slots are clock gated in groups of at most 64 flops: ten gates for each 632-bit register of a link queue and nine for each 552-bit register of the snoop queue, 80 in a link queue and 72 in the snoop queue.
+In the top's clock tree a gate over the whole snoop head (552 flops) sat six buffer levels above its flops, so its enable was checked about 270 ps before the flops' clock edge.
 With small groups each gate sits near the leaves.
+
+``make proof-queue`` proves by temporal induction that the queue's outputs (head valid, head and far head data, the targets and the occupancy) equal those of a plain queue of six flits with one head register, from every reset until ``scan_en`` rises.
+It assumes what the credits guarantee: no push into a full queue and no pop of an empty head.
+The same proof holds the far slots, the far select and every target copy equal to the originals, every pop selection equal to the plain expression that it replaces, and every gated group equal to a register on the free-running clock.
+``make proof-dispatch`` holds the slices' and copies' selections to their plain expressions in the same way.
 
 A snoop goes ahead of a request to the same bank in the same cycle, because the bank's ``in_`` port takes one flit per cycle.
 When a configuration applies, the bank select of every flit still queued in both client receivers and in the snoop receiver is computed again before dispatch resumes.
