@@ -47,7 +47,7 @@ proof-queue: $(BENCH_TOP_DIR)/models/kit_cells.sv
 	  prep -top wmu_top_queue; \
 	  flatten; \
 	  chformal -lower; \
-	  select -assert-count 27 t:\$$assert; \
+	  select -assert-count 29 t:\$$assert; \
 	  clk2fflogic; \
 	  sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 8 \
 	    -show-inputs -show-outputs -dump_vcd $(QUEUE_PROOF_OUT)/counterexample.vcd -verify"

@@ -1,7 +1,8 @@
 // Receive queue of one link. Flits are written from the receiver's port register into a ring of
 // entries and move on into two head slots, so the dispatcher and the bus down the spine start
-// from flops. A select register names the slot that holds the head, and a pop only toggles it,
-// while the slot it leaves is refilled from the ring in a later cycle on an enable from registers.
+// from flops. A one-hot select register names the slot that holds the head, and a pop only swaps
+// its bits, while the slot it leaves is refilled from the ring a cycle later on an enable from
+// registers.
 // Every slot has a far copy for the port muxes of the far half of the die, and the head's target
 // is hashed again in every cycle, so a new configuration reaches a waiting head one cycle later.
 module wmu_top_queue
@@ -49,12 +50,12 @@ module wmu_top_queue
   logic [RING-1:0][WIDTH-1:0]  ring;
   logic [WIDTH-1:0]            ring_out;
   logic                        second_valid;
-  logic                        select;
+  logic [SLOTS-1:0]            select;
   logic                        fill;
   logic [SLOTS-1:0]            slot_load;
   logic                        head_valid_next;
   logic                        second_valid_next;
-  logic                        select_next;
+  logic [SLOTS-1:0]            select_next;
   logic [BANKS-1:0]            target_next;
   logic [BANKS-1:0]            ring_bank;
   logic [SLOTS-1:0][BANKS-1:0] slot_bank;
@@ -73,11 +74,11 @@ module wmu_top_queue
   (* keep *) logic             popped_valid;
   (* keep *) logic             stay_valid;
   (* keep *) logic             stay_second;
-  (* keep *) logic             stay_select;
+  (* keep *) logic [SLOTS-1:0] stay_select;
   (* keep *) logic [BANKS-1:0] held_target;
   (* keep *) logic [BANKS-1:0] popped_target;
   (* keep *) logic [BANKS-1:0] stay_target;
-  (* keep *) logic             far_select;
+  (* keep *) logic [SLOTS-1:0] far_select;
 
   // Ring
   // The ring feeds the slots whenever one is free, and fill names the slot that takes the next
@@ -114,18 +115,18 @@ module wmu_top_queue
   assign popped_valid = second_valid | ring_busy;
   assign stay_valid = early_pop ? popped_valid : head_valid | ring_busy;
   assign stay_second = ~early_pop & (second_valid | (head_valid & ring_busy));
-  assign stay_select = select ^ early_pop;
+  assign stay_select = early_pop ? {select[0], select[1]} : select;
 
   // The pop's selects are AND-OR terms, so that the pop stays in the last gate
   assign head_valid_next = (pop & popped_valid) | (~pop & stay_valid);
   assign second_valid_next = ~pop & stay_second;
-  assign select_next = (pop & ~select) | (~pop & stay_select);
+  assign select_next = ({SLOTS{pop}} & {select[0], select[1]}) | ({SLOTS{~pop}} & stay_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      select <= 1'b0;
+      select <= 2'b01;
     end else begin
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
@@ -214,17 +215,18 @@ module wmu_top_queue
   /* verilator lint_on MULTIDRIVEN */
 
   // Slot muxes
-  // The far mux has its own select register beside it, kept apart from the near one
+  // The far mux has its own select register beside it, kept apart from the near one. Both are
+  // one-hot, so each bit of a mux is a single AND-OR cell on the slots' inverted outputs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      far_select <= 1'b0;
+      far_select <= 2'b01;
     end else begin
       far_select <= select_next;
     end
   end
 
-  assign head_data = ~(select ? head_inverted[1] : head_inverted[0]);
-  assign far_head_data = ~(far_select ? far_inverted[1] : far_inverted[0]);
+  assign head_data = ({WIDTH{select[0]}} & ~head_inverted[0]) | ({WIDTH{select[1]}} & ~head_inverted[1]);
+  assign far_head_data = ({WIDTH{far_select[0]}} & ~far_inverted[0]) | ({WIDTH{far_select[1]}} & ~far_inverted[1]);
 
   // Head target, one-hot and zero for an empty head or a configuration packet. The ring output
   // and both slots are hashed from registers, so the pop only picks between two targets.
@@ -253,10 +255,10 @@ module wmu_top_queue
     assign slot_config = '0;
   end
 
-  assign head_bank = select ? slot_bank[1] : slot_bank[0];
-  assign second_bank = select ? slot_bank[0] : slot_bank[1];
-  assign head_config = select ? slot_config[1] : slot_config[0];
-  assign second_config = select ? slot_config[0] : slot_config[1];
+  assign head_bank = select[1] ? slot_bank[1] : slot_bank[0];
+  assign second_bank = select[1] ? slot_bank[0] : slot_bank[1];
+  assign head_config = select[1] ? slot_config[1] : slot_config[0];
+  assign second_config = select[1] ? slot_config[0] : slot_config[1];
 
   assign held_target = ({BANKS{head_valid & ~head_config}} & head_bank)
                      | ({BANKS{~head_valid & ring_busy & ~ring_config}} & ring_bank);
@@ -298,25 +300,45 @@ module wmu_top_queue
     assume (!((pop || early_pop) && !head_valid));
   end
 
+  // Checked from the first reset on, and the reference from then until scan_en rises, because a
+  // shift overwrites every flit
+  logic reset_seen;
+  logic tracking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      tracking <= 1'b1;
+    end else if (scan_en) begin
+      tracking <= 1'b0;
+    end
+  end
+
   // Slot state
   // A slot holds a flit when it is the head and the head is valid, or the other and the second is.
   logic [SLOTS-1:0] slot_valid;
 
-  assign slot_valid[0] = select ? second_valid : head_valid;
-  assign slot_valid[1] = select ? head_valid : second_valid;
+  assign slot_valid[0] = select[1] ? second_valid : head_valid;
+  assign slot_valid[1] = select[1] ? head_valid : second_valid;
 
   always_comb begin
-    assert (!second_valid || head_valid);
-    assert (fill == (select ^ head_valid ^ second_valid));
-    assert (buffered <= 3'(RING));
+    assert (reset_seen || !tracking);
+    if (reset_seen) begin
+      assert (!second_valid || head_valid);
+      assert (select == 2'b01 || select == 2'b10);
+      assert (fill == (select[1] ^ head_valid ^ second_valid));
+      assert (buffered <= 3'(RING));
+    end
   end
 
   // Copies against the originals
   always_comb begin
-    assert (far_select == select);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (slot_valid[slot]) begin
-        assert (far_inverted[slot] == head_inverted[slot]);
+    if (reset_seen) begin
+      assert (far_select == select);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_valid[slot]) begin
+          assert (far_inverted[slot] == head_inverted[slot]);
+        end
       end
     end
   end
@@ -336,11 +358,11 @@ module wmu_top_queue
   logic [BANKS-1:0] plain_target;
 
   assign any_pop = pop | early_pop;
-  assign plain_select = select ^ any_pop;
+  assign plain_select = select[1] ^ any_pop;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      plain_slot_valid[slot] = slot_load[slot] || (slot_valid[slot] && !(any_pop && select == slot));
+      plain_slot_valid[slot] = slot_load[slot] || (slot_valid[slot] && !(any_pop && select[slot]));
     end
   end
 
@@ -356,10 +378,12 @@ module wmu_top_queue
   assign plain_target = (plain_slot_valid[plain_select] && !(HAS_CONFIG && plain_head[CONFIG_BIT])) ? plain_bank : '0;
 
   always_comb begin
-    assert (select_next == plain_select);
-    assert (head_valid_next == plain_slot_valid[plain_select]);
-    assert (second_valid_next == plain_slot_valid[!plain_select]);
-    assert (target_next == plain_target);
+    if (reset_seen) begin
+      assert (select_next == (plain_select ? 2'b10 : 2'b01));
+      assert (head_valid_next == plain_slot_valid[plain_select]);
+      assert (second_valid_next == plain_slot_valid[!plain_select]);
+      assert (target_next == plain_target);
+    end
   end
 
   // Every gate group against one register per entry and slot on the free-running clock. A gate
@@ -390,9 +414,7 @@ module wmu_top_queue
 
   // Reference queue
   // A plain queue of the same depth with one head register, which loads from a shifting ring
-  // after a pop or while empty, and a target register hashed from the next head. Its outputs are
-  // compared from the first reset until scan_en rises, because a shift overwrites every flit.
-  logic                        tracking;
+  // after a pop or while empty, and a target register hashed from the next head
   logic [DEPTH-2:0][WIDTH-1:0] reference_ring;
   logic [2:0]                  reference_buffered;
   logic                        reference_valid;
@@ -413,14 +435,6 @@ module wmu_top_queue
     .remap      (remap),
     .bank       (reference_bank)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tracking <= 1'b1;
-    end else if (scan_en) begin
-      tracking <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -461,7 +475,7 @@ module wmu_top_queue
     end
     waiting = '0;
     if (second_valid) begin
-      waiting[0] = ~head_inverted[!select];
+      waiting[0] = ~head_inverted[select[0]];
     end
     for (int entry = 0; entry < RING; entry++) begin
       waiting[entry + 32'(second_valid)] = ring[(32'(read_index) + entry) % RING];
