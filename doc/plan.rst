@@ -243,8 +243,8 @@ unit                     job
 The two request buses run once down the spine from the north-end queues, and the snoop bus runs once up from the south end.
 Each receive queue (``wmu_top_queue``) holds six flits, in a ring of four entries and two head slots, A and B.
 A flit is written into the ring from the receiver's port register and moves on into a free slot in the next cycle.
-A select register names the slot that holds the head, and the other slot holds the next flit when there is one.
-A pop only toggles the select, so the next flit is at the head in the following cycle, and the slot it left is refilled from the ring one cycle later.
+A one-hot select register names the slot that holds the head, and the other slot holds the next flit when there is one.
+A pop only swaps the select's two bits, so the next flit is at the head in the following cycle, and the slot it left is refilled from the ring one cycle later.
 For example, with flits 1 and 2 in slots A and B and flit 3 in the ring, a pop in cycle n puts flit 2 at the head in cycle n+1, and slot A loads flit 3 at the end of cycle n+1.
 A second pop in cycle n+1 then puts flit 3 at the head in cycle n+2, so the queue still delivers one flit per cycle.
 
@@ -261,14 +261,16 @@ far slots (``far_inverted``)       2 x W           copies of the near slots for 
 ``buffered``, ``*_slot``           3 + 4 + 4       ring count, read and write slots                            no
 ``fill``                           1               slot that takes the next flit from the ring                 no
 ``head_valid``, ``second_valid``   2               the head slot and the other slot hold a flit                yes
-``select``, ``far_select``         2               slot that holds the head, for the near and the far mux      yes
+``select``, ``far_select``         2 + 2           slot that holds the head, for the near and the far mux      yes
 ``head_target``, ``pop_target``    8 per copy      the head's bank select for the slices and each pop copy     yes
 =================================  ==============  ==========================================================  =============
 
 W is 632 bits in a link queue and 552 in the snoop queue.
 A slot loads when it is the fill slot, it is free and the ring holds a flit, which depends on registers alone.
 Its clock gate takes that enable, and so does every gate of the ring, so no clock gate of the queue sees the pop.
-The pop reaches the D inputs of 20 flops in a link queue and 28 in the snoop queue, which has two pop copies.
+The pop reaches the D inputs of 22 flops in a link queue and 30 in the snoop queue, which has two pop copies.
+Because the selects are one-hot, each bit of the near and the far slot mux is a single AND-OR cell (AO22) on the slots' inverted outputs.
+A single select bit cost an AND2 and an AO21 for each bit in synthesis, 3,600 cells more over the three queues.
 Seen from outside the queue, the two-slot head behaves as the single head register that it replaced, cycle for cycle, with one exception.
 An empty head showed the last flit popped, and now shows what the selected slot last held (the flit popped two pops earlier, or an unloaded slot after a reset).
 Nothing reads the head's data while it is empty, and the top bench gives the same logs, figures and cycle counts for every run as with the single head.
@@ -666,10 +668,33 @@ RTL freeze
 ----------
 
 The RTL is not frozen yet. The top now places within the specification's -42 ps: with the far heads, the pop target registers, the late pulse and pop selects and the gate groups (see `Top units`_), and with placement regions that put each queue's ring between its pins and mid-die and its far head beside the mid-die channel, it reads -4.4 ps (run 037).
-After the clock tree, though, it reads -242.3 ps (run 038), on the queue heads' clock-gate enables, which a late pop drives and which the tree clocks 74 to 124 ps ahead of their own flops.
-Later clocks at those gates meet most of the enables (-140.2 ps, run 041), but cost more hold buffers than the 8% limit and put the head registers up to 205 ps off the clock mean, so the answer has to come from the RTL.
-One such answer keeps two head slots per queue with an output select from a register that the pop only toggles, and refills the vacated slot from the ring in the next cycle on an enable from registers. The pop then drives a few flops instead of the gates, and the head paths, which have 82 to 274 ps to spare in run 038 outside the target bits, take the slot mux.
-Its cost is a second slot of each head and far head, about 3,700 flops and as many mux cells over the three queues, which would take the top from 46,100 cells at synthesis to about 53,500, just inside the 54,000 that sign-off allows.
+After the clock tree, though, it read -242.3 ps (run 038), on the queue heads' clock-gate enables, which a late pop drove and which the tree clocks 74 to 124 ps ahead of their own flops.
+Later clocks at those gates met most of the enables (-140.2 ps, run 041), but cost more hold buffers than the 8% limit and put the head registers up to 205 ps off the clock mean, so the answer had to come from the RTL.
+
+The queues now have the two-slot head described in `Top units`_.
+The pop reaches no clock gate, only the two valid bits, the select pairs and the target registers, and the ring's count and read slot no longer depend on it either.
+The head paths, which had 82 to 274 ps to spare in run 038 outside the target bits, now pass the slot mux, and the pop must reach the far select, whose loads sit beside the far slots at mid-die.
+Whether both fit after placement and the tree will be known only when the top is placed again with this RTL.
+
+The head costs one more flit-wide register in each near and far head and one AO22 for each bit of the two slot muxes.
+The plan had assumed a second slot beside a ring of five entries (about 3,700 flops), but the ring now has four, so each queue still holds six flits, and the three queues gain 1,822 flops.
+Synthesized on early views of the bank, the top compares as follows (Yosys's count, in which each bank is one cell):
+
+===============  ===========  =============
+synthesis        single head  two-slot head
+===============  ===========  =============
+cells            46,100       52,784
+flops            17,361       19,183
+clock gates      215          244
+===============  ===========  =============
+
+Most of the 6,684 extra cells are flops (1,822), mux cells (3,628), buffers (703) and clock gates (29).
+This stays within the 54,000 that sign-off allows (1.5 times the specification's 36,000).
+
+``make proof-queue`` proves its 29 assertions at induction length 1, in about 20 s.
+Each of twelve broken copies of the queue fails it with a counterexample trace, among them a ring read into a full slot, a select that is not swapped on a pop, and the wrong slot refilled.
+With the two-slot head the top bench gives the same logs and figures in every run as with the single head, and the sign-off's bench, coverage and mutant checks pass.
+
 Until the tree and the route of the top are judged, the cell counts, the outlines and the chain lengths above are planning estimates.
 CI runs line and branch coverage at both levels already.
 At freeze the outline from the first synthesis joins the specification's limits.
