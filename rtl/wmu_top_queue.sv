@@ -1,10 +1,9 @@
-// Receive queue of one link. Flits are written from the receiver's port register into a ring of
-// entries and move on into two head slots, so the dispatcher and the bus down the spine start
-// from flops. A one-hot select register names the slot that holds the head, and a pop only swaps
-// its bits, while the slot it leaves is refilled from the ring a cycle later on an enable from
-// registers.
-// Every slot has a far copy for the port muxes of the far half of the die, and the head's target
-// is hashed again in every cycle, so a new configuration reaches a waiting head one cycle later.
+// Receive queue of one link. Flits enter a ring from the receiver's port register and move on
+// into two head slots, each with a far copy for the far half of the die, so the dispatcher and the
+// buses down the spine start from flops. A one-hot select names the slot that holds the head, and
+// a pop only swaps its bits, while the slot it left is refilled from the ring a cycle later on an
+// enable from registers. The head's target is hashed again in every cycle, so a new configuration
+// reaches a waiting head one cycle after it applies.
 module wmu_top_queue
   import wmu_pkg::*;
 #(
@@ -51,6 +50,8 @@ module wmu_top_queue
   logic [WIDTH-1:0]            ring_out;
   logic                        second_valid;
   logic [SLOTS-1:0]            select;
+  (* keep *)
+  logic [SLOTS-1:0]            far_select;
   logic                        fill;
   logic [SLOTS-1:0]            slot_load;
   logic                        head_valid_next;
@@ -78,7 +79,6 @@ module wmu_top_queue
   (* keep *) logic [BANKS-1:0] held_target;
   (* keep *) logic [BANKS-1:0] popped_target;
   (* keep *) logic [BANKS-1:0] stay_target;
-  (* keep *) logic [SLOTS-1:0] far_select;
 
   // Ring
   // The ring feeds the slots whenever one is free, and fill names the slot that takes the next
