@@ -691,7 +691,7 @@ clock gates      215          244
 Most of the 6,684 extra cells are flops (1,822), mux cells (3,628), buffers (703) and clock gates (29).
 This stays within the 54,000 that sign-off allows (1.5 times the specification's 36,000).
 
-``make proof-queue`` proves its 29 assertions at induction length 1, in about 20 s.
+``make proof-queue`` proves its 29 assertions at induction length 1, in 20 to 40 s.
 Each of twelve broken copies of the queue fails it with a counterexample trace, among them a ring read into a full slot, a select that is not swapped on a pop, and the wrong slot refilled.
 With the two-slot head the top bench gives the same logs and figures in every run as with the single head, and the sign-off's bench, coverage and mutant checks pass.
 
