@@ -26,7 +26,7 @@ if {[llength $regions]} {
 
 set banks {u_bank_w0 u_bank_w1 u_bank_w2 u_bank_w3 u_bank_e0 u_bank_e1 u_bank_e2 u_bank_e3}
 set target_density 0.35
-set min_width 8.0
+set min_width 16.0
 set max_width 24.0
 
 # Cells that drive the bank's inputs, back to the registers that feed them. The walk goes on

@@ -3,7 +3,7 @@
 namespace eval top {
   variable edge_channel 12.0
   variable row_channel 12.0
-  variable spine_width 140.0
+  variable spine_width 200.0
 
   # Bank pins sit on the bank's own M4, M5 and M6 tracks. Rows step in multiples of 192 nm, the
   # common pitch of M4 (48 nm) and M6 (64 nm), and columns in multiples of the M5 pitch, with the
