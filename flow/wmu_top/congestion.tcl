@@ -45,6 +45,7 @@ foreach layer [$tech getLayers] {
 }
 set totals [dict create]
 set hot {}
+set cell_over [dict create]
 for {set i 0} {$i < $columns} {incr i} {
   set x [ord::dbu_to_microns [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2}]]
   set x_zone [zone $x_zones $x]
@@ -57,6 +58,7 @@ for {set i 0} {$i < $columns} {incr i} {
       set over [expr {int(round($usage - $capacity))}]
       if {$over <= 0} continue
       dict incr totals "$x_zone $y_zone [$layer getName]" $over
+      dict incr cell_over "$i $j" $over
       lappend hot [list $over $i $j [$layer getName] $x $y $capacity $usage]
     }
   }
@@ -194,3 +196,34 @@ foreach {x_zone limit} $x_zones {
 }
 close $out
 puts [exec cat $::env(OUT)]
+
+# MAP names a picture of the overflow per gcell, all layers summed: macros grey, the rest dark
+# blue, overflow from yellow (1) to red (8 and more), north up
+if {[info exists ::env(MAP)]} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+  }
+  set map [open $::env(MAP) w]
+  puts $map "P3\n$columns $rows\n255"
+  for {set j [expr {$rows - 1}]} {$j >= 0} {incr j -1} {
+    set y [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2}]
+    set line {}
+    for {set i 0} {$i < $columns} {incr i} {
+      set over [expr {[dict exists $cell_over "$i $j"] ? [dict get $cell_over "$i $j"] : 0}]
+      if {$over > 0} {
+        set green [expr {max(0, 255 - 32 * $over)}]
+        lappend line 255 $green 0
+        continue
+      }
+      set x [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2}]
+      set in_macro 0
+      foreach box $macro_boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set in_macro 1; break }
+      }
+      if {$in_macro} { lappend line 90 90 90 } else { lappend line 0 0 60 }
+    }
+    puts $map [join $line " "]
+  }
+  close $map
+}

@@ -18,10 +18,15 @@ gui::show {
     select -type Inst -name $pattern -highlight $group
     incr group
   }
-  # CONGESTION shows the placement's estimated routing demand (RUDY) instead of the units
+  # CONGESTION shows the placement's estimated routing demand (RUDY) instead of the units, and
+  # ROUTING the global route's own congestion
   if {[info exists ::env(CONGESTION)]} {
     gui::clear_highlights -1
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  }
+  if {[info exists ::env(ROUTING)]} {
+    gui::clear_highlights -1
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   }
   save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}] $::env(OUT)
 } false
