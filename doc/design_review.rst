@@ -92,9 +92,9 @@ The status says how far the covering test or run has got, from the bench runs of
      - serious
      - Link queues at the north end, two request buses run once down the spine, one shared snoop bus, a 3:1 mux beside each partition's single ``in_`` port, and results and writebacks arbitrated 4:1 in each half.
        About 2,720 wires in a 100 um spine, with M7 over the partitions' spine-side strips.
-       The first global routes counted up to 3,950 nets at one cut (run 016), so the spine is 140 um wide and the half arbiters merge each bank row's pair first.
+       The first global routes counted up to 3,950 nets at one cut (run 016), so the spine became 140 um wide and the half arbiters merge each bank row's pair first. The spine is now 200 um wide, and the heads that feed the southern rows stand in columns around the channel between them (runs 045 and 046).
      - Global route of the top with no overflow, kept as a run record
-     - open: the densest cut holds 4,196 nets against 4,714 tracks (run 024), but the route still overflows in the bands beside the bank edges, where the banks' writeback data turns towards the arbiters (runs 024 and 030)
+     - open: the densest cut holds 4,196 nets against 4,714 tracks (run 024), but the route still overflows in the bands beside the bank edges, where the banks' writeback data turns towards the arbiters (runs 024 and 030); with the 200 um spine and the head columns 19,507 tracks stay over, at the lower end of the row-2 port strips (run 046)
    * - R9
      - The 80 macros at 2.5 mW draw 1.1 W/mm2 over 0.18 mm2 from the SRAMs alone.
        With one feed point per bump and each rail on alternate bumps, the top alone could drop about 2.7%, more than the whole 2.4% (the sign-off tool's closing notes give that figure for ASAP7 at 1.6 W/mm2 and a 50 um bump pitch).

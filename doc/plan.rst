@@ -375,7 +375,7 @@ Die
 ~~~
 
 The die holds the west column, the spine and the east column, mirrored with MY.
-With 120 um partitions, a 100 um spine and 10 um edge channels the die is about 360 um wide, and four 125 um partitions with five 10 um channels make it about 550 um tall.
+With 120 um partitions, a 100 um spine and 10 um edge channels the die would be about 360 um wide, and four 125 um partitions with five 10 um channels make it about 550 um tall.
 Every channel, between partitions and at the die edge, is at most 12 um wide and holds repeaters, the fill-bus crossings and the grid.
 These sizes follow the partition estimate above and will be replaced by the first placement.
 
@@ -407,6 +407,13 @@ The first full top (run 016) did not meet this budget.
 Counted from pin positions after the clock tree, up to 3,950 nets crossed one cut of a 100 um spine, against 3,377 M5 and M7 tracks clear of the straps.
 The densest cuts lie where each half's writeback arbiter gathers the 571-bit outputs of its four banks, which the table above counts only once.
 The spine is therefore 140 um wide, which adds about 1,300 tracks and puts the densest cut near 85% of them.
+
+At 140 um the top's global route still left 200,426 tracks over after five extra rounds (run 040), mostly horizontal and beside the bank edges, and its detailed route could not finish on this machine (run 043).
+The spine is now 200 um wide (die 484 x 601 um), which at the track count of run 024 gives about 6,700 vertical tracks on M5 and M7, so the densest cut of that run (4,196 nets) would fill about 62% of them. The port strip beside each bank is 16 um wide.
+That left 53,584 tracks over (run 045), nearly all at the row-2 port strips, where the heads that feed rows 2 and 3 turned all their bits towards the strips within about 100 um of height.
+Those heads (the client links' far heads and the snoop queue's own head) now stand in two columns a bank pitch tall around the channel between rows 2 and 3, so that each bit's register can sit level with its input pins in both rows, which left 19,507 (run 046).
+The rest lies where the buses between the input pins of rows 2 and 3, which sit in the upper half of each bank's spine edge, pass the writeback pins of the row-2 bank in the lower half.
+The wider spine and the columns make the pops from the southern banks' credits longer, which runs 045 to 047 measure.
 
 =======================  ============  ============  ==========================================
 top edge                 pins          layers        tracks in 100 um (two thirds)

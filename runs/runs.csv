@@ -42,3 +42,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 041b,wmu_top,clock tree with useful skew and scan-input hold buffers (run 037 placement; branch),-140.2,-200462,3.2,,,,041-top-head-gate-skew.rst
 042,wmu_top,clock tree and global route with 25% placement regions (branch; placed at -16.0),-254.1,-274863,-28.7,196090,,,042-top-region-density.rst
 043,wmu_top,detailed route first round on run 040 (stopped in the second round; 46.2 GB peak),,,,,564587,,043-top-detailed-route.rst
+044,wmu_bank,detailed route and GDS with the macro grid's halo at 0.3 um; whole sign-off (verdict FAIL on the stale electrical row; open: ir; slack),-45.2,,-1.9,0,0,6064,044-bank-grid-halo-rebuild.rst
+045,wmu_top,clock tree and global route on a 200 um spine (early bank views),-519.7,-401509,-32.0,53584,,,045-top-wider-spine-and-head-columns.rst
+046,wmu_top,clock tree and global route with head columns for the southern rows (early bank views),-288.7,,-49.0,19507,,,045-top-wider-spine-and-head-columns.rst

@@ -27,14 +27,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Pins and places of every net, to find the nets that repair touches
+# Pins, masters and places of every net, to find the nets that repair touches
+# A resized cell keeps its name and place, but its pin shapes change under the old wires, so its
+# master counts too. Without it the wires of 590 resized cells stayed (run 034), whose route counted
+# 691,478 violations at 30% of its first pass, while the same route on the unchanged routed bank
+# kept every wire and counted none in the first 20% of that pass (run 044).
 proc net_signatures {block} {
   set signatures {}
   foreach net [$block getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend pins "[$inst getName]:[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }

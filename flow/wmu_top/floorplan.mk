@@ -1,5 +1,5 @@
 # Floorplan
-# The die follows the bank abstract (plan.tcl): 12 um edge channels, two bank columns and a 140 um
+# The die follows the bank abstract (plan.tcl): 12 um edge channels, two bank columns and a 200 um
 # spine across, four bank rows with channels of at most 12 um down. Pins and tracks line up.
 export DIE_AREA = $(shell tclsh $(TOP_FLOW)/outline.tcl $(BANK_VIEWS)/wmu_bank.lef die)
 export CORE_AREA = $(shell tclsh $(TOP_FLOW)/outline.tcl $(BANK_VIEWS)/wmu_bank.lef core)
