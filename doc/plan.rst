@@ -413,7 +413,8 @@ The spine is now 200 um wide (die 484 x 601 um), which at the track count of run
 That left 53,584 tracks over (run 045), nearly all at the row-2 port strips, where the heads that feed rows 2 and 3 turned all their bits towards the strips within about 100 um of height.
 Those heads (the client links' far heads and the snoop queue's own head) now stand in two columns a bank pitch tall around the channel between rows 2 and 3, so that each bit's register can sit level with its input pins in both rows, which left 19,507 (run 046).
 The rest lies where the buses between the input pins of rows 2 and 3, which sit in the upper half of each bank's spine edge, pass the writeback pins of the row-2 bank in the lower half.
-The wider spine and the columns make the pops from the southern banks' credits longer, which runs 045 to 047 measure.
+With the two-slot head and the routed bank views the route leaves 1,254 tracks over, none more than five in a gcell (run 047).
+The wider spine and the columns make the pops from the southern banks' credits longer: the top places at -122.3 ps and reads -251.4 ps after its clock tree (run 047), on the pops into the head targets and credit registers rather than on clock gates.
 
 =======================  ============  ============  ==========================================
 top edge                 pins          layers        tracks in 100 um (two thirds)
@@ -674,14 +675,15 @@ The last two are caught at the bank level, by ``test=models`` (a lone snoop into
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The top now places within the specification's -42 ps: with the far heads, the pop target registers, the late pulse and pop selects and the gate groups (see `Top units`_), and with placement regions that put each queue's ring between its pins and mid-die and its far head beside the mid-die channel, it reads -4.4 ps (run 037).
+The RTL is not frozen yet. Before the two-slot head and the wider spine the top placed within the specification's -42 ps: with the far heads, the pop target registers, the late pulse and pop selects and the gate groups (see `Top units`_), and with placement regions that put each queue's ring between its pins and mid-die and its far head beside the mid-die channel, it read -4.4 ps (run 037).
 After the clock tree, though, it read -242.3 ps (run 038), on the queue heads' clock-gate enables, which a late pop drove and which the tree clocks 74 to 124 ps ahead of their own flops.
 Later clocks at those gates met most of the enables (-140.2 ps, run 041), but cost more hold buffers than the 8% limit and put the head registers up to 205 ps off the clock mean, so the answer had to come from the RTL.
 
 The queues now have the two-slot head described in `Top units`_.
 The pop reaches no clock gate, only the two valid bits, the select pairs and the target registers, and the ring's count and read slot no longer depend on it either.
 The head paths, which had 82 to 274 ps to spare in run 038 outside the target bits, now pass the slot mux, and the pop must reach the far select, whose loads sit beside the far slots at mid-die.
-Whether both fit after placement and the tree will be known only when the top is placed again with this RTL.
+Run 047 placed the top with this RTL on the 200 um spine: no clock-gate enable fails after the tree, but the top places at -122.3 ps, beyond the -42 ps allowed, and reads -251.4 ps after the tree on the pops into the head targets and credit registers, the result arbiters and the bank inputs.
+A pop from a southern bank's credit crosses most of the die to the pop copies beside the client receivers and back down to the far slots (971 ps from a row-3 credit pin to a far-head gate in run 045), so the next RTL round has to shorten that loop, and the RTL stays open until it does.
 
 The head costs one more flit-wide register in each near and far head and one AO22 for each bit of the two slot muxes.
 The plan had assumed a second slot beside a ring of five entries (about 3,700 flops), but the ring now has four, so each queue still holds six flits, and the three queues gain 1,822 flops.

@@ -44,4 +44,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 043,wmu_top,detailed route first round on run 040 (stopped in the second round; 46.2 GB peak),,,,,564587,,043-top-detailed-route.rst
 044,wmu_bank,detailed route and GDS with the macro grid's halo at 0.3 um; whole sign-off (verdict FAIL on the stale electrical row; open: ir; slack),-45.2,,-1.9,0,0,6064,044-bank-grid-halo-rebuild.rst
 045,wmu_top,clock tree and global route on a 200 um spine (early bank views),-519.7,-401509,-32.0,53584,,,045-top-wider-spine-and-head-columns.rst
-046,wmu_top,clock tree and global route with head columns for the southern rows (early bank views),-288.7,,-49.0,19507,,,045-top-wider-spine-and-head-columns.rst
+046,wmu_top,clock tree and global route with head columns for the southern rows (early bank views),-288.7,-286084,-49.0,19507,,,045-top-wider-spine-and-head-columns.rst
+047,wmu_top,clock tree and global route (two-slot head; 200 um spine; head columns; routed bank views of run 044),-251.4,-642562,-41.9,1254,,,047-top-two-slot-head-on-routed-views.rst

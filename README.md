@@ -7,30 +7,30 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 *The routed bank partition (run 027): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
-![top placed with ring regions](runs/037-top-ring-regions.png)
+![top after its clock tree](runs/047-top-clock-tree.png)
 
-*The top placed on the 140 um spine (run 037): the client receivers' rings in green and yellow on the channel between the two northern bank rows, the snoop receiver's ring in red beside the third row, the far heads as small blocks at mid-die, and each bank's select logic and port mux in the grey strip beside its pins.*
+*The top after its clock tree on the 200 um spine (run 047): the client receivers' rings in green and yellow between the two northern bank rows, the snoop receiver's ring in red beside the third row, and below it the columns of the heads that feed the two southern rows.*
 
-![top routing demand after global route](runs/040-top-routing-demand.png)
+![top global-route overflow](runs/047-top-overflow.png)
 
-*The top's estimated routing demand after global route (run 040): red across the spine at the link rings and at the mid-die heads, and along the spine's edges beside the middle bank rows. The banks show as full, since the top routes over them only on M7.*
+*The top's global-route overflow per gcell (run 047, 1,254 tracks over in all, none more than five in one gcell): the banks in grey, overflow in yellow.*
 
 ## Status
 
 The design is **not signed off**, and neither level has passed a whole `signoff run`.
 What is known to miss stands in `signoff/pending` with its figure.
 
-The bank partition of commit 5ab97fc is routed to GDS with its hand-off views (run 027, rebuilt on a new machine with the settings of run 021).
-Its whole `signoff run` gives SIGNOFF OPEN: 26 checks pass, the record of its figures included, among them equivalence, LVS, DRC, routing, crossings and gate-level simulation, and slack, electrical and IR drop miss.
-Setup misses by 50.8 ps at SS on the writeback queue's reload (`wb_ready` into the queue head, and the head out to `wb_data`), hold by 0.4 ps at FF on two scan inputs, slew by up to 0.026 ns on 12 pins at SS, and static drop reads 0.48% on VDD and 0.67% on VSS against 0.4%, at clock buffers beside the macro columns.
+The bank partition is routed to GDS with its hand-off views (run 044, commit e3e3f72, rebuilt on a new machine with the macro grid's halo at 0.3 um above and below each macro, so that the core straps reach the first cell row).
+Its detailed route ends with no violations. Its whole `signoff run` passes 25 checks, among them equivalence, LVS, DRC, routing, crossings, gate-level simulation, electrical, coverage and mutants, and gave SIGNOFF FAIL only because the electrical check now passes while its pending row still stood; that row is gone.
+Setup misses by 45.2 ps at SS from the writeback queue's head to `wb_data` (257 outputs) and by 38.7 ps from the MBIST engine into a macro's write data, hold by 1.9 ps at SS on two inputs, and static drop reads 0.48% on VDD and 0.41% on VSS against 0.4% (0.67% on VSS before), both at one large clock buffer beside a macro column.
 The shift workload passes IR.
 
-The top's fourth and fifth rounds of timing RTL (far queue heads, a target register for each pop copy, credit pulses and pops that select precomputed values in the last gate, and the queues' clock gates in groups of at most 64 flops), with regions that move each queue's ring towards mid-die and its far head beside the mid-die channel during global placement, place at -4.4 ps at SS on the routed bank views (run 037, commit bb093fe), within the -42 ps that the specification allows at placement; 28 endpoints fail, none by more than 4.4 ps.
-The same RTL without the ring regions placed at -84.7 ps (run 035), and the RTL before these rounds at -153.3 ps (run 031).
-After its clock tree (run 038) the top reads -242.3 ps of setup, on the queue heads' clock-gate enables, which a bank's late credit pulse drives through the pop and which the tree clocks 74 to 124 ps ahead of their own flops; hold is met at FF (+3.8 ps after 13,952 buffers).
-Later clocks at those gates and at the late-pop registers (run 041, branch top-cts-skew) take the tree to -140.2 ps, but need 8.19% hold buffers against the 8% target and put the head registers up to 205 ps off the clock mean, where the port-register rule allows 30 ps, so that branch is not merged.
-The top's global route now ends on run 038's tree (run 040): with the tree's clock rules taken off first and the stock antenna repair skipped, five extra rounds leave 200,426 tracks over, 45% of the report's sample in the two 15 um strips of the spine along the bank edges, where the banks' pins and their port logic meet.
-Its detailed route ended the first round after 2 hours 46 minutes with 564,587 violations at a peak of 46.2 GB of the machine's 47 GB, and the second round was stopped, as it could not end within the session (run 043). So the top has no detailed route, GDS or whole sign-off yet, and its global-route overflow must come down before the next detailed route.
+The top now carries the two-slot queue head: a pop only swaps a slot select and reaches no clock-gate enable, proved equal to a plain one-head queue by `make proof-queue`.
+Its spine is 200 um wide instead of 140, and the heads that feed the two southern bank rows stand in columns around the channel between those rows.
+On the routed bank views of run 044 its global route leaves 1,254 tracks over (run 047), against 200,426 on the 140 um spine (run 040), so the overflow is no longer what stops a detailed route.
+The cost is timing: the top places at -122.3 ps, beyond the -42 ps that the specification allows at placement, and after its clock tree reads -251.4 ps of setup (TNS -642.6 ns) on the pops into head targets and credit registers, the result arbiters and the bank inputs, with hold stopped at -41.9 ps on the client link 1 input registers after 16,352 hold buffers.
+No clock-gate enable fails any more (run 038's -242.3 ps were all gate enables).
+The top has no detailed route, GDS or whole sign-off yet; its global-route database of run 047 is the start for the next detailed route.
 
 Closed:
 
@@ -41,18 +41,21 @@ Closed:
 - issue 2: both levels placed within 5% of the period, the top at -4.4 ps with the paths into and out of the partitions (run 037), the bank at -22.0 ps in the repair log of run 027's placement;
 - the top's fourth and fifth rounds of timing RTL (runs 033 and 035), with induction proofs that the far heads and target copies equal the head and its target (`make proof-queue`) and that every precomputed pick equals the expression it replaces (`make proof-dispatch`, 172 assertions), and the output port buffers placed under their pins (the worst link output went from -91.4 ps to +23.5 ps before repair);
 - gate-level simulation of the top's MBIST run with stuck cells on the synthesized netlist;
+- the two-slot queue head (`make proof-queue`, 29 assertions against a one-head queue; twelve broken copies each failed it), which took every clock-gate enable off the top's failing paths after the tree (run 047);
+- the bank's slew and capacitance (electrical passes in run 044's sign-off) and its VSS drop at the first cell rows beside the macros (0.67% to 0.41%);
+- the top's global-route overflow as a blocker of detailed route: 1,254 tracks over with the 200 um spine and the head columns (run 047).
 - the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. The bank's four-state, utilization (52.9%), SLVT share (14.1%), hold-buffer share (5.49%) and scan shift checks passed again on run 027's database; flat timing and port skew of the bank alone ran again on it (`LEVEL=bank`): port skew passes in every mode at both corners (+24.6 ps against 30 ps), and flat timing shows the bank's known setup and hold misses (-51.0 ps at SS, -1.4 ps of hold on two scan inputs).
 
 Open:
 
-- issue 3: the top's routing overflow (200,426 tracks over after global route, run 040; the placement regions of the queue rings at 25% instead of 35% left it within 2% and made the tree worse, run 042, branch top-region-density, not merged), its detailed route (run 043: the first round left 564,587 violations at 46.2 GB, and the second was stopped), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
-- after the top's clock tree (run 038) the queue heads' clock gates, which the tree clocks 74 to 124 ps ahead of their own flops, take a pop from a bank's late credit pulse as their enable (-242.3 ps); loading the heads through a mux on the late pop made placement worse (-143.3 ps) and the tree worse (-329.4 ps, run 039, branch top-timing-6, not merged), and later clocks at the gates cost more hold buffers and port-register skew than the limits allow (run 041, branch top-cts-skew, not merged), so the enables need another answer (the plan, section RTL freeze, sketches a two-slot head) and the RTL is not frozen. The credit counters, the configuration state and the bank inputs follow (-167 to -141 ps). Inside the bank, the request credit register is clocked 282.6 ps after the bank's clock pin and has 28.1 ps to spare at its data input (a timing query on run 027's database at SS with sign-off's parasitics), so an early clock there would need a shorter accept path too;
-- the bank's last 51 ps of setup, its slew and its hold misses: the ECO stage's repair reaches -15.9 ps in the flow's own extraction, but its detailed route takes every net of the routed bank up again, at the time and memory of a full route (2.3 hours, 28.7 GB in run 027), and was stopped (run 034);
-- the bank's IR drop at its clock buffers (run 027). The worst VSS point lies on the first cell row above a macro, where the core's M5 straps stop 0.5 um short of the row because of the macro grid's 1.0 um halo; branch bank-pdn-halo cuts that halo to 0.3 um above and below and has not been built;
+- issue 3: the top's detailed route (run 043 on the 140 um spine left 564,587 violations at 46.2 GB; none has run on run 047's global route), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- the top's timing on the wider spine: placement at -122.3 ps against the -42 ps allowed, and after the tree -251.4 ps on the late pops into head targets and credit registers, the result arbiters and the bank inputs; the pops from the southern banks' credits cross most of the die to the pop copies beside the client receivers (run 045 traced 971 ps from a row-3 credit pin to a far-head gate), so the RTL is not frozen. Hold repair after the tree stops at -41.9 ps on client link 1's input registers, with 16,352 hold buffers (the share of cell area not measured);
+- the bank's last 45 ps of setup and its hold misses (run 044): the ECO stage's repair reached -15.9 ps on run 027 in the flow's own extraction, but its detailed route was stopped (run 034). The ECO script did not take up the wires of resized cells, and now does; a route of the unchanged routed bank kept every wire and counted no violations in the first 20% of its first pass, and the ECO has not run again;
+- the bank's VDD drop of 0.48% at one clock buffer beside a macro column (run 044);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-The RTL is not frozen, because the top's timing after its clock tree still calls for an RTL change (the plan, section RTL freeze).
+The RTL is not frozen, because the top's timing after its clock tree still calls for RTL changes on the late pops (the plan, section RTL freeze).
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -63,19 +66,19 @@ The figures below come from the runs named in the last column, on main at the co
 | top throughput, requests delivered to banks | at least 2000 per 1000 cycles | 2000 | top bench `test=workload` |
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
 | bank cells | 52,000 | 31,030 at synthesis, 41,838 placed and routed (run 027) | run 027 sign-off |
-| top cells of its own | 36,000 (sign-off allows 1.5 times) | 46,100 at synthesis without the eight banks (commit e9ba315), 17,361 flops, 215 clock gates | run 035 |
-| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.4% / 95.4% | CI (`make ci`) |
-| mutants, all and control | 85% and 70% | bank 100% / 95%, top 97% / 95% | CI (`make ci`) |
-| core clock 1.2 GHz at SS, bank | slack not negative | -50.8 ps routed | run 027 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -4.4 ps placed on the routed bank views (run 037); -242.3 ps after the clock tree (run 038); -140.2 ps with useful skew on branch top-cts-skew, which breaks the hold-buffer and port-register limits (run 041) | runs 037, 038, 041 |
-| hold at FF | not negative | bank -0.4 ps on two scan inputs; top +3.8 ps after its clock tree and 13,952 hold buffers | runs 027, 038 |
+| top cells of its own | 36,000 (sign-off allows 1.5 times) | 52,784 at synthesis without the eight banks (two-slot head, commit 27bc7b8), 19,183 flops, 244 clock gates | synthesis on branch top-two-slot |
+| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.44% / 95.62% | CI (`make ci`); top at commit a975fc1 |
+| mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`); top at commit a975fc1 |
+| core clock 1.2 GHz at SS, bank | slack not negative | -45.2 ps routed (head to `wb_data`), -38.7 ps inside | run 044 sign-off |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -122.3 ps placed and -251.4 ps after the clock tree on the 200 um spine with the two-slot head (run 047); -4.4 ps placed and -242.3 ps after the tree on the 140 um spine with one-slot heads (runs 037, 038) | runs 037, 038, 047 |
+| hold at FF | not negative | bank -0.5 ps at FF and -1.9 ps at SS on two inputs (run 044); top -41.9 ps after its clock tree and 16,352 hold buffers (run 047) | runs 044, 047 |
 | partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | bank: no router violations (run 027); top: 200,426 tracks over after global route with five extra rounds (run 040); 564,587 violations after the first detailed-route round, not ended (run 043) | runs 027, 040, 043 |
-| scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database | own check `scan_shift_top` |
-| static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.67% (VSS) for the functional peak, shift passes; top not routed | run 027 sign-off |
+| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); no detailed route of run 047 | runs 040, 044, 047 |
+| scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database (before the two-slot head; not run since) | own check `scan_shift_top` |
+| static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.41% (VSS) for the functional peak, shift passes; top not routed | run 044 sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
-| DRC, LVS | clean | bank passes both (run 027; LVS traces metal to pins, as the kit has no LVS deck); top not routed | run 027 sign-off |
+| DRC, LVS | clean | bank passes both (run 044; LVS traces metal to pins, as the kit has no LVS deck); top not routed | run 044 sign-off |
 
 ## Use
 
