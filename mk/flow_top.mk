@@ -31,9 +31,9 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc
   flow/wmu_top/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/wmu_top/cts.mk flow/wmu_top/cts_post.tcl
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/wmu_top/route.mk flow/wmu_top/grt_pre.tcl
-TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/wmu_top/finish.mk
 # The bank GDS is found when the stage runs, after bank-handoff has written it.
-TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/wmu_top/final_pre.tcl flow/wmu_top/final_post.tcl \
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/wmu_top/finish.mk flow/wmu_top/final_pre.tcl flow/wmu_top/final_post.tcl \
   $(wildcard $(BANK_VIEWS)/wmu_bank.gds)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/common/eco.tcl flow/common/port_buffers.tcl $(TOP_SDC_INPUTS)
 

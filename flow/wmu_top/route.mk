@@ -14,24 +14,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # The kit has no antenna rules, and the stock antenna repair after the route dropped the kept
 # overflow's routes, so that the parasitics estimate after it stopped with EST-0005 (run 040).
 export SKIP_ANTENNA_REPAIR = 1
-
-# Detailed route and fill
-# The router stops after its first two rounds and leaves what it has not cleared to the routing and
-# DRC checks, so that the first full pass of the top, overflow included, reaches sign-off in one
-# session. The bank's first three rounds took 35, 39 and 30 minutes (run 027).
-export DETAILED_ROUTE_END_ITERATION = 1
-export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
-
-# Final report
-# The platform gives M8 and M9 no resistance, and the grid analysis of the final report stops on
-# them (PSM-0021). final_pre.tcl sets them from the extraction rules, and final_post.tcl reads
-# the parasitics once for each corner, which the stock report does not.
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
-export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
-
-# GDS
-# The banks come in from the bank's own GDS. Until the bank is routed there is none, and the bank
-# cell stays empty along with the register files inside it, which the kit ships without layout.
-BANK_GDS := $(wildcard $(BANK_VIEWS)/wmu_bank.gds)
-export ADDITIONAL_GDS = $(BANK_GDS)
-export GDS_ALLOW_EMPTY = $(if $(BANK_GDS),fake.*,wmu_bank|fake.*)
