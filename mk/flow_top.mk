@@ -1,6 +1,9 @@
 # Top level: the top's flow to GDS on the bank's hand-off views, its ECO, reports and early sign-off
 FLOW_HOME ?= /opt/orfs/flow
 TOP_THREADS := 8
+# Detailed route keeps a worker's data for each thread: at eight threads the top's first round grew
+# past the machine's 47 GB at about 60% and was killed (run 048), so it has four.
+TOP_ROUTE_THREADS := 4
 
 # Bank views
 # The top reads only what bank-handoff writes. BANK_HANDOFF= on the command line builds the top on
@@ -75,7 +78,7 @@ top-grt: top-cts
 	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
 top-route: top-grt
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,do-finish do-gds)
