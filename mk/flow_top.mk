@@ -56,7 +56,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-report top-report-cts \
-  top-report-skew top-report-grt top-bumps top-early ci-top-early
+  top-report-skew top-report-grt top-bumps top-bumps-check top-early ci-top-early
 
 # The synthesized database carries the bank abstract, and the die follows the same abstract, so a
 # new abstract rebuilds the database even where the netlist stays the same.
@@ -130,6 +130,12 @@ top-bumps: top-floorplan
 	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=$(TOP_WORK)/power_sources.toml \
 	  openroad -no_splash -exit -threads $(TOP_THREADS) flow/wmu_top/bumps.tcl
 	python3 flow/wmu_top/splice_sources.py $(TOP_WORK)/power_sources.toml signoff/wmu_top_peak.toml signoff/wmu_top_shift.toml
+
+# The IR variants' feed points against the floorplan's straps, before the top's sign-off
+top-bumps-check: top-floorplan
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=$(TOP_WORK)/power_sources_check.toml \
+	  openroad -no_splash -exit -threads $(TOP_THREADS) flow/wmu_top/bumps.tcl
+	python3 flow/wmu_top/splice_sources.py --check $(TOP_WORK)/power_sources_check.toml signoff/wmu_top_peak.toml signoff/wmu_top_shift.toml
 
 # Early sign-off on the placed top, and in CI on the synthesized netlist, which is ready in minutes
 top-early: top-place
