@@ -1,9 +1,13 @@
 # Top level: the top's flow to GDS on the bank's hand-off views, its ECO, reports and early sign-off
 FLOW_HOME ?= /opt/orfs/flow
 TOP_THREADS := 8
-# Detailed route keeps a worker's data for each thread: at eight threads the top's first round grew
-# past the machine's 47 GB at about 60% and was killed (run 048), so it has four.
-TOP_ROUTE_THREADS := 4
+# Detailed route on glibc's allocator grew past the machine's 47 GB at about 60% of the top's first
+# round and was killed (run 048, eight threads). At four threads it held 20.5 GB at 10%, as at eight,
+# so the growth follows the work done, not the threads: 15.7 GB lay in 235 heaps of the threads'
+# own arenas, which points to freed scratch data that the arenas keep between live routes.
+# The route runs on jemalloc (Debian package libjemalloc2), which hands freed pages back.
+TOP_ROUTE_THREADS := 8
+TOP_ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 # Bank views
 # The top reads only what bank-handoff writes. BANK_HANDOFF= on the command line builds the top on
@@ -41,7 +45,8 @@ TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/wm
 TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/common/eco.tcl flow/common/port_buffers.tcl $(TOP_SDC_INPUTS)
 
 # A stage runs again only when the content of its inputs has changed, and every stage's time is
-# logged. $(1) stage, $(2) inputs, $(3) output, $(4) ORFS targets, $(5) a command after them
+# logged. $(1) stage, $(2) inputs, $(3) output, $(4) ORFS targets, $(5) a command after them,
+# $(6) environment for the ORFS run
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
 	@set -o pipefail; hash=$$(sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
@@ -50,7 +55,7 @@ define top_stage
 	else \
 	  rm -f $(TOP_STAMPS)/$(1); \
 	  start=$$(date +%s); \
-	  $(TOP_ORFS) $(4) && $(or $(5),true) && echo $$hash > $(TOP_STAMPS)/$(1) && \
+	  $(6) $(TOP_ORFS) $(4) && $(or $(5),true) && echo $$hash > $(TOP_STAMPS)/$(1) && \
 	  echo "top $(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_WORK)/stage_times.txt; \
 	fi
 endef
@@ -78,7 +83,8 @@ top-grt: top-cts
 	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
 top-route: top-grt
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@test -f $(TOP_ROUTE_MALLOC) || { echo "top-route: $(TOP_ROUTE_MALLOC) missing (apt install libjemalloc2)"; exit 1; }
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,LD_PRELOAD=$(TOP_ROUTE_MALLOC))
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,do-finish do-gds)
