@@ -48,8 +48,10 @@ gate-level simulation, coverage and mutants. The pending rows for slack and IR c
 figures. The command wrote the figures of this database into ``runs/signoff.csv``.
 
 A detailed route of the routed database with nothing changed (four threads, stopped at 20% of its
-first pass) kept every wire and counted no violations, so the router does route incrementally
-here. The ECO of run 034 had resized 590 cells without taking up their nets' wires, because the
+first pass) kept every wire and counted no violations. (Correction from run 048: the router adds a
+batch's violations to its count only when the batch ends, and the ECO route of run 048 counted none
+at 20% and 681,091 at 30%, so this stop at 20% does not show that the router routes incrementally
+here.) The ECO of run 034 had resized 590 cells without taking up their nets' wires, because the
 ECO script found the touched nets by instance name, pin and place only. It now counts the master
 too. The ECO has not run again.
 

@@ -30,8 +30,10 @@ report_tns
 # Pins, masters and places of every net, to find the nets that repair touches
 # A resized cell keeps its name and place, but its pin shapes change under the old wires, so its
 # master counts too. Without it the wires of 590 resized cells stayed (run 034), whose route counted
-# 691,478 violations at 30% of its first pass, while the same route on the unchanged routed bank
-# kept every wire and counted none in the first 20% of that pass (run 044).
+# 691,478 violations at 30% of its first pass. With it the route of run 048 (121 cells added, 1,671
+# nets touched) still counted 1,090,548 at 60%, so that was not the whole cause. The router counts
+# a batch's violations only when the batch ends, so the clean first 20% of a route of the unchanged
+# bank (run 044) showed nothing either way.
 proc net_signatures {block} {
   set signatures {}
   foreach net [$block getNets] {
