@@ -30,7 +30,7 @@ Its spine is 200 um wide instead of 140, and the heads that feed the two souther
 On the routed bank views of run 044 its global route leaves 1,254 tracks over (run 047), against 200,426 on the 140 um spine (run 040), so the overflow is no longer what stops a detailed route.
 The cost is timing: the top places at -122.3 ps, beyond the -42 ps that the specification allows at placement, and after its clock tree reads -251.4 ps of setup (TNS -642.6 ns) on the pops into head targets and credit registers, the result arbiters and the bank inputs, with hold stopped at -41.9 ps on the client link 1 input registers after 16,352 hold buffers.
 No clock-gate enable fails any more (run 038's -242.3 ps were all gate enables).
-The top has no detailed route, GDS or whole sign-off yet; its global-route database of run 047 is the start for the next detailed route.
+The top has no detailed route, GDS or whole sign-off yet. The detailed route of run 047's global route was killed twice for lack of memory in its first round (run 048): the router holds a whole batch of workers' routes at once, and on the top's die a batch passed the machine's 47 GB at any thread count. On jemalloc and with a swap file it was still running when this README was written.
 
 Closed:
 
@@ -48,9 +48,9 @@ Closed:
 
 Open:
 
-- issue 3: the top's detailed route (run 043 on the 140 um spine left 564,587 violations at 46.2 GB; none has run on run 047's global route), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- issue 3: the top's detailed route (run 043 on the 140 um spine left 564,587 violations at 46.2 GB; on run 047's global route the first round was killed twice at 49 GB, with 41,119 violations counted at 90%, run 048), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
 - the top's timing on the wider spine: placement at -122.3 ps against the -42 ps allowed, and after the tree -251.4 ps on the late pops into head targets and credit registers, the result arbiters and the bank inputs; the pops from the southern banks' credits cross most of the die to the pop copies beside the client receivers (run 045 traced 971 ps from a row-3 credit pin to a far-head gate), so the RTL is not frozen. Hold repair after the tree stops at -41.9 ps on client link 1's input registers, with 16,352 hold buffers (the share of cell area not measured);
-- the bank's last 45 ps of setup and its hold misses (run 044): the ECO stage's repair reached -15.9 ps on run 027 in the flow's own extraction, but its detailed route was stopped (run 034). The ECO script did not take up the wires of resized cells, and now does; a route of the unchanged routed bank kept every wire and counted no violations in the first 20% of its first pass, and the ECO has not run again;
+- the bank's last 45 ps of setup and its hold misses (run 044): the ECO stage's repair reaches -37.1 ps of setup and -1.1 ps of hold in the flow's own extraction (run 048), but its detailed route counts over a million violations in its first round and was stopped, as in run 034, although the script now also takes up the wires of resized cells. The cause is not found;
 - the bank's VDD drop of 0.48% at one clock buffer beside a macro column (run 044);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
@@ -74,7 +74,7 @@ The figures below come from the runs named in the last column, on main at the co
 | hold at FF | not negative | bank -0.5 ps at FF and -1.9 ps at SS on two inputs (run 044); top -41.9 ps after its clock tree and 16,352 hold buffers (run 047) | runs 044, 047 |
 | partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); no detailed route of run 047 | runs 040, 044, 047 |
+| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); its detailed route was killed for memory in the first round (41,119 violations counted at 90%) | runs 040, 044, 047, 048 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database (before the two-slot head; not run since) | own check `scan_shift_top` |
 | static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.41% (VSS) for the functional peak, shift passes; top not routed | run 044 sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
@@ -101,7 +101,8 @@ Each flow stage runs again only when the content of its inputs has changed.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform of the flow, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and Rumur for `make model` (Debian package `rumur`).
+The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform of the flow, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, Rumur for `make model` (Debian package `rumur`), and jemalloc for the top's detailed route (Debian package `libjemalloc2`).
+The top's detailed route needs more than 47 GB of memory in its first round (run 048): give the machine 64 GB, or a swap file (`fallocate -l 32G FILE; mkswap FILE; swapon FILE`).
 `.ci/run` installs the Debian packages that CI needs.
 
 ## Repository
