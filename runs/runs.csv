@@ -46,4 +46,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 045,wmu_top,clock tree and global route on a 200 um spine (early bank views),-519.7,-401509,-32.0,53584,,,045-top-wider-spine-and-head-columns.rst
 046,wmu_top,clock tree and global route with head columns for the southern rows (early bank views),-288.7,-286084,-49.0,19507,,,045-top-wider-spine-and-head-columns.rst
 047,wmu_top,clock tree and global route (two-slot head; 200 um spine; head columns; routed bank views of run 044),-251.4,-642562,-41.9,1254,,,047-top-two-slot-head-on-routed-views.rst
-048,wmu_top,detailed route of run 047 (first round killed twice for memory at 49 GB at 90%; a third on jemalloc with swap running at landing; bank ECO route stopped at 1.09 million violations),,,,,41119,,048-top-detailed-route-memory.rst
+048,wmu_top,detailed route of run 047 (first round killed for memory at 60% and at 90%; on jemalloc with swap it ended at a 45.5 GB peak; later rounds running at landing; bank ECO route stopped at 1.09 million violations),,,,,60805,,048-top-detailed-route-memory.rst

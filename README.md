@@ -30,7 +30,7 @@ Its spine is 200 um wide instead of 140, and the heads that feed the two souther
 On the routed bank views of run 044 its global route leaves 1,254 tracks over (run 047), against 200,426 on the 140 um spine (run 040), so the overflow is no longer what stops a detailed route.
 The cost is timing: the top places at -122.3 ps, beyond the -42 ps that the specification allows at placement, and after its clock tree reads -251.4 ps of setup (TNS -642.6 ns) on the pops into head targets and credit registers, the result arbiters and the bank inputs, with hold stopped at -41.9 ps on the client link 1 input registers after 16,352 hold buffers.
 No clock-gate enable fails any more (run 038's -242.3 ps were all gate enables).
-The top has no detailed route, GDS or whole sign-off yet. The detailed route of run 047's global route was killed twice for lack of memory in its first round (run 048): the router holds a whole batch of workers' routes at once, and on the top's die a batch passed the machine's 47 GB at any thread count. On jemalloc and with a swap file it was still running when this README was written.
+The top has no detailed route, GDS or whole sign-off yet. The detailed route of run 047's global route was killed twice for lack of memory in its first round (run 048): the router holds a whole batch of workers' routes at once, and on the top's die a batch passed the machine's 47 GB at any thread count. On jemalloc and with a swap file the first round ended with 60,805 violations at a 45.5 GB peak (564,587 on the 140 um spine, run 043); the later rounds were still running when this README was written, and the routed database is written only when they end.
 
 Closed:
 
@@ -48,7 +48,7 @@ Closed:
 
 Open:
 
-- issue 3: the top's detailed route (run 043 on the 140 um spine left 564,587 violations at 46.2 GB; on run 047's global route the first round was killed twice at 49 GB, with 41,119 violations counted at 90%, run 048), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
+- issue 3: the top's detailed route (run 043 on the 140 um spine left 564,587 violations at 46.2 GB; on run 047's global route the first round was killed twice at 49 GB, and ended on jemalloc with a swap file with 60,805 violations, run 048), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
 - the top's timing on the wider spine: placement at -122.3 ps against the -42 ps allowed, and after the tree -251.4 ps on the late pops into head targets and credit registers, the result arbiters and the bank inputs; the pops from the southern banks' credits cross most of the die to the pop copies beside the client receivers (run 045 traced 971 ps from a row-3 credit pin to a far-head gate), so the RTL is not frozen. Hold repair after the tree stops at -41.9 ps on client link 1's input registers, with 16,352 hold buffers (the share of cell area not measured);
 - the bank's last 45 ps of setup and its hold misses (run 044): the ECO stage's repair reaches -37.1 ps of setup and -1.1 ps of hold in the flow's own extraction (run 048), but its detailed route counts over a million violations in its first round and was stopped, as in run 034, although the script now also takes up the wires of resized cells. The cause is not found;
 - the bank's VDD drop of 0.48% at one clock buffer beside a macro column (run 044);
@@ -74,7 +74,7 @@ The figures below come from the runs named in the last column, on main at the co
 | hold at FF | not negative | bank -0.5 ps at FF and -1.9 ps at SS on two inputs (run 044); top -41.9 ps after its clock tree and 16,352 hold buffers (run 047) | runs 044, 047 |
 | partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
 | SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
-| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); its detailed route was killed for memory in the first round (41,119 violations counted at 90%) | runs 040, 044, 047, 048 |
+| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); its detailed route left 60,805 violations after the first round, later rounds not ended (run 048) | runs 040, 044, 047, 048 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database (before the two-slot head; not run since) | own check `scan_shift_top` |
 | static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.41% (VSS) for the functional peak, shift passes; top not routed | run 044 sign-off |
 | march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
