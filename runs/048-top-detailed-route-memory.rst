@@ -74,6 +74,15 @@ wires, so a second ECO run cleared the guides of the 40,787 untouched nets befor
 (681,091), so the guides are not the cause either, and the change was not kept. The router writes
 its violation report only when it ends, so the kinds of these violations are not known yet.
 
+Other
+-----
+
+``make top-report-cts`` on run 047's tree database (interfaces with propagated clocks) ran beside the
+route and was stopped after 90 minutes in its path searches, unfinished, to leave memory to the
+route. ``make top-bumps`` found the IR variants' feed points still laid out for the 140 um spine's
+die (none east of x = 417 um on the 484 um die); they were rewritten, and ``make top-bumps-check``,
+which ``make signoff`` now runs, failed on the old list and passes on the new.
+
 Not run
 -------
 
