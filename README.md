@@ -44,7 +44,7 @@ Closed:
 - the two-slot queue head (`make proof-queue`, 29 assertions against a one-head queue; twelve broken copies each failed it), which took every clock-gate enable off the top's failing paths after the tree (run 047);
 - the bank's slew and capacitance (electrical passes in run 044's sign-off) and its VSS drop at the first cell rows beside the macros (0.67% to 0.41%);
 - the top's global-route overflow as a blocker of detailed route: 1,254 tracks over with the 200 um spine and the head columns (run 047).
-- the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. The bank's four-state, utilization (52.9%), SLVT share (14.1%), hold-buffer share (5.49%) and scan shift checks passed again on run 027's database; flat timing and port skew of the bank alone ran again on it (`LEVEL=bank`): port skew passes in every mode at both corners (+24.6 ps against 30 ps), and flat timing shows the bank's known setup and hold misses (-51.0 ps at SS, -1.4 ps of hold on two scan inputs).
+- the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. The bank's four-state, utilization (52.7%), SLVT share (13.9%), hold-buffer share (5.15%) and scan shift checks passed again on run 044's database, and four-state and capture on the two-slot RTL and its synthesized netlists (session of run 048); flat timing and port skew have not run on run 044's database. On run 027's database flat timing and port skew of the bank alone ran (`LEVEL=bank`): port skew passes in every mode at both corners (+24.6 ps against 30 ps), and flat timing shows the bank's known setup and hold misses (-51.0 ps at SS, -1.4 ps of hold on two scan inputs).
 
 Open:
 
@@ -72,8 +72,8 @@ The figures below come from the runs named in the last column, on main at the co
 | core clock 1.2 GHz at SS, bank | slack not negative | -45.2 ps routed (head to `wb_data`), -38.7 ps inside | run 044 sign-off |
 | core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -122.3 ps placed and -251.4 ps after the clock tree on the 200 um spine with the two-slot head (run 047); -4.4 ps placed and -242.3 ps after the tree on the 140 um spine with one-slot heads (runs 037, 038) | runs 037, 038, 047 |
 | hold at FF | not negative | bank -0.5 ps at FF and -1.9 ps at SS on two inputs (run 044); top -41.9 ps after its clock tree and 16,352 hold buffers (run 047) | runs 044, 047 |
-| partition utilization | 53% | 52.9% (sign-off's figure, run 027); 51.3% by the own check (run 011) | run 027 sign-off, own check |
-| SLVT share | at most 25% of cells | bank 12.3% (run 011), top 8.0% (run 020 placement) | own check |
+| partition utilization | 53% | 52.7% by the own check on run 044's routed bank | own check `utilization_bank` (run 048 session) |
+| SLVT share | at most 25% of cells | bank 13.9% on run 044's routed bank, top 8.0% (run 020 placement) | own check `vt_mix_bank` (run 048 session), `vt_mix_top` (run 020) |
 | routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); its detailed route left 60,805 violations after the first round, later rounds not ended (run 048) | runs 040, 044, 047, 048 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database (before the two-slot head; not run since) | own check `scan_shift_top` |
 | static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.41% (VSS) for the functional peak, shift passes; top not routed | run 044 sign-off |
