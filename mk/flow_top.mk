@@ -6,7 +6,10 @@ TOP_THREADS := 8
 # so the growth follows the work done, not the threads: 15.7 GB lay in 235 heaps of the threads'
 # own arenas, which points to freed scratch data that the arenas keep between live routes.
 # The route runs on jemalloc (Debian package libjemalloc2), which hands freed pages back.
-TOP_ROUTE_THREADS := 8
+# Its first three rounds reroute every net (75 minutes for round 0 at eight threads, run 048), and
+# a session ended in round 1. Since memory does not follow the threads, the route takes 14 of the
+# machine's 15 cores and runs alone.
+TOP_ROUTE_THREADS := 14
 TOP_ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 # Bank views

@@ -4,10 +4,12 @@
 # Detailed route and fill
 # Run 047 left 1,254 tracks over after global route, none over 5 in a gcell, where runs 020 to 040
 # had left 200,000 and more. The router then had two rounds (a cap of 1), so that the overflow of
-# those runs reached sign-off in one session. With the overflow gone it gets the rounds that the
-# bank needed (nine to no violations in run 044) and as many again; what it has not cleared by then
-# goes to the routing and DRC checks.
-export DETAILED_ROUTE_END_ITERATION = 20
+# those runs reached sign-off in one session. With the overflow gone it gets eleven rounds (0 to 10):
+# the bank needed nine to no violations in run 044, and its rounds after the fourth took a few
+# minutes each. The top's first rounds take over an hour each (run 048), and the routed database is
+# written only when the last round ends, so the cap keeps the route within a session; what it has
+# not cleared by then goes to the routing and DRC checks.
+export DETAILED_ROUTE_END_ITERATION = 10
 export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 
 # Final report
