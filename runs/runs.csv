@@ -47,3 +47,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 046,wmu_top,clock tree and global route with head columns for the southern rows (early bank views),-288.7,-286084,-49.0,19507,,,045-top-wider-spine-and-head-columns.rst
 047,wmu_top,clock tree and global route (two-slot head; 200 um spine; head columns; routed bank views of run 044),-251.4,-642562,-41.9,1254,,,047-top-two-slot-head-on-routed-views.rst
 048,wmu_top,detailed route of run 047 (first round killed for memory at 60% and at 90%; on jemalloc with swap it ended at a 45.5 GB peak; later rounds running at landing; bank ECO route stopped at 1.09 million violations),,,,,60805,,048-top-detailed-route-memory.rst
+049,wmu_top,detailed route (11 rounds; 47.8 GB peak) and GDS of run 047; flow's final report with extracted parasitics; first whole sign-off run,-449.8,-1320043,-44.5,,243,,049-top-routed-first-pass.rst
+050,wmu_bank,placement clock tree and global route with registered MBIST writes and the writeback head at its pins (branch bank-timing; detailed route running),-15.8,-54,,,,,050-bank-output-heads-and-mbist-writes.rst

@@ -7,13 +7,9 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 *The routed bank partition (run 027): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
-![top after its clock tree](runs/047-top-clock-tree.png)
+![routed top](runs/049-top-routed.png)
 
-*The top after its clock tree on the 200 um spine (run 047): the client receivers' rings in green and yellow between the two northern bank rows, the snoop receiver's ring in red beside the third row, and below it the columns of the heads that feed the two southern rows.*
-
-![top global-route overflow](runs/047-top-overflow.png)
-
-*The top's global-route overflow per gcell (run 047, 1,254 tracks over in all, none more than five in one gcell): the banks in grey, overflow in yellow.*
+*The routed top (run 049): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 243 remaining markers (white crosses) at the banks' pin strips beside the channels between rows 0 and 1 and rows 2 and 3.*
 
 ## Status
 
@@ -30,7 +26,9 @@ Its spine is 200 um wide instead of 140, and the heads that feed the two souther
 On the routed bank views of run 044 its global route leaves 1,254 tracks over (run 047), against 200,426 on the 140 um spine (run 040), so the overflow is no longer what stops a detailed route.
 The cost is timing: the top places at -122.3 ps, beyond the -42 ps that the specification allows at placement, and after its clock tree reads -251.4 ps of setup (TNS -642.6 ns) on the pops into head targets and credit registers, the result arbiters and the bank inputs, with hold stopped at -41.9 ps on the client link 1 input registers after 16,352 hold buffers.
 No clock-gate enable fails any more (run 038's -242.3 ps were all gate enables).
-The top has no detailed route, GDS or whole sign-off yet. The detailed route of run 047's global route was killed twice for lack of memory in its first round (run 048): the router holds a whole batch of workers' routes at once, and on the top's die a batch passed the machine's 47 GB at any thread count. On jemalloc and with a swap file the first round ended with 60,805 violations at a 45.5 GB peak (564,587 on the 140 um spine, run 043); the later rounds were still running when this README was written, and the routed database is written only when they end.
+The top is now routed to GDS (run 049): its detailed route of run 047's global route ended after eleven rounds (3 h 28 min on 14 threads, jemalloc and a swap file, 47.8 GB peak) with 243 violations, all at the spine's edges beside the banks' pin strips. With the extracted parasitics the flow reads -449.8 ps of setup (TNS -1,320 ns) and -44.5 ps of hold at the top. Its first whole `signoff run` (run 049) was still running when this README was written; the checks that had reported are listed under Open and in the run record.
+
+Two branches carry the next round, neither merged nor signed off. Branch bank-timing registers the MBIST write data, places the writeback head beside its pins and clocks the output heads from above the tree's balancing delays; its bank meets timing at placement (+0.1 ps, from -22.0) and reads -10.3 ps after the tree and -15.8 ps at global route (TNS -54 ps, from -4,004), with its detailed route running at landing (run 050). Branch top-far-pop gives each half of the die its own request and snoop pop copies, so that no pop crosses the die twice, with `make proof-queue` (33 assertions), `make proof-dispatch` (296) and a new `make proof-credit` (3) passing and the top bench's logs unchanged; it has not been placed.
 
 Closed:
 
@@ -43,14 +41,15 @@ Closed:
 - gate-level simulation of the top's MBIST run with stuck cells on the synthesized netlist;
 - the two-slot queue head (`make proof-queue`, 29 assertions against a one-head queue; twelve broken copies each failed it), which took every clock-gate enable off the top's failing paths after the tree (run 047);
 - the bank's slew and capacitance (electrical passes in run 044's sign-off) and its VSS drop at the first cell rows beside the macros (0.67% to 0.41%);
-- the top's global-route overflow as a blocker of detailed route: 1,254 tracks over with the 200 um spine and the head columns (run 047).
+- the top's global-route overflow as a blocker of detailed route: 1,254 tracks over with the 200 um spine and the head columns (run 047);
+- in the routed top's first whole `signoff run` (run 049): equivalence, the RTL comparison, structure, placement, antenna (the kit has no antenna rules), gate-level simulation on the final netlist, bench, coverage and mutants; and the flat MBIST run through the TAP on the final netlists of both levels (own check `mbist_flat`).
 - the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. The bank's four-state, utilization (52.7%), SLVT share (13.9%), hold-buffer share (5.15%) and scan shift checks passed again on run 044's database, and four-state and capture on the two-slot RTL and its synthesized netlists (session of run 048); flat timing and port skew have not run on run 044's database. On run 027's database flat timing and port skew of the bank alone ran (`LEVEL=bank`): port skew passes in every mode at both corners (+24.6 ps against 30 ps), and flat timing shows the bank's known setup and hold misses (-51.0 ps at SS, -1.4 ps of hold on two scan inputs).
 
 Open:
 
-- issue 3: the top's detailed route (run 043 on the 140 um spine left 564,587 violations at 46.2 GB; on run 047's global route the first round was killed twice at 49 GB, and ended on jemalloc with a swap file with 60,805 violations, run 048), GDS, IR drop, DRC, LVS and the whole sign-off of the top, the flat timing and port-skew checks with the top, and the flat MBIST run on the final netlists;
-- the top's timing on the wider spine: placement at -122.3 ps against the -42 ps allowed, and after the tree -251.4 ps on the late pops into head targets and credit registers, the result arbiters and the bank inputs; the pops from the southern banks' credits cross most of the die to the pop copies beside the client receivers (run 045 traced 971 ps from a row-3 credit pin to a far-head gate), so the RTL is not frozen. Hold repair after the tree stops at -41.9 ps on client link 1's input registers, with 16,352 hold buffers (the share of cell area not measured);
-- the bank's last 45 ps of setup and its hold misses (run 044): the ECO stage's repair reaches -37.1 ps of setup and -1.1 ps of hold in the flow's own extraction (run 048), but its detailed route counts over a million violations in its first round and was stopped, as in run 034, although the script now also takes up the wires of resized cells. The cause is not found;
+- issue 3: the top's routing (243 violations after the detailed route's eleven rounds, run 049), its DRC, LVS, IR drop and the rest of its first whole sign-off run, which had not ended at landing (the checks that had reported are in the run 049 record), and the flat timing and port-skew checks with the top, which wait for that run's parasitics. The flat MBIST run passes on the final netlists of both levels (the top of run 049 and the bank of run 044), as do the top's SLVT share (11.5%) and hold-buffer share (6.12%); the scan shift through all 36 chains on the routed top was running at landing;
+- the top's timing: placement at -122.3 ps against the -42 ps allowed, -251.4 ps after the tree on the late pops into head targets and credit registers, the result arbiters and the bank inputs (run 047), and -449.8 ps of setup and -44.5 ps of hold with the routed top's extracted parasitics in the flow's final report (run 049). The pops from the southern banks' credits cross most of the die to the pop copies beside the client receivers and back (run 045 traced 971 ps from a row-3 credit pin to a far-head gate); branch top-far-pop answers that with a pop copy in each half, not yet placed, so the RTL is not frozen. The top holds 16,360 hold buffers (6.12% of its cell area, run 049);
+- the bank's last 45 ps of setup and its hold misses (run 044). Branch bank-timing takes the two setup misses at their causes (run 050, route running at landing). The ECO stage's repair reaches -37.1 ps of setup and -1.1 ps of hold in the flow's own extraction (run 048), but its route of the touched nets counts over a million violations in its first round, as in run 034, for a cause not found; the branch reroutes every net from the guides in the ECO instead (`ECO_REROUTE = all`), not yet run;
 - the bank's VDD drop of 0.48% at one clock buffer beside a macro column (run 044);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
@@ -70,14 +69,14 @@ The figures below come from the runs named in the last column, on main at the co
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.44% / 95.62% | CI (`make ci`); top at commit a975fc1 |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`); top at commit a975fc1 |
 | core clock 1.2 GHz at SS, bank | slack not negative | -45.2 ps routed (head to `wb_data`), -38.7 ps inside | run 044 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -122.3 ps placed and -251.4 ps after the clock tree on the 200 um spine with the two-slot head (run 047); -4.4 ps placed and -242.3 ps after the tree on the 140 um spine with one-slot heads (runs 037, 038) | runs 037, 038, 047 |
-| hold at FF | not negative | bank -0.5 ps at FF and -1.9 ps at SS on two inputs (run 044); top -41.9 ps after its clock tree and 16,352 hold buffers (run 047) | runs 044, 047 |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -122.3 ps placed and -251.4 ps after the clock tree on the 200 um spine with the two-slot head (run 047), -449.8 ps routed in the flow's final report (run 049); -4.4 ps placed and -242.3 ps after the tree on the 140 um spine with one-slot heads (runs 037, 038) | runs 037, 038, 047, 049 |
+| hold at FF | not negative | bank -0.5 ps at FF and -1.9 ps at SS on two inputs (run 044); top -41.9 ps after its clock tree and 16,352 hold buffers (run 047), -44.5 ps routed in the flow's final report (run 049) | runs 044, 047, 049 |
 | partition utilization | 53% | 52.7% by the own check on run 044's routed bank | own check `utilization_bank` (run 048 session) |
-| SLVT share | at most 25% of cells | bank 13.9% on run 044's routed bank, top 8.0% (run 020 placement) | own check `vt_mix_bank` (run 048 session), `vt_mix_top` (run 020) |
-| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); its detailed route left 60,805 violations after the first round, later rounds not ended (run 048) | runs 040, 044, 047, 048 |
+| SLVT share | at most 25% of cells | bank 13.9% on run 044's routed bank, top 11.5% on run 049's routed top | own checks `vt_mix_bank` (run 048 session), `vt_mix_top` (run 049) |
+| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); its detailed route left 243 violations after eleven rounds (run 049) | runs 040, 044, 047, 049 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database (before the two-slot head; not run since) | own check `scan_shift_top` |
 | static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.41% (VSS) for the functional peak, shift passes; top not routed | run 044 sign-off |
-| march test on the final netlists | passes | passes on the placed databases of both levels; final top not built | own check `mbist_flat` |
+| march test on the final netlists | passes | passes on the final databases of both levels (top of run 049, bank of run 044) | own check `mbist_flat` (run 049) |
 | DRC, LVS | clean | bank passes both (run 044; LVS traces metal to pins, as the kit has no LVS deck); top not routed | run 044 sign-off |
 
 ## Use
