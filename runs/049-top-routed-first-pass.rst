@@ -81,6 +81,8 @@ structure    every item passes; fails only because its pending row still stood
 placement    every item passes; fails only because its pending row still stood
 gatesim      every item passes on the final netlist; fails only because its pending row still stood
 antenna      passes (the kit has no antenna rules); fails only because its pending row still stood
+power, ir    stopped (error) on the top's own configuration, which gave ``power.macro_mw`` for the
+             register-file macro, not a macro of the top's layout (the banks are); the line is gone
 ===========  =======================================================================================
 
 The rows of the six checks that pass are gone from the pending list. The flat MBIST run passes on
@@ -89,11 +91,17 @@ in 80 macros)::
 
   CHECK mbist_flat PASS done after 1 status reads, no fail bit in 80 macros
 
+Timing reports written before landing show the top's own paths meeting setup in func at TT (+45.2
+ps, a bank's scan output) and FF, hold at -45.9 ps at FF from ``cl1_data[463]`` into client link 1's
+input register, and in shift at SS -108.6 ps from a bank's ``mbist_fail[9]`` into the TAP's data
+register, under the 833.3 ps bound that the shift constraints put on the TCK crossings.
+
 Not run or not ended
 --------------------
 
-At landing the sign-off was still in its timing, crossing, grid, power, IR, DRC and LVS checks,
-and ``scan_shift_top`` was running on the routed top. The flat timing and port-skew checks and the
-shift workload's IR variant start when the sign-off ends, from a script on the machine (not in the
-repository), so their results and the rest of the sign-off's are not in this record. The routed top
-was not repaired after the route: the ECO stage (``make top-eco``) did not run.
+At landing the sign-off was still in its timing, crossing, grid, DRC and LVS checks, and
+``scan_shift_top`` was running on the routed top. The flat timing and port-skew checks and the shift
+workload's IR variant start when the sign-off ends, from a script on the machine (not in the
+repository); the IR variant reads the configuration without the macro power. Their results and the
+rest of the sign-off's are not in this record. The routed top was not repaired after the route: the
+ECO stage (``make top-eco``) did not run.

@@ -1,7 +1,8 @@
 # Functional-peak IR workload: every SRAM active
 [power]
 workload = "test=peak"
-macro_mw.fakeregfile_128x64 = 2.5
+# The register files are macros of the banks' layouts, not of the top's, so their power comes in
+# with each bank's own run.
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # Bump feed points (written by make top-bumps from flow/wmu_top/bumps.tcl; do not edit)

@@ -2,7 +2,8 @@
 [power]
 workload = "test=shift,period_ns=4.0"
 mode = "shift"
-macro_mw.fakeregfile_128x64 = 0.2
+# The register files are macros of the banks' layouts, not of the top's, so their power comes in
+# with each bank's own run.
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # Bump feed points (written by make top-bumps from flow/wmu_top/bumps.tcl; do not edit)
