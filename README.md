@@ -47,7 +47,7 @@ Closed:
 
 Open:
 
-- issue 3: the top's routing (243 violations after the detailed route's eleven rounds, run 049), its DRC, LVS, IR drop and the rest of its first whole sign-off run, which had not ended at landing (the checks that had reported are in the run 049 record), and the flat timing and port-skew checks with the top, which wait for that run's parasitics. The flat MBIST run passes on the final netlists of both levels (the top of run 049 and the bank of run 044), as do the top's SLVT share (11.5%) and hold-buffer share (6.12%); the scan shift through all 36 chains on the routed top was running at landing;
+- issue 3: the top's routing (243 violations after the detailed route's eleven rounds, run 049), its DRC, LVS, IR drop and the rest of its first whole sign-off run, which had not ended at landing (the checks that had reported are in the run 049 record), the flat timing and port-skew checks with the top, which wait for that run's parasitics, and the top's power and IR checks, which stopped in run 049 on the top's own configuration (it gave the register files a macro power, although at the top only the banks are macros of the layout; fixed, not yet run again). The flat MBIST run passes on the final netlists of both levels (the top of run 049 and the bank of run 044), as do the top's SLVT share (11.5%) and hold-buffer share (6.12%); the scan shift through all 36 chains on the routed top was running at landing;
 - the top's timing: placement at -122.3 ps against the -42 ps allowed, -251.4 ps after the tree on the late pops into head targets and credit registers, the result arbiters and the bank inputs (run 047), and -449.8 ps of setup and -44.5 ps of hold with the routed top's extracted parasitics in the flow's final report (run 049). The pops from the southern banks' credits cross most of the die to the pop copies beside the client receivers and back (run 045 traced 971 ps from a row-3 credit pin to a far-head gate); branch top-far-pop answers that with a pop copy in each half, not yet placed, so the RTL is not frozen. The top holds 16,360 hold buffers (6.12% of its cell area, run 049);
 - the bank's last 45 ps of setup and its hold misses (run 044). Branch bank-timing takes the two setup misses at their causes (run 050, route running at landing). The ECO stage's repair reaches -37.1 ps of setup and -1.1 ps of hold in the flow's own extraction (run 048), but its route of the touched nets counts over a million violations in its first round, as in run 034, for a cause not found; the branch reroutes every net from the guides in the ECO instead (`ECO_REROUTE = all`), not yet run;
 - the bank's VDD drop of 0.48% at one clock buffer beside a macro column (run 044);
