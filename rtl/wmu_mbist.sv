@@ -39,6 +39,10 @@ module wmu_mbist
   logic [3:0]         step_element;
   logic [INDEX_W-1:0] step_addr;
   logic               step_last;
+  logic               step_writes;
+  logic               step_write_value;
+  logic [1:0]         step_mask_half;
+  logic [63:0]        issue_mask;
   logic               element_end;
   logic [3:0]         next_element;
 
@@ -121,27 +125,37 @@ module wmu_mbist
   end
 
   // Read in the issue cycle, write and compare one cycle later
+  assign issue_mask = element_write_mask(element);
+
+  // The write controls load decoded with the step, so the fan-out to the macros' data and mask pins
+  // starts at a flop (half 0 takes the 5555 bits, half 1 the AAAA bits).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
       step_last <= 1'b0;
       step_element <= 4'd0;
       step_addr <= '0;
+      step_writes <= 1'b0;
+      step_write_value <= 1'b0;
+      step_mask_half <= 2'b00;
     end else begin
       step_valid <= issuing;
       step_last <= issuing & element_end & (element == LAST_ELEMENT);
       step_element <= element;
       step_addr <= address;
+      step_writes <= issuing & element_writes(element);
+      step_write_value <= element_write_value(element);
+      step_mask_half <= issue_mask[1:0];
     end
   end
 
   assign active = running | step_valid;
   assign read_enable = issuing & element_reads(element);
   assign read_addr = address;
-  assign write_enable = step_valid & element_writes(step_element);
+  assign write_enable = step_writes;
   assign write_addr = step_addr;
-  assign write_data = {64{element_write_value(step_element)}};
-  assign write_mask = element_write_mask(step_element);
+  assign write_data = {64{step_write_value}};
+  assign write_mask = {32{step_mask_half[1], step_mask_half[0]}};
 
   // Result
   always_ff @(posedge clk) begin

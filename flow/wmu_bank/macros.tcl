@@ -17,26 +17,55 @@ foreach column $bank::columns {
   }
 }
 
-# Fill register block, mid-height in the corridor
-# The region is exclusive, so that other logic leaves room for the 288 flops, and its edges sit on the
-# site grid, so that no flop straddles them.
-set region [odb::dbRegion_create $block fill_stage]
-$region setRegionType EXCLUSIVE
-set dbu [$block getDbUnitsPerMicron]
-set row [lindex [$block getRows] 0]
-set site [$row getSite]
-set core [$block getCoreArea]
-lassign $bank::fill_block x0 y0 x1 y1
 proc snap {value origin step} { return [expr {$origin + $step * round(($value - $origin) / double($step))}] }
-odb::dbBox_create $region \
-  [snap [expr {round($x0 * $dbu)}] [$core xMin] [$site getWidth]] [snap [expr {round($y0 * $dbu)}] [$core yMin] [$site getHeight]] \
-  [snap [expr {round($x1 * $dbu)}] [$core xMin] [$site getWidth]] [snap [expr {round($y1 * $dbu)}] [$core yMin] [$site getHeight]]
-set group [odb::dbGroup_create $region fill_stage]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match "$bank::fill_stage.*" [$inst getName]]} {
-    $group addInst $inst
-    incr members
+
+proc cells_matching {block pattern} {
+  return [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $pattern]
+}
+
+# An exclusive region keeps other logic out, and its edges sit on the site grid, so that no cell
+# straddles them.
+proc exclusive_region {block name box names} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set core [$block getCoreArea]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region \
+    [snap [expr {round($x0 * $dbu)}] [$core xMin] [$site getWidth]] [snap [expr {round($y0 * $dbu)}] [$core yMin] [$site getHeight]] \
+    [snap [expr {round($x1 * $dbu)}] [$core xMin] [$site getWidth]] [snap [expr {round($y1 * $dbu)}] [$core yMin] [$site getHeight]]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst_name $names { $group addInst [$block findInst $inst_name] }
+  return [llength $names]
+}
+
+# Fill register block, mid-height in the corridor
+set fill_members [exclusive_region $block fill_stage $bank::fill_block [cells_matching $block "$bank::fill_stage.*"]]
+
+# Writeback head beside its pins
+# The wb_data outputs are timed from the mean clock arrival, so the head flops must sit next to the
+# pins, not beside the macros that fill them. The region spans the wb_* pins on the east edge and
+# is as wide as the head's cells need at the planned density.
+set head_names [cells_matching $block "$bank::writeback_head*"]
+if {![llength $head_names]} { error "macros.tcl: no cells of $bank::writeback_head" }
+set head_area 0.0
+foreach inst_name $head_names {
+  set master [[$block findInst $inst_name] getMaster]
+  set head_area [expr {$head_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set pin_ys {}
+foreach bterm [$block getBTerms] {
+  if {[string match wb_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pin_ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-puts "macros.tcl: [dict size $macros] macros placed, $members instances in the fill register block"
+set head_y0 [tcl::mathfunc::min {*}$pin_ys]
+set head_y1 [tcl::mathfunc::max {*}$pin_ys]
+set head_x1 [expr {[ord::dbu_to_microns [[$block getCoreArea] xMax]] - $bank::writeback_edge_gap}]
+set head_x0 [expr {$head_x1 - $head_area / $bank::writeback_density / ($head_y1 - $head_y0)}]
+set head_members [exclusive_region $block writeback_head [list $head_x0 $head_y0 $head_x1 $head_y1] $head_names]
+puts [format "macros.tcl: writeback head region %.1f to %.1f by %.1f to %.1f um" $head_x0 $head_x1 $head_y0 $head_y1]
+
+puts "macros.tcl: [dict size $macros] macros placed, $fill_members instances in the fill register block, $head_members in the writeback head"

@@ -23,6 +23,11 @@ namespace eval bank {
   variable fill_stage u_fill_stage
   variable chains 4
 
+  # Writeback head region, inset from the core's east edge for the output buffers under the pins
+  variable writeback_head u_out.u_writeback_queue.head_data
+  variable writeback_edge_gap 4.0
+  variable writeback_density 0.4
+
   proc snap {value step} { return [format %.3f [expr {$step * round($value / $step)}]] }
 
   # Macro columns west to east: x of the west edge, orientation, g_macro indices north to south and
