@@ -101,6 +101,58 @@ foreach entry $::macro_clock_pins {
     [tcl::mathop::+ {*}[dict values $leaves]]]
 }
 
+# Output heads above the balancing delays
+# The result and writeback heads drive ports that are timed from the mean clock arrival. The tree
+# builder balances their gates with the macros' deep branches through delay buffers (run 050: the
+# writeback head clocked at 324.5 ps against a mean of 297 ps), so the gates take their clock from
+# the net above the highest delay buffer on their path, and buffers left without loads are removed.
+proc clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+proc remove_unloaded {inst} {
+  while {$inst ne "NULL" && [string match *BUF* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} return
+    set input [[clock_input $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    set inst [driver_of $input]
+  }
+}
+
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_out\.u_(result|writeback)_queue\.g_entry\\?\[0\\?\]\.u_gate} [$inst getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set above ""
+  set lowest ""
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [clock_input $driver] eq "NULL" || ![string match *BUF* [[$driver getMaster] getName]]} break
+    set next [[clock_input $driver] getNet]
+    if {[string match delaybuf_* [$driver getName]]} {
+      set above $next
+      if {$lowest eq ""} { set lowest $driver }
+    }
+    set net $next
+  }
+  if {$above eq ""} continue
+  set old_driver [driver_of [$clock_pin getNet]]
+  $clock_pin disconnect
+  $clock_pin connect $above
+  remove_unloaded $old_driver
+  incr bypassed
+  puts "cts_post.tcl: [$inst getName] clocked from [$above getName], above the delay buffers from [$lowest getName]"
+}
+if {!$bypassed} { puts "cts_post.tcl: no output head gate behind a delay buffer" }
+
 # Scan chains end on the QN of their last flop, which would drive the port directly.
 # The resizer needs parasitics that match the tree just built.
 source $::env(PROJECT_DIR)/flow/common/port_buffers.tcl
