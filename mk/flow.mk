@@ -6,10 +6,11 @@ BANK_WORK := build/flow/wmu_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/wmu_bank/base
 BANK_PLACED := $(BANK_RESULTS)/3_6_place_repair_timing.odb
 BANK_STAMPS := $(BANK_WORK)/stamps
+BANK_THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4 (no scan twin) is barred here.
 BANK_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wmu_bank/config.mk \
-  WORK_HOME=$(CURDIR)/$(BANK_WORK) NUM_CORES=6 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+  WORK_HOME=$(CURDIR)/$(BANK_WORK) NUM_CORES=$(BANK_THREADS) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 BANK_SYNTH_INPUTS = $(addprefix rtl/,$(BANK_RTL)) constraints/wmu_bank/flow.sdc constraints/wmu_bank/common.sdc \
   flow/wmu_bank/config.mk flow/wmu_bank/sources.mk
@@ -22,7 +23,7 @@ BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc flow/w
 BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc flow/wmu_bank/route.mk flow/wmu_bank/grt_pre.tcl
 BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.sdc flow/wmu_bank/route.mk
 BANK_FINAL_INPUTS = $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.sdc flow/wmu_bank/final_timing.tcl
-BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/port_buffers.tcl flow/wmu_bank/final_timing.tcl \
+BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb mk/flow.mk flow/common/eco.tcl flow/common/port_buffers.tcl flow/wmu_bank/final_timing.tcl \
   constraints/wmu_bank/func.sdc constraints/wmu_bank/common.sdc
 
 # A stage runs again only when the content of its inputs has changed.
@@ -69,7 +70,7 @@ bank-final: bank-route
 # stock final report and GDS steps make that variant's 6_final.odb and 6_final.gds.
 BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/wmu_bank/eco
 bank-eco: bank-final
-	$(call bank_stage,eco,$(BANK_ECO_INPUTS),$(BANK_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_bank/func.sdc ECO_PORT_BUFFERS='scan_out*',cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc && $(BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+	$(call bank_stage,eco,$(BANK_ECO_INPUTS),$(BANK_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_bank/func.sdc ECO_REROUTE=all ECO_PORT_BUFFERS='scan_out*',cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc && $(BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
 # Hand-off views for the top: abstract, GDS, netlist, constraints, and parasitics and a timing view
 # for each corner, each corner written in a session of its own. Nothing else writes this folder.

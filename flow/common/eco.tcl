@@ -102,6 +102,18 @@ proc unroute {block names} {
 # Incremental route of the touched nets
 # On a routed block, detailed_route can stop with DRT-1231 (a pin without an access point) on a net
 # that repair did not touch. That net loses its wires as well, and the route runs again.
+# With ECO_REROUTE = all, every signal net loses its wires and the router takes them all from the
+# guides, since the route of the touched nets alone ended far from clean on the bank (run 048).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
+if {$reroute eq "all"} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { lappend touched [$net getName] }
+  }
+} elseif {$reroute ne "touched"} {
+  error "eco.tcl: ECO_REROUTE is $reroute, not all or touched"
+}
+puts "eco.tcl: rerouting [llength $touched] nets ($reroute)"
 unroute $block $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {[llength $touched]} {
