@@ -17,6 +17,7 @@ module wmu_mbist_ctl
   logic ctrl_seen;
   logic all_done;
   logic done_seen;
+  logic [BANKS*MACROS-1:0] fail_held;
 
   // Start into clk. Neither the synchronizer nor the start registers are reset, so a core reset
   // alone makes no rising edge at the engines.
@@ -41,8 +42,11 @@ module wmu_mbist_ctl
   end
 
   // Done back into tck
+  // The fail bits take a register on clk beside the done register, so the crossing into the TAP
+  // starts here and not at a far bank's output (run 049: -108.6 ps under the crossing bound).
   always_ff @(posedge clk) begin
     all_done <= &bank_done;
+    fail_held <= bank_fail;
   end
 
   wmu_sync u_done_sync (
@@ -53,6 +57,6 @@ module wmu_mbist_ctl
   );
 
   // The fail bits are stable while done is high, so they are read only then
-  assign mbist_status = {bank_fail & {(BANKS * MACROS){done_seen}}, done_seen};
+  assign mbist_status = {fail_held & {(BANKS * MACROS){done_seen}}, done_seen};
 
 endmodule

@@ -13,7 +13,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}]
 
 # TCK crossings
-# Start, done and fail bits cross between tck and clk through synchronizers, so they keep a bound only.
+# Start and done cross between tck and clk through synchronizers, and the fail bits are read only
+# while the synchronized done is high, so they keep a bound only.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

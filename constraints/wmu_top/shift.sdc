@@ -20,7 +20,8 @@ set_case_analysis 0 [get_pins {u_clk_ctl_g0.u_capture_gate.u_icg/ENA u_clk_ctl_g
                                u_clk_ctl_top.u_capture_gate.u_icg/ENA}]
 
 # TCK crossings
-# MBIST start, done and fail bits cross through synchronizers, so they keep a bound only.
+# MBIST start and done cross through synchronizers, and the fail bits are read only while the
+# synchronized done is high, so they keep a bound only.
 set shift_clocks [get_clocks {clk scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}]
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks tck] -to $shift_clocks
 set_max_delay 833.3 -ignore_clock_latency -from $shift_clocks -to [get_clocks tck]
