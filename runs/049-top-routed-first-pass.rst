@@ -93,7 +93,8 @@ in 80 macros)::
 
 Timing reports written before landing show the top's own paths meeting setup in func at TT (+45.2
 ps, a bank's scan output) and FF, hold at -45.9 ps at FF from ``cl1_data[463]`` into client link 1's
-input register, and in shift at SS -108.6 ps from a bank's ``mbist_fail[9]`` into the TAP's data
+input register, hold at -34.9 ps at TT from the MBIST controller's start register into the writeback
+link's flit register, and in shift at SS -108.6 ps from a bank's ``mbist_fail[9]`` into the TAP's data
 register, under the 833.3 ps bound that the shift constraints put on the TCK crossings.
 
 Not run or not ended
@@ -105,3 +106,8 @@ workload's IR variant start when the sign-off ends, from a script on the machine
 repository); the IR variant reads the configuration without the macro power. Their results and the
 rest of the sign-off's are not in this record. The routed top was not repaired after the route: the
 ECO stage (``make top-eco``) did not run.
+
+The machine was replaced before the sign-off ended. Its databases, its reports and the record that
+the sign-off writes into ``runs/signoff.csv`` at its end were lost with it, so this record holds
+every result of run 049 that remains. The branches bank-timing and top-far-pop, which had not been
+merged, were lost as well, and their changes were written again on main (run 051 and later).
