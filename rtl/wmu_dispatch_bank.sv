@@ -1,9 +1,9 @@
 // Dispatch decision and credit counters of one bank. The dispatcher's slice beside the bank and
-// the two pop copies beside the queues each hold one of these per bank, fed by the same head
+// the pop copies beside the queues each hold one of these per bank, fed by the same head
 // targets and credit pulses, so they take the same decision in every cycle. A credit pulse can be
 // spent in the cycle it arrives, but it comes late from the bank. Every decision and count is
 // therefore worked out from registers for each value of the two pulses, and the pulses pick one
-// in the last gates. The snoop pop copy is built without the request side.
+// in the last gates. The snoop pop copies are built without the request side.
 module wmu_dispatch_bank
   import wmu_pkg::*;
 #(

@@ -1,7 +1,7 @@
-// Queue pops from a copy of the dispatch state of all eight banks. One copy sits beside the client
-// receivers and pops both request queues, and one beside the snoop receiver pops the snoop queue.
-// Only the credit pulses and the head targets reach a copy, so a pop does not wait for the
-// decisions of the slices beside far banks. The pulses are the last inputs to arrive, and each
+// Queue pops from a copy of the dispatch state of all eight banks. A request copy pops both request
+// queues and a snoop copy the snoop queue, one of each beside the queues' near heads and one beside
+// their far heads. Only the credit pulses and the head targets reach a copy, so a pop does not
+// wait for the decisions of the slices beside far banks. The pulses are the last inputs to arrive, and each
 // enters the pop as late in its logic as it can.
 module wmu_dispatch_pop
   import wmu_pkg::*;

@@ -27,11 +27,12 @@ module wmu_link_rx
   input  logic                    hash_select,
   input  logic [BANKS*BANK_W-1:0] remap,
 
-  // Queue head, its target for the slices and for the request pop copy, and its fields for each
-  // half of the die (0 north, 1 south)
+  // Queue head, its target for the slices and for the near and far request pop copies, and its
+  // fields for each half of the die (0 north, 1 south)
   output logic                    head_config,
   output logic [BANKS-1:0]        head_target,
   output logic [BANKS-1:0]        pop_target,
+  output logic [BANKS-1:0]        far_pop_target,
   output logic [1:0]              head_atomic,
   output logic [1:0][3:0]         head_aop,
   output logic [1:0][1:0]         head_quarter,
@@ -40,6 +41,7 @@ module wmu_link_rx
   output logic [1:0][DATA_W-1:0]  head_data,
   output logic [1:0][MASK_W-1:0]  head_mask,
   input  logic                    dispatch_pop,
+  input  logic                    dispatch_far_pop,
   input  logic                    config_pop
 );
 
@@ -95,23 +97,26 @@ module wmu_link_rx
     .WIDTH     (FLIT_W),
     .ADDR_LSB  (ADDR_LSB),
     .HAS_CONFIG(1'b1),
-    .CONFIG_BIT(OP_LSB + 1)
+    .CONFIG_BIT(OP_LSB + 1),
+    .FAR_BANKS (SOUTH_BANKS)
   ) u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .push         (push),
-    .push_data    (port_flit),
-    .pop          (dispatch_pop),
-    .early_pop    (config_pop),
-    .hash_select  (hash_select),
-    .remap        (remap),
-    .head_valid   (head_valid),
-    .head_data    (head_flit),
-    .far_head_data(south_flit),
-    .head_target  (head_target),
-    .pop_target   (pop_target),
-    .occupancy    (occupancy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (push),
+    .push_data     (port_flit),
+    .pop           (dispatch_pop),
+    .far_pop       (dispatch_far_pop),
+    .early_pop     (config_pop),
+    .hash_select   (hash_select),
+    .remap         (remap),
+    .head_valid    (head_valid),
+    .head_data     (head_flit),
+    .far_head_data (south_flit),
+    .head_target   (head_target),
+    .pop_target    (pop_target),
+    .far_pop_target(far_pop_target),
+    .occupancy     (occupancy)
   );
 
   assign half_flit[0] = head_flit;

@@ -32,6 +32,9 @@ package wmu_pkg;
   localparam int CHAINS_PER_BANK = 4;
   localparam int CHAINS = 36;
 
+  // South half of the die (banks 2, 3, 6 and 7)
+  localparam logic [BANKS-1:0] SOUTH_BANKS = 8'b1100_1100;
+
   // Request opcodes
   localparam logic [1:0] OP_WRITE = 2'd0;
   localparam logic [1:0] OP_ATOMIC = 2'd1;

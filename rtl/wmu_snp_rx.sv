@@ -21,13 +21,16 @@ module wmu_snp_rx
   input  logic [BANKS*BANK_W-1:0] remap,
 
   // Queue head, its target for the slices and for each pop copy, and its data for each half
-  // of the die (0 north, 1 south)
+  // of the die (0 north, 1 south). The south's copies take the near pop and the north's the far.
   output logic [BANKS-1:0]        head_target,
   output logic [BANKS-1:0]        pop_target,
+  output logic [BANKS-1:0]        far_pop_target,
   output logic [BANKS-1:0]        request_pop_target,
+  output logic [BANKS-1:0]        request_far_pop_target,
   output logic [1:0][ADDR_W-1:0]  head_addr,
   output logic [1:0][DATA_W-1:0]  head_data,
-  input  logic                    pop
+  input  logic                    pop,
+  input  logic                    far_pop
 );
 
   localparam int ADDR_LSB = 0;
@@ -59,26 +62,30 @@ module wmu_snp_rx
   // Queue
   // The queue sits at the south end, so its far head serves the north half
   wmu_top_queue #(
-    .DEPTH     (SNOOP_LINK_DEPTH),
-    .WIDTH     (FLIT_W),
-    .ADDR_LSB  (ADDR_LSB),
-    .POP_COPIES(2)
+    .DEPTH         (SNOOP_LINK_DEPTH),
+    .WIDTH         (FLIT_W),
+    .ADDR_LSB      (ADDR_LSB),
+    .POP_COPIES    (2),
+    .FAR_POP_COPIES(2),
+    .FAR_BANKS     (~SOUTH_BANKS)
   ) u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .push         (port_valid),
-    .push_data    (port_flit),
-    .pop          (pop),
-    .early_pop    (1'b0),
-    .hash_select  (hash_select),
-    .remap        (remap),
-    .head_valid   (),
-    .head_data    (head_flit),
-    .far_head_data(north_flit),
-    .head_target  (head_target),
-    .pop_target   ({request_pop_target, pop_target}),
-    .occupancy    (occupancy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (port_valid),
+    .push_data     (port_flit),
+    .pop           (pop),
+    .far_pop       (far_pop),
+    .early_pop     (1'b0),
+    .hash_select   (hash_select),
+    .remap         (remap),
+    .head_valid    (),
+    .head_data     (head_flit),
+    .far_head_data (north_flit),
+    .head_target   (head_target),
+    .pop_target    ({request_far_pop_target, pop_target}),
+    .far_pop_target({request_pop_target, far_pop_target}),
+    .occupancy     (occupancy)
   );
 
   assign head_addr[0] = north_flit[ADDR_LSB +: ADDR_W];

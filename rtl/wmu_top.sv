@@ -117,6 +117,7 @@ module wmu_top
   logic [1:0]                          head_config;
   logic [1:0][BANKS-1:0]               head_target;
   logic [1:0][BANKS-1:0]               head_pop_target;
+  logic [1:0][BANKS-1:0]               head_far_pop_target;
   logic [1:0][1:0]                     head_atomic;
   logic [1:0][1:0][3:0]                head_aop;
   logic [1:0][1:0][1:0]                head_quarter;
@@ -125,12 +126,16 @@ module wmu_top
   logic [1:0][1:0][DATA_W-1:0]         head_data;
   logic [1:0][1:0][MASK_W-1:0]         head_mask;
   logic [1:0]                          request_pop;
+  logic [1:0]                          request_far_pop;
   logic [BANKS-1:0]                    snoop_target;
   logic [BANKS-1:0]                    snoop_pop_target;
+  logic [BANKS-1:0]                    snoop_far_pop_target;
   logic [BANKS-1:0]                    snoop_request_pop_target;
+  logic [BANKS-1:0]                    snoop_request_far_pop_target;
   logic [1:0][ADDR_W-1:0]              snoop_addr;
   logic [1:0][DATA_W-1:0]              snoop_data;
   logic                                snoop_pop;
+  logic                                snoop_far_pop;
 
   // Dispatch selects
   logic [BANKS-1:0]                    select_request_0;
@@ -233,88 +238,95 @@ module wmu_top
 
   // Client link receivers
   wmu_link_rx u_link_rx0 (
-    .clk          (top_clk),
-    .rst_n        (top_rst_n),
-    .scan_en      (scan_en),
-    .link_enable  (link_enable),
-    .active_in    (cl0_active_in),
-    .active_out   (cl0_active_out),
-    .valid        (cl0_valid),
-    .op           (cl0_op),
-    .aop          (cl0_aop),
-    .quarter      (cl0_quarter),
-    .addr         (cl0_addr),
-    .id           (cl0_id),
-    .data         (cl0_data),
-    .mask         (cl0_mask),
-    .credit       (cl0_credit),
-    .hash_select  (hash_select),
-    .remap        (remap),
-    .head_config  (head_config[0]),
-    .head_target  (head_target[0]),
-    .pop_target   (head_pop_target[0]),
-    .head_atomic  (head_atomic[0]),
-    .head_aop     (head_aop[0]),
-    .head_quarter (head_quarter[0]),
-    .head_addr    (head_addr[0]),
-    .head_id      (head_id[0]),
-    .head_data    (head_data[0]),
-    .head_mask    (head_mask[0]),
-    .dispatch_pop (request_pop[0]),
-    .config_pop   (config_pop[0])
+    .clk             (top_clk),
+    .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
+    .link_enable     (link_enable),
+    .active_in       (cl0_active_in),
+    .active_out      (cl0_active_out),
+    .valid           (cl0_valid),
+    .op              (cl0_op),
+    .aop             (cl0_aop),
+    .quarter         (cl0_quarter),
+    .addr            (cl0_addr),
+    .id              (cl0_id),
+    .data            (cl0_data),
+    .mask            (cl0_mask),
+    .credit          (cl0_credit),
+    .hash_select     (hash_select),
+    .remap           (remap),
+    .head_config     (head_config[0]),
+    .head_target     (head_target[0]),
+    .pop_target      (head_pop_target[0]),
+    .far_pop_target  (head_far_pop_target[0]),
+    .head_atomic     (head_atomic[0]),
+    .head_aop        (head_aop[0]),
+    .head_quarter    (head_quarter[0]),
+    .head_addr       (head_addr[0]),
+    .head_id         (head_id[0]),
+    .head_data       (head_data[0]),
+    .head_mask       (head_mask[0]),
+    .dispatch_pop    (request_pop[0]),
+    .dispatch_far_pop(request_far_pop[0]),
+    .config_pop      (config_pop[0])
   );
   wmu_link_rx u_link_rx1 (
-    .clk          (top_clk),
-    .rst_n        (top_rst_n),
-    .scan_en      (scan_en),
-    .link_enable  (link_enable),
-    .active_in    (cl1_active_in),
-    .active_out   (cl1_active_out),
-    .valid        (cl1_valid),
-    .op           (cl1_op),
-    .aop          (cl1_aop),
-    .quarter      (cl1_quarter),
-    .addr         (cl1_addr),
-    .id           (cl1_id),
-    .data         (cl1_data),
-    .mask         (cl1_mask),
-    .credit       (cl1_credit),
-    .hash_select  (hash_select),
-    .remap        (remap),
-    .head_config  (head_config[1]),
-    .head_target  (head_target[1]),
-    .pop_target   (head_pop_target[1]),
-    .head_atomic  (head_atomic[1]),
-    .head_aop     (head_aop[1]),
-    .head_quarter (head_quarter[1]),
-    .head_addr    (head_addr[1]),
-    .head_id      (head_id[1]),
-    .head_data    (head_data[1]),
-    .head_mask    (head_mask[1]),
-    .dispatch_pop (request_pop[1]),
-    .config_pop   (config_pop[1])
+    .clk             (top_clk),
+    .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
+    .link_enable     (link_enable),
+    .active_in       (cl1_active_in),
+    .active_out      (cl1_active_out),
+    .valid           (cl1_valid),
+    .op              (cl1_op),
+    .aop             (cl1_aop),
+    .quarter         (cl1_quarter),
+    .addr            (cl1_addr),
+    .id              (cl1_id),
+    .data            (cl1_data),
+    .mask            (cl1_mask),
+    .credit          (cl1_credit),
+    .hash_select     (hash_select),
+    .remap           (remap),
+    .head_config     (head_config[1]),
+    .head_target     (head_target[1]),
+    .pop_target      (head_pop_target[1]),
+    .far_pop_target  (head_far_pop_target[1]),
+    .head_atomic     (head_atomic[1]),
+    .head_aop        (head_aop[1]),
+    .head_quarter    (head_quarter[1]),
+    .head_addr       (head_addr[1]),
+    .head_id         (head_id[1]),
+    .head_data       (head_data[1]),
+    .head_mask       (head_mask[1]),
+    .dispatch_pop    (request_pop[1]),
+    .dispatch_far_pop(request_far_pop[1]),
+    .config_pop      (config_pop[1])
   );
   // Snoop receiver
   wmu_snp_rx u_snp_rx (
-    .clk               (top_clk),
-    .rst_n             (top_rst_n),
-    .scan_en           (scan_en),
-    .link_enable       (link_enable),
-    .active_in         (snp_active_in),
-    .active_seen       (snoop_active_seen),
-    .active_out        (snp_active_out),
-    .valid             (snp_valid),
-    .addr              (snp_addr),
-    .data              (snp_data),
-    .credit            (snp_credit),
-    .hash_select       (hash_select),
-    .remap             (remap),
-    .head_target       (snoop_target),
-    .pop_target        (snoop_pop_target),
-    .request_pop_target(snoop_request_pop_target),
-    .head_addr         (snoop_addr),
-    .head_data         (snoop_data),
-    .pop               (snoop_pop)
+    .clk                   (top_clk),
+    .rst_n                 (top_rst_n),
+    .scan_en               (scan_en),
+    .link_enable           (link_enable),
+    .active_in             (snp_active_in),
+    .active_seen           (snoop_active_seen),
+    .active_out            (snp_active_out),
+    .valid                 (snp_valid),
+    .addr                  (snp_addr),
+    .data                  (snp_data),
+    .credit                (snp_credit),
+    .hash_select           (hash_select),
+    .remap                 (remap),
+    .head_target           (snoop_target),
+    .pop_target            (snoop_pop_target),
+    .far_pop_target        (snoop_far_pop_target),
+    .request_pop_target    (snoop_request_pop_target),
+    .request_far_pop_target(snoop_request_far_pop_target),
+    .head_addr             (snoop_addr),
+    .head_data             (snoop_data),
+    .pop                   (snoop_pop),
+    .far_pop               (snoop_far_pop)
   );
 
   // Configuration
@@ -348,8 +360,14 @@ module wmu_top
     .request_copy_target_1    (head_pop_target[1]),
     .request_copy_snoop_target(snoop_request_pop_target),
     .snoop_copy_target        (snoop_pop_target),
+    .request_far_target_0     (head_far_pop_target[0]),
+    .request_far_target_1     (head_far_pop_target[1]),
+    .request_far_snoop_target (snoop_request_far_pop_target),
+    .snoop_far_target         (snoop_far_pop_target),
     .request_pop              (request_pop),
     .snoop_pop                (snoop_pop),
+    .request_far_pop          (request_far_pop),
+    .snoop_far_pop            (snoop_far_pop),
     .hold_requests_next       (hold_requests_next),
     .hold_snoops_next         (hold_snoops_next),
     .credits_full             (credits_full),

@@ -3,7 +3,8 @@
 // buses down the spine start from flops. A one-hot select names the slot that holds the head, and
 // a pop only swaps its bits, while the slot it left is refilled from the ring a cycle later on an
 // enable from registers. The head's target is hashed again in every cycle, so a new configuration
-// reaches a waiting head one cycle after it applies.
+// reaches a waiting head one cycle after it applies. The far slots' select and the target bits of
+// the far banks take a pop of their own, from a dispatch copy beside the far head.
 module wmu_top_queue
   import wmu_pkg::*;
 #(
@@ -13,26 +14,30 @@ module wmu_top_queue
   parameter bit HAS_CONFIG = 1'b0,
   parameter int CONFIG_BIT = 0,
   parameter int POP_COPIES = 1,
+  parameter int FAR_POP_COPIES = 1,
+  parameter logic [BANKS-1:0] FAR_BANKS = '0,
   parameter int GATE_WIDTH = 64
 ) (
-  input  logic                             clk,
-  input  logic                             rst_n,
-  input  logic                             scan_en,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
-  input  logic                             push,
-  input  logic [WIDTH-1:0]                 push_data,
-  input  logic                             pop,
-  input  logic                             early_pop,
+  input  logic                                 push,
+  input  logic [WIDTH-1:0]                     push_data,
+  input  logic                                 pop,
+  input  logic                                 far_pop,
+  input  logic                                 early_pop,
 
-  input  logic                             hash_select,
-  input  logic [BANKS*BANK_W-1:0]          remap,
+  input  logic                                 hash_select,
+  input  logic [BANKS*BANK_W-1:0]              remap,
 
-  output logic                             head_valid,
-  output logic [WIDTH-1:0]                 head_data,
-  output logic [WIDTH-1:0]                 far_head_data,
-  output logic [BANKS-1:0]                 head_target,
-  output logic [POP_COPIES-1:0][BANKS-1:0] pop_target,
-  output logic [2:0]                       occupancy
+  output logic                                 head_valid,
+  output logic [WIDTH-1:0]                     head_data,
+  output logic [WIDTH-1:0]                     far_head_data,
+  output logic [BANKS-1:0]                     head_target,
+  output logic [POP_COPIES-1:0][BANKS-1:0]     pop_target,
+  output logic [FAR_POP_COPIES-1:0][BANKS-1:0] far_pop_target,
+  output logic [2:0]                           occupancy
 );
 
   localparam int SLOTS = 2;
@@ -57,7 +62,9 @@ module wmu_top_queue
   logic                        head_valid_next;
   logic                        second_valid_next;
   logic [SLOTS-1:0]            select_next;
+  logic [SLOTS-1:0]            far_select_next;
   logic [BANKS-1:0]            target_next;
+  logic [BANKS-1:0]            far_target_next;
   logic [BANKS-1:0]            ring_bank;
   logic [SLOTS-1:0][BANKS-1:0] slot_bank;
   logic [BANKS-1:0]            head_bank;
@@ -76,6 +83,7 @@ module wmu_top_queue
   (* keep *) logic             stay_valid;
   (* keep *) logic             stay_second;
   (* keep *) logic [SLOTS-1:0] stay_select;
+  (* keep *) logic [SLOTS-1:0] far_stay_select;
   (* keep *) logic [BANKS-1:0] held_target;
   (* keep *) logic [BANKS-1:0] popped_target;
   (* keep *) logic [BANKS-1:0] stay_target;
@@ -116,6 +124,7 @@ module wmu_top_queue
   assign stay_valid = early_pop ? popped_valid : head_valid | ring_busy;
   assign stay_second = ~early_pop & (second_valid | (head_valid & ring_busy));
   assign stay_select = early_pop ? {select[0], select[1]} : select;
+  assign far_stay_select = early_pop ? {far_select[0], far_select[1]} : far_select;
 
   // The pop's selects are AND-OR terms, so that the pop stays in the last gate
   assign head_valid_next = (pop & popped_valid) | (~pop & stay_valid);
@@ -215,13 +224,16 @@ module wmu_top_queue
   /* verilator lint_on MULTIDRIVEN */
 
   // Slot muxes
-  // The far mux has its own select register beside it, kept apart from the near one. Both are
-  // one-hot, so each bit of a mux is a single AND-OR cell on the slots' inverted outputs.
+  // The far mux has its own select register beside it, kept apart from the near one and swapped
+  // by the far pop. Both are one-hot, so each bit of a mux is a single AND-OR cell on the slots'
+  // inverted outputs.
+  assign far_select_next = ({SLOTS{far_pop}} & {far_select[0], far_select[1]}) | ({SLOTS{~far_pop}} & far_stay_select);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       far_select <= 2'b01;
     end else begin
-      far_select <= select_next;
+      far_select <= far_select_next;
     end
   end
 
@@ -266,14 +278,16 @@ module wmu_top_queue
                        | ({BANKS{~second_valid & ring_busy & ~ring_config}} & ring_bank);
   assign stay_target = early_pop ? popped_target : held_target;
   assign target_next = ({BANKS{pop}} & popped_target) | ({BANKS{~pop}} & stay_target);
+  assign far_target_next = ({BANKS{far_pop}} & popped_target) | ({BANKS{~far_pop}} & stay_target);
 
-  // Kept as well, or synthesis folds it into a pop copy's target and the slices read that one
+  // Kept as well, or synthesis folds it into a pop copy's target and the slices read that one.
+  // The far banks' slices take their bits from the far pop.
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_target <= '0;
     end else begin
-      head_target <= target_next;
+      head_target <= (FAR_BANKS & far_target_next) | (~FAR_BANKS & target_next);
     end
   end
 
@@ -292,12 +306,25 @@ module wmu_top_queue
     end
   end
 
+  for (genvar copy = 0; copy < FAR_POP_COPIES; copy++) begin : g_far_pop_target
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        far_pop_target[copy] <= '0;
+      end else begin
+        far_pop_target[copy] <= far_target_next;
+      end
+    end
+  end
+
 `ifdef WMU_QUEUE_PROOF
   // Protocol
-  // The credits never let a flit into a full queue, and nothing pops an empty head.
+  // The credits never let a flit into a full queue, and nothing pops an empty head. Both pops
+  // come from equal copies of the dispatch state, which proof-dispatch shows.
   always_comb begin
     assume (!(push && occupancy == 3'(DEPTH)));
     assume (!((pop || early_pop) && !head_valid));
+    assume (far_pop == pop);
   end
 
   // Checked from the first reset on, and the reference from then until scan_en rises, because a
@@ -349,6 +376,12 @@ module wmu_top_queue
     end
   end
 
+  for (genvar copy = 0; copy < FAR_POP_COPIES; copy++) begin : g_far_proof
+    always_comb begin
+      assert (far_pop_target[copy] == head_target);
+    end
+  end
+
   // The pop's picks against the plain expressions, with either pop counting as a pop
   logic             any_pop;
   logic [SLOTS-1:0] plain_slot_valid;
@@ -380,9 +413,11 @@ module wmu_top_queue
   always_comb begin
     if (reset_seen) begin
       assert (select_next == (plain_select ? 2'b10 : 2'b01));
+      assert (far_select_next == (plain_select ? 2'b10 : 2'b01));
       assert (head_valid_next == plain_slot_valid[plain_select]);
       assert (second_valid_next == plain_slot_valid[!plain_select]);
       assert (target_next == plain_target);
+      assert (far_target_next == plain_target);
     end
   end
 
