@@ -57,3 +57,26 @@ proof-queue: $(BENCH_TOP_DIR)/models/kit_cells.sv
 	    -show-inputs -show-outputs -dump_vcd $(QUEUE_PROOF_OUT)/counterexample.vcd -verify"
 	@grep -q "Induction step proven: SUCCESS" $(QUEUE_PROOF_OUT)/yosys.log
 	@echo "proof-queue: the two-slot queue shows what a one-head queue shows, and its copies and gated groups equal the originals"
+
+# Receiver credit return against its plain expressions
+# Yosys proves the WMU_CREDIT_PROOF assertions of wmu_top_rx_credit by temporal induction: the next
+# credit and owed count that the pop picks from its two precomputed choices equal the plain
+# expressions, with the count's link-up and link-down cases asserted apart (3). A pick with a
+# wrong choice fails with a counterexample in CREDIT_PROOF_OUT.
+CREDIT_PROOF_RTL ?= rtl/wmu_pkg.sv rtl/wmu_top_rx_credit.sv
+CREDIT_PROOF_OUT ?= build/credit_proof
+
+.PHONY: proof-credit
+proof-credit:
+	@rm -rf $(CREDIT_PROOF_OUT)
+	@mkdir -p $(CREDIT_PROOF_OUT)
+	yosys -q -l $(CREDIT_PROOF_OUT)/yosys.log -p "\
+	  read_slang -D WMU_CREDIT_PROOF $(CREDIT_PROOF_RTL) --top wmu_top_rx_credit; \
+	  prep -top wmu_top_rx_credit; \
+	  flatten; \
+	  chformal -lower; \
+	  select -assert-count 3 t:\$$assert; \
+	  sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 4 \
+	    -show-inputs -show-outputs -dump_vcd $(CREDIT_PROOF_OUT)/counterexample.vcd -verify"
+	@grep -q "Induction step proven: SUCCESS" $(CREDIT_PROOF_OUT)/yosys.log
+	@echo "proof-credit: the credit return's late picks equal the plain expressions"
