@@ -10,6 +10,9 @@
 # into one square at mid-die, their 1,819 bits all turned towards the port strips within a band of
 # about 100 um, which held nearly all the overflow of the global route (run 045). In a column each
 # bit's register can sit level with its pins in both rows, so the turns spread over the rows.
+# The registers of the dispatcher's far pop copies join the far heads that they pop. Left to the
+# placer, a copy sits where its eight banks' credit pulses pull it, and its pop then crosses to the
+# far head.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -38,9 +41,11 @@ set column_min_width [expr {6 * $dbu}]
 # Region name, where it goes (x from the spine's centre, y of one edge and which way it grows, or
 # the y span of a column, in dbu), and the cells it holds
 set regions [list \
-  heads_north [list 0 [expr {$mid_channel + $gap}] up] {u_snp_rx.u_queue.far_inverted* u_snp_rx.u_queue.g_head*.u_far_gate.*} \
+  heads_north [list 0 [expr {$mid_channel + $gap}] up] {u_snp_rx.u_queue.far_inverted* u_snp_rx.u_queue.g_head*.u_far_gate.*
+                                                          u_dispatch.u_snoop_far_pop.*} \
   heads_south [list [expr {-$column_offset}] $w3_middle column $w2_middle] {u_link_rx0.u_queue.far_inverted* u_link_rx0.u_queue.g_head*.u_far_gate.*
-                                                          u_link_rx1.u_queue.far_inverted* u_link_rx1.u_queue.g_head*.u_far_gate.*} \
+                                                          u_link_rx1.u_queue.far_inverted* u_link_rx1.u_queue.g_head*.u_far_gate.*
+                                                          u_dispatch.u_request_far_pop.*} \
   heads_snoop [list $column_offset $w3_middle column $w2_middle] {u_snp_rx.u_queue.head_inverted* u_snp_rx.u_queue.g_head*.u_head_gate.*} \
   ring_snoop [list 0 $w2_middle centre] {u_snp_rx.u_queue.g_entry*} \
   ring_link0 [list [expr {-32 * $dbu}] $north_channel centre] {u_link_rx0.u_queue.g_entry*} \
