@@ -224,9 +224,9 @@ unit                     job
 ``wmu_hash``             bank select from the line address by the configured hash, over the enabled banks
 ``wmu_cfg``              hash select and bank enables, applied once every bank is idle and nothing is in flight
 ``wmu_dispatch``         one slice beside each bank (request 0 to 3 and snoop 0 to 2 credit counters, link priority,
-                         hold and reset registers), and two copies of that state that pop the queues, beside the client
-                         receivers and beside the snoop receiver; up to two requests per cycle, at most one input per bank,
-                         order kept within a link, round-robin between links
+                         hold and reset registers), and four copies of that state that pop the queues, a request and a
+                         snoop copy beside the near heads and another pair beside the far heads; up to two requests per
+                         cycle, at most one input per bank, order kept within a link, round-robin between links
 ``wmu_bank_port`` (x8)   3:1 mux from the two request buses and the snoop bus onto one bank's ``in_`` pins
 ``wmu_snp_rx``           snoop link receiver at the south end, six entries, one shared snoop bus up the spine
 ``wmu_rsp_tx``           two result lanes, each a 4:1 round-robin over one half (banks 0, 1, 4, 5 and banks 2, 3, 6, 7),
@@ -262,13 +262,16 @@ far slots (``far_inverted``)       2 x W           copies of the near slots for 
 ``fill``                           1               slot that takes the next flit from the ring                 no
 ``head_valid``, ``second_valid``   2               the head slot and the other slot hold a flit                yes
 ``select``, ``far_select``         2 + 2           slot that holds the head, for the near and the far mux      yes
-``head_target``, ``pop_target``    8 per copy      the head's bank select for the slices and each pop copy     yes
+``head_target``                    8               the head's bank select for the slices                       yes
+``pop_target``                     8 per copy      the head's bank select for each near pop copy               yes
+``far_pop_target``                 8 per copy      the head's bank select for each far pop copy                yes
 =================================  ==============  ==========================================================  =============
 
 W is 632 bits in a link queue and 552 in the snoop queue.
 A slot loads when it is the fill slot, it is free and the ring holds a flit, which depends on registers alone.
 Its clock gate takes that enable, and so does every gate of the ring, so no clock gate of the queue sees the pop.
-The pop reaches the D inputs of 22 flops in a link queue and 30 in the snoop queue, which has two pop copies.
+The near pop reaches the D inputs of 16 flops in a link queue and the far pop 14 (``far_select``, the four far bits of ``head_target`` and the far copy's target).
+In the snoop queue, which feeds a request and a snoop copy on each side, the near pop reaches 24 flops and the far pop 22.
 Because the selects are one-hot, each bit of the near and the far slot mux is a single AND-OR cell (AO22) on the slots' inverted outputs.
 A single select bit cost an AND2 and an AO21 for each bit in synthesis, 3,600 cells more over the three queues.
 Seen from outside the queue, the two-slot head behaves as the single head register that it replaced, cycle for cycle, with one exception.
@@ -278,9 +281,19 @@ Nothing reads the head's data while it is empty, and the top bench gives the sam
 Each bank's slice sees only the heads' bank selects and that bank's credits, and drives the select of its ``wmu_bank_port``.
 A dispatched flit is written into the bank's buffer at the end of the dispatch cycle with no register between.
 A returned bank credit is usable in the cycle it arrives.
-The two pop copies see the same head targets and credit pulses and therefore take the same decisions as the slices, which ``make proof-dispatch`` proves.
+The pop copies see the same head targets and credit pulses and therefore take the same decisions as the slices, which ``make proof-dispatch`` proves.
 Every queue loads a separate target register for each copy that reads it, in the same cycle as the slices' one, so that the copy's pop starts from a register beside it.
 A credit pulse thus crosses the spine once, to its slice beside the bank and to each copy, and the path from a partition's credit register to its buffer stays beside the partition.
+
+With one copy per queue, a pop had to reach both ends of its queue in the cycle that its credit pulses arrived.
+For a link queue the copy sits beside the client receivers at the north end, so a credit from row 3 crossed the die up to the copy and the pop crossed it again down to the far slots' select and the southern banks' target bits (971 ps from a row-3 credit pin to a far-head gate in run 045).
+Each queue therefore takes two pops from two copies, which the proofs show to be equal in every cycle.
+The near copy (``u_request_pop``, ``u_snoop_pop``) pops the head at the receiver: the valid bits, ``select``, the target bits of the near half's banks, the near copies' targets and the receiver's credit return.
+The far copy (``u_request_far_pop``, ``u_snoop_far_pop``) stands beside the far slots and pops ``far_select``, the target bits of the banks that the far slots feed (parameter ``FAR_BANKS``) and the far copies' targets.
+For the snoop queue, near is south and far is north, so ``u_request_pop`` at the north end reads a snoop target that the far snoop pop steers, and ``u_request_far_pop`` one that the near snoop pop steers.
+Every credit pulse then crosses the die once to each copy, and each pop stays on its own side.
+
+The receiver's credit return also takes the near pop late, so its next credit and owed count are computed for both values of the pop, and the pop picks one in the last gate.
 
 The credit pulses and the pops that they decide are the latest signals of the top, so they are kept to the last gates.
 Each slice and copy works out every decision and counter from registers for each value of its bank's two pulses, and the pulses only pick among them.
@@ -295,8 +308,20 @@ With small groups each gate sits near the leaves.
 
 ``make proof-queue`` proves by temporal induction that the queue's outputs (head valid, head and far head data, the targets and the occupancy) equal those of a plain queue of six flits with one head register, from every reset until ``scan_en`` rises.
 It assumes what the credits guarantee: no push into a full queue and no pop of an empty head.
-The same proof holds the far slots, the far select and every target copy equal to the originals, every pop selection equal to the plain expression that it replaces, and every gated group equal to a register on the free-running clock.
-``make proof-dispatch`` holds the slices' and copies' selections to their plain expressions in the same way.
+It also assumes that the far pop equals the pop, which ``make proof-dispatch`` shows.
+The same proof holds the far slots, the far select and every near and far target copy equal to the originals, every selection of either pop equal to the plain expression that it replaces, and every gated group equal to a register on the free-running clock.
+``make proof-dispatch`` holds the slices' and all four copies' selections to their plain expressions in the same way, assuming the copies' targets equal the slices'.
+The two assumptions do not prove each other in a circle, because each target is a register that a pop loads one cycle earlier.
+``make proof-credit`` holds the credit return's picks to the plain expressions.
+Note that the proofs cannot tell which pop steers which register, since the two pops are equal. A far bit wired to the near pop passes them, and only the timing reports show it.
+
+=============================  ==========  ==================================================
+proof                          assertions  what a broken copy shows
+=============================  ==========  ==================================================
+``make proof-queue``           33          a far select or far target pick that is inverted
+``make proof-dispatch``        296         a far copy fed a rotated or swapped credit bit
+``make proof-credit``          3           a credit or owed pick with its operands swapped
+=============================  ==========  ==================================================
 
 A snoop goes ahead of a request to the same bank in the same cycle, because the bank's ``in_`` port takes one flit per cycle.
 When a configuration applies, the bank select of every flit still queued in both client receivers and in the snoop receiver is computed again before dispatch resumes.
@@ -684,6 +709,9 @@ The pop reaches no clock gate, only the two valid bits, the select pairs and the
 The head paths, which had 82 to 274 ps to spare in run 038 outside the target bits, now pass the slot mux, and the pop must reach the far select, whose loads sit beside the far slots at mid-die.
 Run 047 placed the top with this RTL on the 200 um spine: no clock-gate enable fails after the tree, but the top places at -122.3 ps, beyond the -42 ps allowed, and reads -251.4 ps after the tree on the pops into the head targets and credit registers, the result arbiters and the bank inputs.
 A pop from a southern bank's credit crosses most of the die to the pop copies beside the client receivers and back down to the far slots (971 ps from a row-3 credit pin to a far-head gate in run 045), so the next RTL round has to shorten that loop, and the RTL stays open until it does.
+The far pop copies of `Top units`_ shorten it, so that each pop crosses the die at most once.
+In a generic Yosys synthesis of the top (gates of Yosys's own library, banks and kit cells as black boxes) they add 99 flops and 1,000 cells, from 81,738 cells and 19,183 flops to 82,738 and 19,282.
+That synthesis does not map to the kit, so its count is not the sign-off figure, and the top has not been synthesized in the flow, placed or timed with the far copies.
 
 The head costs one more flit-wide register in each near and far head and one AO22 for each bit of the two slot muxes.
 The plan had assumed a second slot beside a ring of five entries (about 3,700 flops), but the ring now has four, so each queue still holds six flits, and the three queues gain 1,822 flops.
