@@ -101,11 +101,12 @@ foreach entry $::macro_clock_pins {
     [tcl::mathop::+ {*}[dict values $leaves]]]
 }
 
-# Output heads above the balancing delays
-# The result and writeback heads drive ports that are timed from the mean clock arrival. The tree
-# builder balances their gates with the macros' deep branches through delay buffers (run 050: the
-# writeback head clocked at 324.5 ps against a mean of 297 ps), so the gates take their clock from
-# the net above the highest delay buffer on their path, and buffers left without loads are removed.
+# Writeback head above the balancing delays
+# The writeback head drives ports that are timed from the mean clock arrival. The tree builder
+# balances its gate with the macros' deep branches through delay buffers (run 050: the head clocked
+# at 324.5 ps against a mean of 297 ps), so the gate takes its clock from the net above the highest
+# delay buffer on its path, and buffers left without loads are removed. The result head, moved
+# the same way, came 60 ps before the mean (run 051), so it stays on the tree builder's branch.
 proc clock_input {inst} {
   foreach pin {A CLK} {
     set iterm [$inst findITerm $pin]
@@ -127,7 +128,7 @@ proc remove_unloaded {inst} {
 
 set bypassed 0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_out\.u_(result|writeback)_queue\.g_entry\\?\[0\\?\]\.u_gate} [$inst getName]]} continue
+  if {![regexp {^u_out\.u_writeback_queue\.g_entry\\?\[0\\?\]\.u_gate} [$inst getName]]} continue
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
@@ -139,7 +140,7 @@ foreach inst [$block getInsts] {
     set next [[clock_input $driver] getNet]
     if {[string match delaybuf_* [$driver getName]]} {
       set above $next
-      if {$lowest eq ""} { set lowest $driver }
+      if {$lowest eq ""} { set lowest [$driver getName] }
     }
     set net $next
   }
@@ -149,7 +150,7 @@ foreach inst [$block getInsts] {
   $clock_pin connect $above
   remove_unloaded $old_driver
   incr bypassed
-  puts "cts_post.tcl: [$inst getName] clocked from [$above getName], above the delay buffers from [$lowest getName]"
+  puts "cts_post.tcl: [$inst getName] clocked from [$above getName], above the delay buffers from $lowest"
 }
 if {!$bypassed} { puts "cts_post.tcl: no output head gate behind a delay buffer" }
 
