@@ -49,3 +49,7 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 048,wmu_top,detailed route of run 047 (first round killed for memory at 60% and at 90%; on jemalloc with swap it ended at a 45.5 GB peak; later rounds running at landing; bank ECO route stopped at 1.09 million violations),,,,,60805,,048-top-detailed-route-memory.rst
 049,wmu_top,detailed route (11 rounds; 47.8 GB peak) and GDS of run 047; flow's final report with extracted parasitics; first whole sign-off run,-449.8,-1320043,-44.5,,243,,049-top-routed-first-pass.rst
 050,wmu_bank,placement clock tree and global route with registered MBIST writes and the writeback head at its pins (branch bank-timing; detailed route running),-15.8,-54,,,,,050-bank-output-heads-and-mbist-writes.rst
+051,wmu_bank,synthesis to views and whole sign-off with registered MBIST writes and the writeback head at its pins (25 checks pass; clocks fail on the result head's skew; slack and VSS drop open),-34.9,-2261,-2.1,0,0,,051-bank-timing-on-main.rst
+052,wmu_bank,ECO stage on run 051 with every signal net rerouted from the guides (clean route; timing worse; not handed off),-56.8,-2283,-9.4,,0,,051-bank-timing-on-main.rst
+053,wmu_top,placement and clock tree on run 051's bank views (one pop copy per queue),-268.7,-810796,-90.6,,,,053-top-far-pop-copies.rst
+054,wmu_top,placement clock tree and global route with near and far pop copies on run 051's bank views,-219.3,-457991,3.5,1257,,,053-top-far-pop-copies.rst

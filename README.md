@@ -3,32 +3,29 @@
 The write-merge unit (WMU) of a GPU's coherent home slice collects partial writes and 16-byte integer atomics from two client links, lays the home agent's snoop data under the bytes that clients wrote, returns atomic results to the NoC and writes merged lines back to the last-level cache.
 It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 128 line buffers in ten register-file macros each) and a top (`wmu_top`) that hashes lines over the banks, runs the links, the TAP-driven MBIST and the staggered-shift scan clocking.
 
-![routed bank partition](runs/027-bank-routed.png)
+![routed bank partition](runs/051-bank-routed.png)
 
-*The routed bank partition (run 027): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
+*The routed bank partition (run 051): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
 ![routed top](runs/049-top-routed.png)
 
-*The routed top (run 049): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 243 remaining markers (white crosses) at the banks' pin strips beside the channels between rows 0 and 1 and rows 2 and 3.*
+*The routed top (run 049, whose database was lost with the machine): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 243 remaining markers (white crosses) at the banks' pin strips beside the channels between rows 0 and 1 and rows 2 and 3.*
 
 ## Status
 
 The design is **not signed off**, and neither level has passed a whole `signoff run`.
 What is known to miss stands in `signoff/pending` with its figure.
 
-The bank partition is routed to GDS with its hand-off views (run 044, commit e3e3f72, rebuilt on a new machine with the macro grid's halo at 0.3 um above and below each macro, so that the core straps reach the first cell row).
-Its detailed route ends with no violations. Its whole `signoff run` passes 25 checks, among them equivalence, LVS, DRC, routing, crossings, gate-level simulation, electrical, coverage and mutants, and gave SIGNOFF FAIL only because the electrical check now passes while its pending row still stood; that row is gone.
-Setup misses by 45.2 ps at SS from the writeback queue's head to `wb_data` (257 outputs) and by 38.7 ps from the MBIST engine into a macro's write data, hold by 1.9 ps at SS on two inputs, and static drop reads 0.48% on VDD and 0.41% on VSS against 0.4% (0.67% on VSS before), both at one large clock buffer beside a macro column.
-The shift workload passes IR.
+The bank partition is routed to GDS with its hand-off views on main (run 051, commit 99f1ce2), with the MBIST write controls registered, the writeback head in a region beside its pins and that head's clock gate above the tree's balancing delays.
+Its detailed route ends with no violations in 36 minutes on eight threads. Its whole `signoff run` passes 25 checks, among them LVS, DRC, equivalence, routing, electrical, crossings, gate-level simulation, power, coverage and mutants.
+Run 044's two setup misses are gone. Setup now misses by 34.9 ps at SS inside the bank, on the atomic unit's compare from the merge stage into a macro's write data (251 endpoints), and by 10.8 ps on 8 outputs (`in_req_credit`). Hold misses by 2.1 ps at FF on one scan input, and the static drop reads 0.405% on VSS against 0.4% (VDD passes).
+The clocks check fails because the result head, moved above the balancing delays with the writeback head, is clocked 60 ps before the mean arrival. Only the writeback head moves now (commit 052f70f), and the bank was running through its flow again with that change at the time of writing (run 055).
+The ECO stage now reroutes every signal net from the guides (`ECO_REROUTE = all`), and that route ends clean (run 052), where the route of the touched nets alone counted over a million violations (runs 034 and 048). Its repair lost 22 ps of setup on the new route, so the views come from the base database.
 
-The top now carries the two-slot queue head: a pop only swaps a slot select and reaches no clock-gate enable, proved equal to a plain one-head queue by `make proof-queue`.
-Its spine is 200 um wide instead of 140, and the heads that feed the two southern bank rows stand in columns around the channel between those rows.
-On the routed bank views of run 044 its global route leaves 1,254 tracks over (run 047), against 200,426 on the 140 um spine (run 040), so the overflow is no longer what stops a detailed route.
-The cost is timing: the top places at -122.3 ps, beyond the -42 ps that the specification allows at placement, and after its clock tree reads -251.4 ps of setup (TNS -642.6 ns) on the pops into head targets and credit registers, the result arbiters and the bank inputs, with hold stopped at -41.9 ps on the client link 1 input registers after 16,352 hold buffers.
-No clock-gate enable fails any more (run 038's -242.3 ps were all gate enables).
-The top is now routed to GDS (run 049): its detailed route of run 047's global route ended after eleven rounds (3 h 28 min on 14 threads, jemalloc and a swap file, 47.8 GB peak) with 243 violations, all at the spine's edges beside the banks' pin strips. With the extracted parasitics the flow reads -449.8 ps of setup (TNS -1,320 ns) and -44.5 ps of hold at the top. Its first whole `signoff run` (run 049) was still running when this README was written; the checks that had reported are listed under Open and in the run record.
-
-Two branches carry the next round, neither merged nor signed off. Branch bank-timing registers the MBIST write data, places the writeback head beside its pins and clocks the output heads from above the tree's balancing delays; its bank meets timing at placement (+0.1 ps, from -22.0) and reads -10.3 ps after the tree and -15.8 ps at global route (TNS -54 ps, from -4,004), with its detailed route running at landing (run 050). Branch top-far-pop gives each half of the die its own request and snoop pop copies, so that no pop crosses the die twice, with `make proof-queue` (33 assertions), `make proof-dispatch` (296) and a new `make proof-credit` (3) passing and the top bench's logs unchanged; it has not been placed.
+The top carries the two-slot queue head, the 200 um spine with head columns beside the southern rows, and now near and far pop copies, so that no pop crosses the die twice (`make proof-queue`, `make proof-dispatch` and `make proof-credit` prove the copies and the late credit pick equal to the plain logic).
+On run 051's bank views the far copies take the placement from -122.3 ps to -79.0 ps (76 failing endpoints against 2,117) and the setup after the clock tree from -268.7 ps (TNS -810.8 ns) to -219.3 ps (TNS -458.0 ns), with hold met after 16,983 hold buffers (runs 053 and 054). Placement still misses the -42 ps that the specification allows, on the pop into client link 1's head targets. The global route leaves 1,257 tracks over.
+The MBIST fail bits now pass a register on clk beside the TAP crossing, which run 049's sign-off found 108.6 ps over the crossing bound in shift.
+The top was routed to GDS once (run 049: 243 router violations after eleven rounds, -449.8 ps of setup in the flow's final report), but that database and most of its first whole `signoff run` were lost when the machine was replaced. The checks that had reported before are in the run 049 record. The top has not been routed since, because its route takes over three hours and does not fit beside the bank's flow in one session.
 
 Closed:
 
@@ -43,18 +40,22 @@ Closed:
 - the bank's slew and capacitance (electrical passes in run 044's sign-off) and its VSS drop at the first cell rows beside the macros (0.67% to 0.41%);
 - the top's global-route overflow as a blocker of detailed route: 1,254 tracks over with the 200 um spine and the head columns (run 047);
 - in the routed top's first whole `signoff run` (run 049): equivalence, the RTL comparison, structure, placement, antenna (the kit has no antenna rules), gate-level simulation on the final netlist, bench, coverage and mutants; and the flat MBIST run through the TAP on the final netlists of both levels (own check `mbist_flat`).
+- the route of the ECO stage: with every signal net rerouted from the guides, the bank's ECO route ends clean (run 052);
+- the two setup misses of run 044's bank (MBIST write data into the macros, the writeback head into `wb_data`) and its VDD drop (run 051);
+- the far pop copies of the top (`make proof-dispatch`, 296 assertions, `make proof-queue`, 33, `make proof-credit`, 3; each proof failed on broken copies), which cut the top's failing endpoints at placement from 2,117 to 76 (runs 053 and 054);
 - the project's own checks that can run before a routed top: four-state and capture in RTL and on netlists, scan shift through all 36 chains at the four phases, utilization, SLVT share, hold buffers, and flat timing and port skew of the bank alone in every mode. The bank's four-state, utilization (52.7%), SLVT share (13.9%), hold-buffer share (5.15%) and scan shift checks passed again on run 044's database, and four-state and capture on the two-slot RTL and its synthesized netlists (session of run 048); flat timing and port skew have not run on run 044's database. On run 027's database flat timing and port skew of the bank alone ran (`LEVEL=bank`): port skew passes in every mode at both corners (+24.6 ps against 30 ps), and flat timing shows the bank's known setup and hold misses (-51.0 ps at SS, -1.4 ps of hold on two scan inputs).
 
 Open:
 
-- issue 3: the top's routing (243 violations after the detailed route's eleven rounds, run 049), its DRC, LVS, IR drop and the rest of its first whole sign-off run, which had not ended at landing (the checks that had reported are in the run 049 record), the flat timing and port-skew checks with the top, which wait for that run's parasitics, and the top's power and IR checks, which stopped in run 049 on the top's own configuration (it gave the register files a macro power, although at the top only the banks are macros of the layout; fixed, not yet run again). The flat MBIST run passes on the final netlists of both levels (the top of run 049 and the bank of run 044), as do the top's SLVT share (11.5%) and hold-buffer share (6.12%); the scan shift through all 36 chains on the routed top was running at landing;
-- the top's timing: placement at -122.3 ps against the -42 ps allowed, -251.4 ps after the tree on the late pops into head targets and credit registers, the result arbiters and the bank inputs (run 047), and -449.8 ps of setup and -44.5 ps of hold with the routed top's extracted parasitics in the flow's final report (run 049). The pops from the southern banks' credits cross most of the die to the pop copies beside the client receivers and back (run 045 traced 971 ps from a row-3 credit pin to a far-head gate); branch top-far-pop answers that with a pop copy in each half, not yet placed, so the RTL is not frozen. The top holds 16,360 hold buffers (6.12% of its cell area, run 049);
-- the bank's last 45 ps of setup and its hold misses (run 044). Branch bank-timing takes the two setup misses at their causes (run 050, route running at landing). The ECO stage's repair reaches -37.1 ps of setup and -1.1 ps of hold in the flow's own extraction (run 048), but its route of the touched nets counts over a million violations in its first round, as in run 034, for a cause not found; the branch reroutes every net from the guides in the ECO instead (`ECO_REROUTE = all`), not yet run;
-- the bank's VDD drop of 0.48% at one clock buffer beside a macro column (run 044);
+- issue 3: the top's routing, GDS and whole sign-off. The routed top of run 049 (243 router violations) was lost with the machine before its sign-off had reported timing, crossings, grid, DRC, LVS, power and IR (the checks that had reported are in the run 049 record), and the top has not been routed again. The flat timing and port-skew checks with the top wait for a routed top. The flat MBIST run passed on the final netlists of both levels (run 049's top and run 044's bank), as did the top's SLVT share (11.5%) and hold-buffer share (6.12%); the scan shift through all 36 chains was not run on a routed top;
+- the top's timing: placement at -79.0 ps against the -42 ps allowed and -219.3 ps after the tree (TNS -458.0 ns) with the far pop copies (run 054), on the pops into client link 1's head targets, the result arbiters and the bank inputs; -449.8 ps of setup and -44.5 ps of hold in the flow's final report of run 049's routed top, before the far copies. Hold repair after the tree stopped at -92.7 ps on client link 1's input registers in run 053 and ended clean in run 054, a difference that is not explained yet. In shift, run 049's sign-off read -108.6 ps on the MBIST fail bits into the TAP, which now pass a register on clk first (not yet timed);
+- the bank's setup: -34.9 ps at SS on the atomic unit's compare from the merge stage into the macros' write data (251 endpoints) and -10.8 ps on 8 outputs (`in_req_credit`), and hold at -2.1 ps at FF on one scan input (run 051). The ECO stage's repair made setup worse on its new route (-56.8 ps, run 052);
+- the bank's clock skew at its port registers: the result head was clocked 60 ps before the mean in run 051; run 055 leaves it on the tree builder's branch;
+- the bank's VSS drop of 0.405% against 0.4% (run 051);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-The RTL is not frozen, because the top's timing after its clock tree still calls for RTL changes on the late pops (the plan, section RTL freeze).
+The RTL is not frozen, because the top's timing after its clock tree still calls for RTL changes on the pops into the head targets, and the bank's on the atomic compare (the plan, section RTL freeze).
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -64,20 +65,20 @@ The figures below come from the runs named in the last column, on main at the co
 | atomic latency, ingress to bank output | at most 6 cycles | 5 | bank bench `test=atomic` |
 | top throughput, requests delivered to banks | at least 2000 per 1000 cycles | 2000 | top bench `test=workload` |
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
-| bank cells | 52,000 | 31,030 at synthesis, 41,838 placed and routed (run 027) | run 027 sign-off |
-| top cells of its own | 36,000 (sign-off allows 1.5 times) | 52,784 at synthesis without the eight banks (two-slot head, commit 27bc7b8), 19,183 flops, 244 clock gates | synthesis on branch top-two-slot |
+| bank cells | 52,000 | 30,968 at synthesis (run 051); 41,838 placed and routed in run 027 | run 051 synthesis, run 027 sign-off |
+| top cells of its own | 36,000 (sign-off allows 1.5 times) | 54,141 at synthesis without the eight banks, 47,787 of them logic (buffers and ties aside, as sign-off counts), 19,362 flops (far pop copies, commit 2d77ae9) | run 054 synthesis |
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.44% / 95.62% | CI (`make ci`); top at commit a975fc1 |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`); top at commit a975fc1 |
-| core clock 1.2 GHz at SS, bank | slack not negative | -45.2 ps routed (head to `wb_data`), -38.7 ps inside | run 044 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -122.3 ps placed and -251.4 ps after the clock tree on the 200 um spine with the two-slot head (run 047), -449.8 ps routed in the flow's final report (run 049); -4.4 ps placed and -242.3 ps after the tree on the 140 um spine with one-slot heads (runs 037, 038) | runs 037, 038, 047, 049 |
-| hold at FF | not negative | bank -0.5 ps at FF and -1.9 ps at SS on two inputs (run 044); top -41.9 ps after its clock tree and 16,352 hold buffers (run 047), -44.5 ps routed in the flow's final report (run 049) | runs 044, 047, 049 |
+| core clock 1.2 GHz at SS, bank | slack not negative | -34.9 ps routed (atomic compare into the macros' write data), -10.8 ps at 8 outputs | run 051 sign-off |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -79.0 ps placed and -219.3 ps after the clock tree with the far pop copies (run 054), -122.3 ps and -268.7 ps without them (run 053); -449.8 ps routed in the flow's final report before them (run 049) | runs 049, 053, 054 |
+| hold at FF | not negative | bank -2.1 ps on one scan input (run 051 sign-off); top +3.5 ps after its clock tree and 16,983 hold buffers (run 054), -92.7 ps on client link 1's inputs in run 053, -44.5 ps routed in the flow's final report (run 049) | runs 049, 051, 053, 054 |
 | partition utilization | 53% | 52.7% by the own check on run 044's routed bank | own check `utilization_bank` (run 048 session) |
 | SLVT share | at most 25% of cells | bank 13.9% on run 044's routed bank, top 11.5% on run 049's routed top | own checks `vt_mix_bank` (run 048 session), `vt_mix_top` (run 049) |
-| routing | clean | bank: no router violations (run 044); top: 1,254 tracks over after global route (run 047), against 200,426 on the 140 um spine (run 040); its detailed route left 243 violations after eleven rounds (run 049) | runs 040, 044, 047, 049 |
+| routing | clean | bank: no router violations (run 051), and none after the ECO's full reroute (run 052); top: 1,257 tracks over after global route (run 054); its one detailed route left 243 violations after eleven rounds (run 049, lost with the machine) | runs 049, 051, 052, 054 |
 | scan shift, 36 chains at four phases | passes | passes on the placed top with the bank's global-route database (before the two-slot head; not run since) | own check `scan_shift_top` |
-| static IR drop | 0.4% bank, 2.0% top | bank 0.48% (VDD) and 0.41% (VSS) for the functional peak, shift passes; top not routed | run 044 sign-off |
+| static IR drop | 0.4% bank, 2.0% top | bank: VDD passes and VSS reads 0.405% for the functional peak (run 051), shift passed in run 044; top not run | runs 044, 051 sign-off |
 | march test on the final netlists | passes | passes on the final databases of both levels (top of run 049, bank of run 044) | own check `mbist_flat` (run 049) |
-| DRC, LVS | clean | bank passes both (run 044; LVS traces metal to pins, as the kit has no LVS deck); top not routed | run 044 sign-off |
+| DRC, LVS | clean | bank passes both (run 051; LVS traces metal to pins, as the kit has no LVS deck); top not run | run 051 sign-off |
 
 ## Use
 
