@@ -530,7 +530,8 @@ MBIST
 The TAP starts a march on all 80 macros at once.
 Writing 1 to ``MBIST_CTRL`` crosses to ``clk`` through a synchronizer, and a register sends ``mbist_start`` to every bank.
 Each bank engine runs March C- with masked-write steps on its ten macros in parallel and reports done and ten sticky fail bits.
-The AND of the eight done bits crosses back to ``tck``, and ``MBIST_STATUS`` captures the 80 fail bits only while the synchronized done is high.
+The AND of the eight done bits and the 80 fail bits are registered on ``clk`` beside the TAP. The done register then crosses back to ``tck`` through a synchronizer, and ``MBIST_STATUS`` captures the registered fail bits only while the synchronized done is high.
+The fail register keeps the crossing short, because a far bank's fail output reached the TAP 108.6 ps after the crossing's one-period bound in shift (run 049).
 
 An engine starts only on a 0-to-1 change of ``mbist_start``.
 Its edge-detect history resets to 1, and the synchronizer and the start register have no reset.

@@ -66,7 +66,18 @@ its estimate stopped at -29.8 ps, and after the new route the final report read 
 ``l2f_out[285]`` and -9.4 ps of hold at FF on a macro address pin. The views were written from
 the base database, not from this one.
 
+Result head back on the tree (run 055)
+--------------------------------------
+
+Run 055 rebuilt the bank from the clock tree with only the writeback head's gate moved (commit
+052f70f), on eight threads: global route -30.5 ps, detailed route clean in 2,052 s, and in the
+flow's final report -42.5 ps of setup at SS (488 endpoints, worst at
+``u_merge.rsp_capture_data[30]``) and -5.1 ps of hold at FF on 19 scan inputs. Its views replaced
+run 051's in the build folder. A sign-off run of its clocks and slack checks was started at
+landing and had not reported, so whether the port-register skew now passes is not known.
+
 Not run
 -------
 
-The shift IR variant, the own checks on this database, and the setup fix of the atomic compare.
+The whole sign-off of run 055's database, the shift IR variant, the own checks on either routed
+database, and the setup fix of the atomic compare.
