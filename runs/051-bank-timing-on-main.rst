@@ -73,11 +73,13 @@ Run 055 rebuilt the bank from the clock tree with only the writeback head's gate
 052f70f), on eight threads: global route -30.5 ps, detailed route clean in 2,052 s, and in the
 flow's final report -42.5 ps of setup at SS (488 endpoints, worst at
 ``u_merge.rsp_capture_data[30]``) and -5.1 ps of hold at FF on 19 scan inputs. Its views replaced
-run 051's in the build folder. A sign-off run of its clocks and slack checks was started at
-landing and had not reported, so whether the port-register skew now passes is not known.
+run 051's in the build folder. ``signoff run --only clocks,slack`` on it passed the clocks check (20 of
+20 items), so the port-register skew is met, and read setup -42.5 ps at SS (436 endpoints, from
+``u_lookup.l_addr`` into ``u_merge.rsp_capture_data``), -11.3 ps on 40 outputs and hold -5.1 ps at
+FF on 17 scan inputs.
 
 Not run
 -------
 
-The whole sign-off of run 055's database, the shift IR variant, the own checks on either routed
+The rest of run 055's sign-off, the shift IR variant, the own checks on either routed
 database, and the setup fix of the atomic compare.

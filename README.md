@@ -19,7 +19,7 @@ What is known to miss stands in `signoff/pending` with its figure.
 The bank partition is routed to GDS with its hand-off views on main (run 051, commit 99f1ce2), with the MBIST write controls registered, the writeback head in a region beside its pins and that head's clock gate above the tree's balancing delays.
 Its detailed route ends with no violations in 36 minutes on eight threads. Its whole `signoff run` passes 25 checks, among them LVS, DRC, equivalence, routing, electrical, crossings, gate-level simulation, power, coverage and mutants.
 Run 044's two setup misses are gone. Setup now misses by 34.9 ps at SS inside the bank, on the atomic unit's compare from the merge stage into a macro's write data (251 endpoints), and by 10.8 ps on 8 outputs (`in_req_credit`). Hold misses by 2.1 ps at FF on one scan input, and the static drop reads 0.405% on VSS against 0.4% (VDD passes).
-The clocks check fails because the result head, moved above the balancing delays with the writeback head, is clocked 60 ps before the mean arrival. Only the writeback head moves now (commit 052f70f). The bank went through its flow again with that change (run 055): its route is clean, the flow's final report reads -42.5 ps of setup and -5.1 ps of hold at FF, and its views replace run 051's, but its sign-off had not reported at landing.
+The clocks check fails because the result head, moved above the balancing delays with the writeback head, is clocked 60 ps before the mean arrival. Only the writeback head moves now (commit 052f70f). The bank went through its flow again with that change (run 055): its route is clean, the flow's final report reads -42.5 ps of setup and -5.1 ps of hold at FF, and its views replace run 051's. Its clocks check now passes (20 of 20 items), and its slack check reads -42.5 ps of setup at SS (436 endpoints), -11.3 ps on 40 outputs and -5.1 ps of hold at FF on 17 scan inputs; the rest of its sign-off has not run.
 The ECO stage now reroutes every signal net from the guides (`ECO_REROUTE = all`), and that route ends clean (run 052), where the route of the touched nets alone counted over a million violations (runs 034 and 048). Its repair lost 22 ps of setup on the new route, so the views come from the base database.
 
 The top carries the two-slot queue head, the 200 um spine with head columns beside the southern rows, and now near and far pop copies, so that no pop crosses the die twice (`make proof-queue`, `make proof-dispatch` and `make proof-credit` prove the copies and the late credit pick equal to the plain logic).
@@ -41,6 +41,7 @@ Closed:
 - the top's global-route overflow as a blocker of detailed route: 1,254 tracks over with the 200 um spine and the head columns (run 047);
 - in the routed top's first whole `signoff run` (run 049): equivalence, the RTL comparison, structure, placement, antenna (the kit has no antenna rules), gate-level simulation on the final netlist, bench, coverage and mutants; and the flat MBIST run through the TAP on the final netlists of both levels (own check `mbist_flat`).
 - the route of the ECO stage: with every signal net rerouted from the guides, the bank's ECO route ends clean (run 052);
+- the bank's port-register skew: the clocks check passes on run 055 with the result head on the tree builder's branch;
 - the two setup misses of run 044's bank (MBIST write data into the macros, the writeback head into `wb_data`) and its VDD drop (run 051);
 - the far pop copies of the top (`make proof-dispatch`, 296 assertions, `make proof-queue`, 33, `make proof-credit`, 3; each proof failed on broken copies), which cut the top's failing endpoints at placement from 2,117 to 76 (runs 053 and 054);
 - four-state and capture on the RTL with the far pop copies and the MBIST fail register, and on its synthesized netlists of both levels (runs 054 and 055): no unknown control output after reset, two pulses per capture on all five branches;
@@ -51,7 +52,6 @@ Open:
 - issue 3: the top's routing, GDS and whole sign-off. The routed top of run 049 (243 router violations) was lost with the machine before its sign-off had reported timing, crossings, grid, DRC, LVS, power and IR (the checks that had reported are in the run 049 record), and the top has not been routed again. The flat timing and port-skew checks with the top wait for a routed top. The flat MBIST run passed on the final netlists of both levels (run 049's top and run 044's bank), as did the top's SLVT share (11.5%) and hold-buffer share (6.12%); the scan shift through all 36 chains was not run on a routed top;
 - the top's timing: placement at -79.0 ps against the -42 ps allowed and -219.3 ps after the tree (TNS -458.0 ns) with the far pop copies (run 054), on the pops into client link 1's head targets, the result arbiters and the bank inputs; -449.8 ps of setup and -44.5 ps of hold in the flow's final report of run 049's routed top, before the far copies. Hold repair after the tree stopped at -92.7 ps on client link 1's input registers in run 053 and ended clean in run 054, a difference that is not explained yet. In shift, run 049's sign-off read -108.6 ps on the MBIST fail bits into the TAP, which now pass a register on clk first (not yet timed);
 - the bank's setup: -34.9 ps at SS on the atomic unit's compare from the merge stage into the macros' write data (251 endpoints) and -10.8 ps on 8 outputs (`in_req_credit`), and hold at -2.1 ps at FF on one scan input (run 051). The ECO stage's repair made setup worse on its new route (-56.8 ps, run 052);
-- the bank's clock skew at its port registers: the result head was clocked 60 ps before the mean in run 051; run 055 leaves it on the tree builder's branch, and its clocks check had not reported at landing;
 - the bank's VSS drop of 0.405% against 0.4% (run 051);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
