@@ -7,6 +7,6 @@ mode = "shift"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # Bump feed points (written by make top-bumps from flow/wmu_top/bumps.tcl; do not edit)
-sources.VDD = [["M9", 21.667, 19.435], ["M9", 21.667, 23.435], ["M9", 21.667, 27.435], ["M9", 21.667, 31.435], ["M9", 15.417, 19.435], ["M9", 15.417, 23.435], ["M9", 15.417, 27.435], ["M9", 15.417, 31.435], ["M9", 121.667, 19.435], ["M9", 121.667, 23.435], ["M9", 121.667, 27.435], ["M9", 121.667, 31.435], ["M9", 115.417, 19.435], ["M9", 115.417, 23.435], ["M9", 115.417, 27.435], ["M9", 115.417, 31.435], ["M9", 221.667, 19.435], ["M9", 221.667, 23.435], ["M9", 221.667, 27.435], ["M9", 221.667, 31.435], ["M9", 215.417, 19.435], ["M9", 215.417, 23.435], ["M9", 215.417, 27.435], ["M9", 215.417, 31.435], ["M9", 321.667, 19.435], ["M9", 321.667, 23.435], ["M9", 321.667, 27.435], ["M9", 321.667, 31.435], ["M9", 315.417, 19.435], ["M9", 315.417, 23.435], ["M9", 315.417, 27.435], ["M9", 315.417, 31.435], ["M9", 421.667, 19.435], ["M9", 421.667, 23.435], ["M9", 421.667, 27.435], ["M9", 421.667, 31.435], ["M9", 415.417, 19.435], ["M9", 415.417, 23.435], ["M9", 415.417, 27.435], ["M9", 415.417, 31.435], ["M9", 71.667, 69.435], ["M9", 71.667, 73.435], ["M9", 71.667, 77.435], ["M9", 71.667, 81.435], ["M9", 65.417, 69.435], ["M9", 65.417, 73.435], ["M9", 65.417, 77.435], ["M9", 65.417, 81.435], ["M9", 171.667, 69.435], ["M9", 171.667, 73.435], ["M9", 171.667, 77.435], ["M9", 171.667, 81.435], ["M9", 165.417, 69.435], ["M9", 165.417, 73.435], ["M9", 165.417, 77.435], ["M9", 165.417, 81.435], ["M9", 271.667, 69.435], ["M9", 271.667, 73.435], ["M9", 271.667, 77.435], ["M9", 271.667, 81.435], ["M9", 265.417, 69.435], ["M9", 265.417, 73.435], ["M9", 265.417, 77.435], ["M9", 265.417, 81.435], ["M9", 371.667, 69.435], ["M9", 371.667, 73.435], ["M9", 371.667, 77.435], ["M9", 371.667, 81.435], ["M9", 365.417, 69.435], ["M9", 365.417, 73.435], ["M9", 365.417, 77.435], ["M9", 365.417, 81.435], ["M9", 471.667, 69.435], ["M9", 471.667, 73.435], ["M9", 471.667, 77.435], ["M9", 471.667, 81.435], ["M9", 465.417, 69.435], ["M9", 465.417, 73.435], ["M9", 465.417, 77.435], ["M9", 465.417, 81.435], ["M9", 21.667, 119.435], ["M9", 21.667, 123.435], ["M9", 21.667, 127.435], ["M9", 21.667, 131.435], ["M9", 15.417, 119.435], ["M9", 15.417, 123.435], ["M9", 15.417, 127.435], ["M9", 15.417, 131.435], ["M9", 121.667, 119.435], ["M9", 121.667, 123.435], ["M9", 121.667, 127.435], ["M9", 121.667, 131.435], ["M9", 115.417, 119.435], ["M9", 115.417, 123.435], ["M9", 115.417, 127.435], ["M9", 115.417, 131.435], ["M9", 221.667, 119.435], ["M9", 221.667, 123.435], ["M9", 221.667, 127.435], ["M9", 221.667, 131.435], ["M9", 215.417, 119.435], ["M9", 215.417, 123.435], ["M9", 215.417, 127.435], ["M9", 215.417, 131.435], ["M9", 321.667, 119.435], ["M9", 321.667, 123.435], ["M9", 321.667, 127.435], ["M9", 321.667, 131.435], ["M9", 315.417, 119.435], ["M9", 315.417, 123.435], ["M9", 315.417, 127.435], ["M9", 315.417, 131.435], ["M9", 421.667, 119.435], ["M9", 421.667, 123.435], ["M9", 421.667, 127.435], ["M9", 421.667, 131.435], ["M9", 415.417, 119.435], ["M9", 415.417, 123.435], ["M9", 415.417, 127.435], ["M9", 415.417, 131.435], ["M9", 71.667, 169.435], ["M9", 71.667, 173.435], ["M9", 71.667, 177.435], ["M9", 71.667, 181.435], ["M9", 65.417, 169.435], ["M9", 65.417, 173.435], ["M9", 65.417, 177.435], ["M9", 65.417, 181.435], ["M9", 171.667, 169.435], ["M9", 171.667, 173.435], ["M9", 171.667, 177.435], ["M9", 171.667, 181.435], ["M9", 165.417, 169.435], ["M9", 165.417, 173.435], ["M9", 165.417, 177.435], ["M9", 165.417, 181.435], ["M9", 271.667, 169.435], ["M9", 271.667, 173.435], ["M9", 271.667, 177.435], ["M9", 271.667, 181.435], ["M9", 265.417, 169.435], ["M9", 265.417, 173.435], ["M9", 265.417, 177.435], ["M9", 265.417, 181.435], ["M9", 371.667, 169.435], ["M9", 371.667, 173.435], ["M9", 371.667, 177.435], ["M9", 371.667, 181.435], ["M9", 365.417, 169.435], ["M9", 365.417, 173.435], ["M9", 365.417, 177.435], ["M9", 365.417, 181.435], ["M9", 471.667, 169.435], ["M9", 471.667, 173.435], ["M9", 471.667, 177.435], ["M9", 471.667, 181.435], ["M9", 465.417, 169.435], ["M9", 465.417, 173.435], ["M9", 465.417, 177.435], ["M9", 465.417, 181.435], ["M9", 21.667, 219.435], ["M9", 21.667, 223.435], ["M9", 21.667, 227.435], ["M9", 21.667, 231.435], ["M9", 15.417, 219.435], ["M9", 15.417, 223.435], ["M9", 15.417, 227.435], ["M9", 15.417, 231.435], ["M9", 121.667, 219.435], ["M9", 121.667, 223.435], ["M9", 121.667, 227.435], ["M9", 121.667, 231.435], ["M9", 115.417, 219.435], ["M9", 115.417, 223.435], ["M9", 115.417, 227.435], ["M9", 115.417, 231.435], ["M9", 221.667, 219.435], ["M9", 221.667, 223.435], ["M9", 221.667, 227.435], ["M9", 221.667, 231.435], ["M9", 215.417, 219.435], ["M9", 215.417, 223.435], ["M9", 215.417, 227.435], ["M9", 215.417, 231.435], ["M9", 321.667, 219.435], ["M9", 321.667, 223.435], ["M9", 321.667, 227.435], ["M9", 321.667, 231.435], ["M9", 315.417, 219.435], ["M9", 315.417, 223.435], ["M9", 315.417, 227.435], ["M9", 315.417, 231.435], ["M9", 421.667, 219.435], ["M9", 421.667, 223.435], ["M9", 421.667, 227.435], ["M9", 421.667, 231.435], ["M9", 415.417, 219.435], ["M9", 415.417, 223.435], ["M9", 415.417, 227.435], ["M9", 415.417, 231.435], ["M9", 71.667, 269.435], ["M9", 71.667, 273.435], ["M9", 71.667, 277.435], ["M9", 71.667, 281.435], ["M9", 65.417, 269.435], ["M9", 65.417, 273.435], ["M9", 65.417, 277.435], ["M9", 65.417, 281.435], ["M9", 171.667, 269.435], ["M9", 171.667, 273.435], ["M9", 171.667, 277.435], ["M9", 171.667, 281.435], ["M9", 165.417, 269.435], ["M9", 165.417, 273.435], ["M9", 165.417, 277.435], ["M9", 165.417, 281.435], ["M9", 271.667, 269.435], ["M9", 271.667, 273.435], ["M9", 271.667, 277.435], ["M9", 271.667, 281.435], ["M9", 265.417, 269.435], ["M9", 265.417, 273.435], ["M9", 265.417, 277.435], ["M9", 265.417, 281.435], ["M9", 371.667, 269.435], ["M9", 371.667, 273.435], ["M9", 371.667, 277.435], ["M9", 371.667, 281.435], ["M9", 365.417, 269.435], ["M9", 365.417, 273.435], ["M9", 365.417, 277.435], ["M9", 365.417, 281.435], ["M9", 471.667, 269.435], ["M9", 471.667, 273.435], ["M9", 471.667, 277.435], ["M9", 471.667, 281.435], ["M9", 465.417, 269.435], ["M9", 465.417, 273.435], ["M9", 465.417, 277.435], ["M9", 465.417, 281.435], ["M9", 21.667, 319.435], ["M9", 21.667, 323.435], ["M9", 21.667, 327.435], ["M9", 21.667, 331.435], ["M9", 15.417, 319.435], ["M9", 15.417, 323.435], ["M9", 15.417, 327.435], ["M9", 15.417, 331.435], ["M9", 121.667, 319.435], ["M9", 121.667, 323.435], ["M9", 121.667, 327.435], ["M9", 121.667, 331.435], ["M9", 115.417, 319.435], ["M9", 115.417, 323.435], ["M9", 115.417, 327.435], ["M9", 115.417, 331.435], ["M9", 221.667, 319.435], ["M9", 221.667, 323.435], ["M9", 221.667, 327.435], ["M9", 221.667, 331.435], ["M9", 215.417, 319.435], ["M9", 215.417, 323.435], ["M9", 215.417, 327.435], ["M9", 215.417, 331.435], ["M9", 321.667, 319.435], ["M9", 321.667, 323.435], ["M9", 321.667, 327.435], ["M9", 321.667, 331.435], ["M9", 315.417, 319.435], ["M9", 315.417, 323.435], ["M9", 315.417, 327.435], ["M9", 315.417, 331.435], ["M9", 421.667, 319.435], ["M9", 421.667, 323.435], ["M9", 421.667, 327.435], ["M9", 421.667, 331.435], ["M9", 415.417, 319.435], ["M9", 415.417, 323.435], ["M9", 415.417, 327.435], ["M9", 415.417, 331.435], ["M9", 71.667, 369.435], ["M9", 71.667, 373.435], ["M9", 71.667, 377.435], ["M9", 71.667, 381.435], ["M9", 65.417, 369.435], ["M9", 65.417, 373.435], ["M9", 65.417, 377.435], ["M9", 65.417, 381.435], ["M9", 171.667, 369.435], ["M9", 171.667, 373.435], ["M9", 171.667, 377.435], ["M9", 171.667, 381.435], ["M9", 165.417, 369.435], ["M9", 165.417, 373.435], ["M9", 165.417, 377.435], ["M9", 165.417, 381.435], ["M9", 271.667, 369.435], ["M9", 271.667, 373.435], ["M9", 271.667, 377.435], ["M9", 271.667, 381.435], ["M9", 265.417, 369.435], ["M9", 265.417, 373.435], ["M9", 265.417, 377.435], ["M9", 265.417, 381.435], ["M9", 371.667, 369.435], ["M9", 371.667, 373.435], ["M9", 371.667, 377.435], ["M9", 371.667, 381.435], ["M9", 365.417, 369.435], ["M9", 365.417, 373.435], ["M9", 365.417, 377.435], ["M9", 365.417, 381.435], ["M9", 471.667, 369.435], ["M9", 471.667, 373.435], ["M9", 471.667, 377.435], ["M9", 471.667, 381.435], ["M9", 465.417, 369.435], ["M9", 465.417, 373.435], ["M9", 465.417, 377.435], ["M9", 465.417, 381.435], ["M9", 21.667, 419.435], ["M9", 21.667, 423.435], ["M9", 21.667, 427.435], ["M9", 21.667, 431.435], ["M9", 15.417, 419.435], ["M9", 15.417, 423.435], ["M9", 15.417, 427.435], ["M9", 15.417, 431.435], ["M9", 121.667, 419.435], ["M9", 121.667, 423.435], ["M9", 121.667, 427.435], ["M9", 121.667, 431.435], ["M9", 115.417, 419.435], ["M9", 115.417, 423.435], ["M9", 115.417, 427.435], ["M9", 115.417, 431.435], ["M9", 221.667, 419.435], ["M9", 221.667, 423.435], ["M9", 221.667, 427.435], ["M9", 221.667, 431.435], ["M9", 215.417, 419.435], ["M9", 215.417, 423.435], ["M9", 215.417, 427.435], ["M9", 215.417, 431.435], ["M9", 321.667, 419.435], ["M9", 321.667, 423.435], ["M9", 321.667, 427.435], ["M9", 321.667, 431.435], ["M9", 315.417, 419.435], ["M9", 315.417, 423.435], ["M9", 315.417, 427.435], ["M9", 315.417, 431.435], ["M9", 421.667, 419.435], ["M9", 421.667, 423.435], ["M9", 421.667, 427.435], ["M9", 421.667, 431.435], ["M9", 415.417, 419.435], ["M9", 415.417, 423.435], ["M9", 415.417, 427.435], ["M9", 415.417, 431.435], ["M9", 71.667, 469.435], ["M9", 71.667, 473.435], ["M9", 71.667, 477.435], ["M9", 71.667, 481.435], ["M9", 65.417, 469.435], ["M9", 65.417, 473.435], ["M9", 65.417, 477.435], ["M9", 65.417, 481.435], ["M9", 171.667, 469.435], ["M9", 171.667, 473.435], ["M9", 171.667, 477.435], ["M9", 171.667, 481.435], ["M9", 165.417, 469.435], ["M9", 165.417, 473.435], ["M9", 165.417, 477.435], ["M9", 165.417, 481.435], ["M9", 271.667, 469.435], ["M9", 271.667, 473.435], ["M9", 271.667, 477.435], ["M9", 271.667, 481.435], ["M9", 265.417, 469.435], ["M9", 265.417, 473.435], ["M9", 265.417, 477.435], ["M9", 265.417, 481.435], ["M9", 371.667, 469.435], ["M9", 371.667, 473.435], ["M9", 371.667, 477.435], ["M9", 371.667, 481.435], ["M9", 365.417, 469.435], ["M9", 365.417, 473.435], ["M9", 365.417, 477.435], ["M9", 365.417, 481.435], ["M9", 471.667, 469.435], ["M9", 471.667, 473.435], ["M9", 471.667, 477.435], ["M9", 471.667, 481.435], ["M9", 465.417, 469.435], ["M9", 465.417, 473.435], ["M9", 465.417, 477.435], ["M9", 465.417, 481.435], ["M9", 21.667, 519.435], ["M9", 21.667, 523.435], ["M9", 21.667, 527.435], ["M9", 21.667, 531.435], ["M9", 15.417, 519.435], ["M9", 15.417, 523.435], ["M9", 15.417, 527.435], ["M9", 15.417, 531.435], ["M9", 121.667, 519.435], ["M9", 121.667, 523.435], ["M9", 121.667, 527.435], ["M9", 121.667, 531.435], ["M9", 115.417, 519.435], ["M9", 115.417, 523.435], ["M9", 115.417, 527.435], ["M9", 115.417, 531.435], ["M9", 221.667, 519.435], ["M9", 221.667, 523.435], ["M9", 221.667, 527.435], ["M9", 221.667, 531.435], ["M9", 215.417, 519.435], ["M9", 215.417, 523.435], ["M9", 215.417, 527.435], ["M9", 215.417, 531.435], ["M9", 321.667, 519.435], ["M9", 321.667, 523.435], ["M9", 321.667, 527.435], ["M9", 321.667, 531.435], ["M9", 315.417, 519.435], ["M9", 315.417, 523.435], ["M9", 315.417, 527.435], ["M9", 315.417, 531.435], ["M9", 421.667, 519.435], ["M9", 421.667, 523.435], ["M9", 421.667, 527.435], ["M9", 421.667, 531.435], ["M9", 415.417, 519.435], ["M9", 415.417, 523.435], ["M9", 415.417, 527.435], ["M9", 415.417, 531.435], ["M9", 71.667, 569.435], ["M9", 71.667, 573.435], ["M9", 71.667, 577.435], ["M9", 71.667, 581.435], ["M9", 65.417, 569.435], ["M9", 65.417, 573.435], ["M9", 65.417, 577.435], ["M9", 65.417, 581.435], ["M9", 171.667, 569.435], ["M9", 171.667, 573.435], ["M9", 171.667, 577.435], ["M9", 171.667, 581.435], ["M9", 165.417, 569.435], ["M9", 165.417, 573.435], ["M9", 165.417, 577.435], ["M9", 165.417, 581.435], ["M9", 271.667, 569.435], ["M9", 271.667, 573.435], ["M9", 271.667, 577.435], ["M9", 271.667, 581.435], ["M9", 265.417, 569.435], ["M9", 265.417, 573.435], ["M9", 265.417, 577.435], ["M9", 265.417, 581.435], ["M9", 371.667, 569.435], ["M9", 371.667, 573.435], ["M9", 371.667, 577.435], ["M9", 371.667, 581.435], ["M9", 365.417, 569.435], ["M9", 365.417, 573.435], ["M9", 365.417, 577.435], ["M9", 365.417, 581.435], ["M9", 471.667, 569.435], ["M9", 471.667, 573.435], ["M9", 471.667, 577.435], ["M9", 471.667, 581.435], ["M9", 465.417, 569.435], ["M9", 465.417, 573.435], ["M9", 465.417, 577.435], ["M9", 465.417, 581.435]]
-sources.VSS = [["M9", 68.542, 19.435], ["M9", 68.542, 23.435], ["M9", 68.542, 27.435], ["M9", 68.542, 31.435], ["M9", 62.292, 19.435], ["M9", 62.292, 23.435], ["M9", 62.292, 27.435], ["M9", 62.292, 31.435], ["M9", 168.542, 19.435], ["M9", 168.542, 23.435], ["M9", 168.542, 27.435], ["M9", 168.542, 31.435], ["M9", 162.292, 19.435], ["M9", 162.292, 23.435], ["M9", 162.292, 27.435], ["M9", 162.292, 31.435], ["M9", 268.542, 19.435], ["M9", 268.542, 23.435], ["M9", 268.542, 27.435], ["M9", 268.542, 31.435], ["M9", 262.292, 19.435], ["M9", 262.292, 23.435], ["M9", 262.292, 27.435], ["M9", 262.292, 31.435], ["M9", 368.542, 19.435], ["M9", 368.542, 23.435], ["M9", 368.542, 27.435], ["M9", 368.542, 31.435], ["M9", 362.292, 19.435], ["M9", 362.292, 23.435], ["M9", 362.292, 27.435], ["M9", 362.292, 31.435], ["M9", 468.542, 19.435], ["M9", 468.542, 23.435], ["M9", 468.542, 27.435], ["M9", 468.542, 31.435], ["M9", 462.292, 19.435], ["M9", 462.292, 23.435], ["M9", 462.292, 27.435], ["M9", 462.292, 31.435], ["M9", 18.542, 69.435], ["M9", 18.542, 73.435], ["M9", 18.542, 77.435], ["M9", 18.542, 81.435], ["M9", 12.292, 69.435], ["M9", 12.292, 73.435], ["M9", 12.292, 77.435], ["M9", 12.292, 81.435], ["M9", 118.542, 69.435], ["M9", 118.542, 73.435], ["M9", 118.542, 77.435], ["M9", 118.542, 81.435], ["M9", 112.292, 69.435], ["M9", 112.292, 73.435], ["M9", 112.292, 77.435], ["M9", 112.292, 81.435], ["M9", 218.542, 69.435], ["M9", 218.542, 73.435], ["M9", 218.542, 77.435], ["M9", 218.542, 81.435], ["M9", 212.292, 69.435], ["M9", 212.292, 73.435], ["M9", 212.292, 77.435], ["M9", 212.292, 81.435], ["M9", 318.542, 69.435], ["M9", 318.542, 73.435], ["M9", 318.542, 77.435], ["M9", 318.542, 81.435], ["M9", 312.292, 69.435], ["M9", 312.292, 73.435], ["M9", 312.292, 77.435], ["M9", 312.292, 81.435], ["M9", 418.542, 69.435], ["M9", 418.542, 73.435], ["M9", 418.542, 77.435], ["M9", 418.542, 81.435], ["M9", 412.292, 69.435], ["M9", 412.292, 73.435], ["M9", 412.292, 77.435], ["M9", 412.292, 81.435], ["M9", 68.542, 119.435], ["M9", 68.542, 123.435], ["M9", 68.542, 127.435], ["M9", 68.542, 131.435], ["M9", 62.292, 119.435], ["M9", 62.292, 123.435], ["M9", 62.292, 127.435], ["M9", 62.292, 131.435], ["M9", 168.542, 119.435], ["M9", 168.542, 123.435], ["M9", 168.542, 127.435], ["M9", 168.542, 131.435], ["M9", 162.292, 119.435], ["M9", 162.292, 123.435], ["M9", 162.292, 127.435], ["M9", 162.292, 131.435], ["M9", 268.542, 119.435], ["M9", 268.542, 123.435], ["M9", 268.542, 127.435], ["M9", 268.542, 131.435], ["M9", 262.292, 119.435], ["M9", 262.292, 123.435], ["M9", 262.292, 127.435], ["M9", 262.292, 131.435], ["M9", 368.542, 119.435], ["M9", 368.542, 123.435], ["M9", 368.542, 127.435], ["M9", 368.542, 131.435], ["M9", 362.292, 119.435], ["M9", 362.292, 123.435], ["M9", 362.292, 127.435], ["M9", 362.292, 131.435], ["M9", 468.542, 119.435], ["M9", 468.542, 123.435], ["M9", 468.542, 127.435], ["M9", 468.542, 131.435], ["M9", 462.292, 119.435], ["M9", 462.292, 123.435], ["M9", 462.292, 127.435], ["M9", 462.292, 131.435], ["M9", 18.542, 169.435], ["M9", 18.542, 173.435], ["M9", 18.542, 177.435], ["M9", 18.542, 181.435], ["M9", 12.292, 169.435], ["M9", 12.292, 173.435], ["M9", 12.292, 177.435], ["M9", 12.292, 181.435], ["M9", 118.542, 169.435], ["M9", 118.542, 173.435], ["M9", 118.542, 177.435], ["M9", 118.542, 181.435], ["M9", 112.292, 169.435], ["M9", 112.292, 173.435], ["M9", 112.292, 177.435], ["M9", 112.292, 181.435], ["M9", 218.542, 169.435], ["M9", 218.542, 173.435], ["M9", 218.542, 177.435], ["M9", 218.542, 181.435], ["M9", 212.292, 169.435], ["M9", 212.292, 173.435], ["M9", 212.292, 177.435], ["M9", 212.292, 181.435], ["M9", 318.542, 169.435], ["M9", 318.542, 173.435], ["M9", 318.542, 177.435], ["M9", 318.542, 181.435], ["M9", 312.292, 169.435], ["M9", 312.292, 173.435], ["M9", 312.292, 177.435], ["M9", 312.292, 181.435], ["M9", 418.542, 169.435], ["M9", 418.542, 173.435], ["M9", 418.542, 177.435], ["M9", 418.542, 181.435], ["M9", 412.292, 169.435], ["M9", 412.292, 173.435], ["M9", 412.292, 177.435], ["M9", 412.292, 181.435], ["M9", 68.542, 219.435], ["M9", 68.542, 223.435], ["M9", 68.542, 227.435], ["M9", 68.542, 231.435], ["M9", 62.292, 219.435], ["M9", 62.292, 223.435], ["M9", 62.292, 227.435], ["M9", 62.292, 231.435], ["M9", 168.542, 219.435], ["M9", 168.542, 223.435], ["M9", 168.542, 227.435], ["M9", 168.542, 231.435], ["M9", 162.292, 219.435], ["M9", 162.292, 223.435], ["M9", 162.292, 227.435], ["M9", 162.292, 231.435], ["M9", 268.542, 219.435], ["M9", 268.542, 223.435], ["M9", 268.542, 227.435], ["M9", 268.542, 231.435], ["M9", 262.292, 219.435], ["M9", 262.292, 223.435], ["M9", 262.292, 227.435], ["M9", 262.292, 231.435], ["M9", 368.542, 219.435], ["M9", 368.542, 223.435], ["M9", 368.542, 227.435], ["M9", 368.542, 231.435], ["M9", 362.292, 219.435], ["M9", 362.292, 223.435], ["M9", 362.292, 227.435], ["M9", 362.292, 231.435], ["M9", 468.542, 219.435], ["M9", 468.542, 223.435], ["M9", 468.542, 227.435], ["M9", 468.542, 231.435], ["M9", 462.292, 219.435], ["M9", 462.292, 223.435], ["M9", 462.292, 227.435], ["M9", 462.292, 231.435], ["M9", 18.542, 269.435], ["M9", 18.542, 273.435], ["M9", 18.542, 277.435], ["M9", 18.542, 281.435], ["M9", 12.292, 269.435], ["M9", 12.292, 273.435], ["M9", 12.292, 277.435], ["M9", 12.292, 281.435], ["M9", 118.542, 269.435], ["M9", 118.542, 273.435], ["M9", 118.542, 277.435], ["M9", 118.542, 281.435], ["M9", 112.292, 269.435], ["M9", 112.292, 273.435], ["M9", 112.292, 277.435], ["M9", 112.292, 281.435], ["M9", 218.542, 269.435], ["M9", 218.542, 273.435], ["M9", 218.542, 277.435], ["M9", 218.542, 281.435], ["M9", 212.292, 269.435], ["M9", 212.292, 273.435], ["M9", 212.292, 277.435], ["M9", 212.292, 281.435], ["M9", 318.542, 269.435], ["M9", 318.542, 273.435], ["M9", 318.542, 277.435], ["M9", 318.542, 281.435], ["M9", 312.292, 269.435], ["M9", 312.292, 273.435], ["M9", 312.292, 277.435], ["M9", 312.292, 281.435], ["M9", 418.542, 269.435], ["M9", 418.542, 273.435], ["M9", 418.542, 277.435], ["M9", 418.542, 281.435], ["M9", 412.292, 269.435], ["M9", 412.292, 273.435], ["M9", 412.292, 277.435], ["M9", 412.292, 281.435], ["M9", 68.542, 319.435], ["M9", 68.542, 323.435], ["M9", 68.542, 327.435], ["M9", 68.542, 331.435], ["M9", 62.292, 319.435], ["M9", 62.292, 323.435], ["M9", 62.292, 327.435], ["M9", 62.292, 331.435], ["M9", 168.542, 319.435], ["M9", 168.542, 323.435], ["M9", 168.542, 327.435], ["M9", 168.542, 331.435], ["M9", 162.292, 319.435], ["M9", 162.292, 323.435], ["M9", 162.292, 327.435], ["M9", 162.292, 331.435], ["M9", 268.542, 319.435], ["M9", 268.542, 323.435], ["M9", 268.542, 327.435], ["M9", 268.542, 331.435], ["M9", 262.292, 319.435], ["M9", 262.292, 323.435], ["M9", 262.292, 327.435], ["M9", 262.292, 331.435], ["M9", 368.542, 319.435], ["M9", 368.542, 323.435], ["M9", 368.542, 327.435], ["M9", 368.542, 331.435], ["M9", 362.292, 319.435], ["M9", 362.292, 323.435], ["M9", 362.292, 327.435], ["M9", 362.292, 331.435], ["M9", 468.542, 319.435], ["M9", 468.542, 323.435], ["M9", 468.542, 327.435], ["M9", 468.542, 331.435], ["M9", 462.292, 319.435], ["M9", 462.292, 323.435], ["M9", 462.292, 327.435], ["M9", 462.292, 331.435], ["M9", 18.542, 369.435], ["M9", 18.542, 373.435], ["M9", 18.542, 377.435], ["M9", 18.542, 381.435], ["M9", 12.292, 369.435], ["M9", 12.292, 373.435], ["M9", 12.292, 377.435], ["M9", 12.292, 381.435], ["M9", 118.542, 369.435], ["M9", 118.542, 373.435], ["M9", 118.542, 377.435], ["M9", 118.542, 381.435], ["M9", 112.292, 369.435], ["M9", 112.292, 373.435], ["M9", 112.292, 377.435], ["M9", 112.292, 381.435], ["M9", 218.542, 369.435], ["M9", 218.542, 373.435], ["M9", 218.542, 377.435], ["M9", 218.542, 381.435], ["M9", 212.292, 369.435], ["M9", 212.292, 373.435], ["M9", 212.292, 377.435], ["M9", 212.292, 381.435], ["M9", 318.542, 369.435], ["M9", 318.542, 373.435], ["M9", 318.542, 377.435], ["M9", 318.542, 381.435], ["M9", 312.292, 369.435], ["M9", 312.292, 373.435], ["M9", 312.292, 377.435], ["M9", 312.292, 381.435], ["M9", 418.542, 369.435], ["M9", 418.542, 373.435], ["M9", 418.542, 377.435], ["M9", 418.542, 381.435], ["M9", 412.292, 369.435], ["M9", 412.292, 373.435], ["M9", 412.292, 377.435], ["M9", 412.292, 381.435], ["M9", 68.542, 419.435], ["M9", 68.542, 423.435], ["M9", 68.542, 427.435], ["M9", 68.542, 431.435], ["M9", 62.292, 419.435], ["M9", 62.292, 423.435], ["M9", 62.292, 427.435], ["M9", 62.292, 431.435], ["M9", 168.542, 419.435], ["M9", 168.542, 423.435], ["M9", 168.542, 427.435], ["M9", 168.542, 431.435], ["M9", 162.292, 419.435], ["M9", 162.292, 423.435], ["M9", 162.292, 427.435], ["M9", 162.292, 431.435], ["M9", 268.542, 419.435], ["M9", 268.542, 423.435], ["M9", 268.542, 427.435], ["M9", 268.542, 431.435], ["M9", 262.292, 419.435], ["M9", 262.292, 423.435], ["M9", 262.292, 427.435], ["M9", 262.292, 431.435], ["M9", 368.542, 419.435], ["M9", 368.542, 423.435], ["M9", 368.542, 427.435], ["M9", 368.542, 431.435], ["M9", 362.292, 419.435], ["M9", 362.292, 423.435], ["M9", 362.292, 427.435], ["M9", 362.292, 431.435], ["M9", 468.542, 419.435], ["M9", 468.542, 423.435], ["M9", 468.542, 427.435], ["M9", 468.542, 431.435], ["M9", 462.292, 419.435], ["M9", 462.292, 423.435], ["M9", 462.292, 427.435], ["M9", 462.292, 431.435], ["M9", 18.542, 469.435], ["M9", 18.542, 473.435], ["M9", 18.542, 477.435], ["M9", 18.542, 481.435], ["M9", 12.292, 469.435], ["M9", 12.292, 473.435], ["M9", 12.292, 477.435], ["M9", 12.292, 481.435], ["M9", 118.542, 469.435], ["M9", 118.542, 473.435], ["M9", 118.542, 477.435], ["M9", 118.542, 481.435], ["M9", 112.292, 469.435], ["M9", 112.292, 473.435], ["M9", 112.292, 477.435], ["M9", 112.292, 481.435], ["M9", 218.542, 469.435], ["M9", 218.542, 473.435], ["M9", 218.542, 477.435], ["M9", 218.542, 481.435], ["M9", 212.292, 469.435], ["M9", 212.292, 473.435], ["M9", 212.292, 477.435], ["M9", 212.292, 481.435], ["M9", 318.542, 469.435], ["M9", 318.542, 473.435], ["M9", 318.542, 477.435], ["M9", 318.542, 481.435], ["M9", 312.292, 469.435], ["M9", 312.292, 473.435], ["M9", 312.292, 477.435], ["M9", 312.292, 481.435], ["M9", 418.542, 469.435], ["M9", 418.542, 473.435], ["M9", 418.542, 477.435], ["M9", 418.542, 481.435], ["M9", 412.292, 469.435], ["M9", 412.292, 473.435], ["M9", 412.292, 477.435], ["M9", 412.292, 481.435], ["M9", 68.542, 519.435], ["M9", 68.542, 523.435], ["M9", 68.542, 527.435], ["M9", 68.542, 531.435], ["M9", 62.292, 519.435], ["M9", 62.292, 523.435], ["M9", 62.292, 527.435], ["M9", 62.292, 531.435], ["M9", 168.542, 519.435], ["M9", 168.542, 523.435], ["M9", 168.542, 527.435], ["M9", 168.542, 531.435], ["M9", 162.292, 519.435], ["M9", 162.292, 523.435], ["M9", 162.292, 527.435], ["M9", 162.292, 531.435], ["M9", 268.542, 519.435], ["M9", 268.542, 523.435], ["M9", 268.542, 527.435], ["M9", 268.542, 531.435], ["M9", 262.292, 519.435], ["M9", 262.292, 523.435], ["M9", 262.292, 527.435], ["M9", 262.292, 531.435], ["M9", 368.542, 519.435], ["M9", 368.542, 523.435], ["M9", 368.542, 527.435], ["M9", 368.542, 531.435], ["M9", 362.292, 519.435], ["M9", 362.292, 523.435], ["M9", 362.292, 527.435], ["M9", 362.292, 531.435], ["M9", 468.542, 519.435], ["M9", 468.542, 523.435], ["M9", 468.542, 527.435], ["M9", 468.542, 531.435], ["M9", 462.292, 519.435], ["M9", 462.292, 523.435], ["M9", 462.292, 527.435], ["M9", 462.292, 531.435], ["M9", 18.542, 569.435], ["M9", 18.542, 573.435], ["M9", 18.542, 577.435], ["M9", 18.542, 581.435], ["M9", 12.292, 569.435], ["M9", 12.292, 573.435], ["M9", 12.292, 577.435], ["M9", 12.292, 581.435], ["M9", 118.542, 569.435], ["M9", 118.542, 573.435], ["M9", 118.542, 577.435], ["M9", 118.542, 581.435], ["M9", 112.292, 569.435], ["M9", 112.292, 573.435], ["M9", 112.292, 577.435], ["M9", 112.292, 581.435], ["M9", 218.542, 569.435], ["M9", 218.542, 573.435], ["M9", 218.542, 577.435], ["M9", 218.542, 581.435], ["M9", 212.292, 569.435], ["M9", 212.292, 573.435], ["M9", 212.292, 577.435], ["M9", 212.292, 581.435], ["M9", 318.542, 569.435], ["M9", 318.542, 573.435], ["M9", 318.542, 577.435], ["M9", 318.542, 581.435], ["M9", 312.292, 569.435], ["M9", 312.292, 573.435], ["M9", 312.292, 577.435], ["M9", 312.292, 581.435], ["M9", 418.542, 569.435], ["M9", 418.542, 573.435], ["M9", 418.542, 577.435], ["M9", 418.542, 581.435], ["M9", 412.292, 569.435], ["M9", 412.292, 573.435], ["M9", 412.292, 577.435], ["M9", 412.292, 581.435]]
+sources.VDD = [["M9", 16.868, 19.435], ["M9", 16.868, 23.435], ["M9", 16.868, 27.435], ["M9", 16.868, 31.435], ["M9", 10.618, 19.435], ["M9", 10.618, 23.435], ["M9", 10.618, 27.435], ["M9", 10.618, 31.435], ["M9", 116.868, 19.435], ["M9", 116.868, 23.435], ["M9", 116.868, 27.435], ["M9", 116.868, 31.435], ["M9", 110.618, 19.435], ["M9", 110.618, 23.435], ["M9", 110.618, 27.435], ["M9", 110.618, 31.435], ["M9", 216.868, 19.435], ["M9", 216.868, 23.435], ["M9", 216.868, 27.435], ["M9", 216.868, 31.435], ["M9", 210.618, 19.435], ["M9", 210.618, 23.435], ["M9", 210.618, 27.435], ["M9", 210.618, 31.435], ["M9", 316.868, 19.435], ["M9", 316.868, 23.435], ["M9", 316.868, 27.435], ["M9", 316.868, 31.435], ["M9", 310.618, 19.435], ["M9", 310.618, 23.435], ["M9", 310.618, 27.435], ["M9", 310.618, 31.435], ["M9", 416.868, 19.435], ["M9", 416.868, 23.435], ["M9", 416.868, 27.435], ["M9", 416.868, 31.435], ["M9", 410.618, 19.435], ["M9", 410.618, 23.435], ["M9", 410.618, 27.435], ["M9", 410.618, 31.435], ["M9", 66.868, 69.435], ["M9", 66.868, 73.435], ["M9", 66.868, 77.435], ["M9", 66.868, 81.435], ["M9", 60.618, 69.435], ["M9", 60.618, 73.435], ["M9", 60.618, 77.435], ["M9", 60.618, 81.435], ["M9", 166.868, 69.435], ["M9", 166.868, 73.435], ["M9", 166.868, 77.435], ["M9", 166.868, 81.435], ["M9", 160.618, 69.435], ["M9", 160.618, 73.435], ["M9", 160.618, 77.435], ["M9", 160.618, 81.435], ["M9", 266.868, 69.435], ["M9", 266.868, 73.435], ["M9", 266.868, 77.435], ["M9", 266.868, 81.435], ["M9", 260.618, 69.435], ["M9", 260.618, 73.435], ["M9", 260.618, 77.435], ["M9", 260.618, 81.435], ["M9", 366.868, 69.435], ["M9", 366.868, 73.435], ["M9", 366.868, 77.435], ["M9", 366.868, 81.435], ["M9", 360.618, 69.435], ["M9", 360.618, 73.435], ["M9", 360.618, 77.435], ["M9", 360.618, 81.435], ["M9", 466.868, 69.435], ["M9", 466.868, 73.435], ["M9", 466.868, 77.435], ["M9", 466.868, 81.435], ["M9", 460.618, 69.435], ["M9", 460.618, 73.435], ["M9", 460.618, 77.435], ["M9", 460.618, 81.435], ["M9", 16.868, 119.435], ["M9", 16.868, 123.435], ["M9", 16.868, 127.435], ["M9", 16.868, 131.435], ["M9", 10.618, 119.435], ["M9", 10.618, 123.435], ["M9", 10.618, 127.435], ["M9", 10.618, 131.435], ["M9", 116.868, 119.435], ["M9", 116.868, 123.435], ["M9", 116.868, 127.435], ["M9", 116.868, 131.435], ["M9", 110.618, 119.435], ["M9", 110.618, 123.435], ["M9", 110.618, 127.435], ["M9", 110.618, 131.435], ["M9", 216.868, 119.435], ["M9", 216.868, 123.435], ["M9", 216.868, 127.435], ["M9", 216.868, 131.435], ["M9", 210.618, 119.435], ["M9", 210.618, 123.435], ["M9", 210.618, 127.435], ["M9", 210.618, 131.435], ["M9", 316.868, 119.435], ["M9", 316.868, 123.435], ["M9", 316.868, 127.435], ["M9", 316.868, 131.435], ["M9", 310.618, 119.435], ["M9", 310.618, 123.435], ["M9", 310.618, 127.435], ["M9", 310.618, 131.435], ["M9", 416.868, 119.435], ["M9", 416.868, 123.435], ["M9", 416.868, 127.435], ["M9", 416.868, 131.435], ["M9", 410.618, 119.435], ["M9", 410.618, 123.435], ["M9", 410.618, 127.435], ["M9", 410.618, 131.435], ["M9", 66.868, 169.435], ["M9", 66.868, 173.435], ["M9", 66.868, 177.435], ["M9", 66.868, 181.435], ["M9", 60.618, 169.435], ["M9", 60.618, 173.435], ["M9", 60.618, 177.435], ["M9", 60.618, 181.435], ["M9", 166.868, 169.435], ["M9", 166.868, 173.435], ["M9", 166.868, 177.435], ["M9", 166.868, 181.435], ["M9", 160.618, 169.435], ["M9", 160.618, 173.435], ["M9", 160.618, 177.435], ["M9", 160.618, 181.435], ["M9", 266.868, 169.435], ["M9", 266.868, 173.435], ["M9", 266.868, 177.435], ["M9", 266.868, 181.435], ["M9", 260.618, 169.435], ["M9", 260.618, 173.435], ["M9", 260.618, 177.435], ["M9", 260.618, 181.435], ["M9", 366.868, 169.435], ["M9", 366.868, 173.435], ["M9", 366.868, 177.435], ["M9", 366.868, 181.435], ["M9", 360.618, 169.435], ["M9", 360.618, 173.435], ["M9", 360.618, 177.435], ["M9", 360.618, 181.435], ["M9", 466.868, 169.435], ["M9", 466.868, 173.435], ["M9", 466.868, 177.435], ["M9", 466.868, 181.435], ["M9", 460.618, 169.435], ["M9", 460.618, 173.435], ["M9", 460.618, 177.435], ["M9", 460.618, 181.435], ["M9", 16.868, 219.435], ["M9", 16.868, 223.435], ["M9", 16.868, 227.435], ["M9", 16.868, 231.435], ["M9", 10.618, 219.435], ["M9", 10.618, 223.435], ["M9", 10.618, 227.435], ["M9", 10.618, 231.435], ["M9", 116.868, 219.435], ["M9", 116.868, 223.435], ["M9", 116.868, 227.435], ["M9", 116.868, 231.435], ["M9", 110.618, 219.435], ["M9", 110.618, 223.435], ["M9", 110.618, 227.435], ["M9", 110.618, 231.435], ["M9", 216.868, 219.435], ["M9", 216.868, 223.435], ["M9", 216.868, 227.435], ["M9", 216.868, 231.435], ["M9", 210.618, 219.435], ["M9", 210.618, 223.435], ["M9", 210.618, 227.435], ["M9", 210.618, 231.435], ["M9", 316.868, 219.435], ["M9", 316.868, 223.435], ["M9", 316.868, 227.435], ["M9", 316.868, 231.435], ["M9", 310.618, 219.435], ["M9", 310.618, 223.435], ["M9", 310.618, 227.435], ["M9", 310.618, 231.435], ["M9", 416.868, 219.435], ["M9", 416.868, 223.435], ["M9", 416.868, 227.435], ["M9", 416.868, 231.435], ["M9", 410.618, 219.435], ["M9", 410.618, 223.435], ["M9", 410.618, 227.435], ["M9", 410.618, 231.435], ["M9", 66.868, 269.435], ["M9", 66.868, 273.435], ["M9", 66.868, 277.435], ["M9", 66.868, 281.435], ["M9", 60.618, 269.435], ["M9", 60.618, 273.435], ["M9", 60.618, 277.435], ["M9", 60.618, 281.435], ["M9", 166.868, 269.435], ["M9", 166.868, 273.435], ["M9", 166.868, 277.435], ["M9", 166.868, 281.435], ["M9", 160.618, 269.435], ["M9", 160.618, 273.435], ["M9", 160.618, 277.435], ["M9", 160.618, 281.435], ["M9", 266.868, 269.435], ["M9", 266.868, 273.435], ["M9", 266.868, 277.435], ["M9", 266.868, 281.435], ["M9", 260.618, 269.435], ["M9", 260.618, 273.435], ["M9", 260.618, 277.435], ["M9", 260.618, 281.435], ["M9", 366.868, 269.435], ["M9", 366.868, 273.435], ["M9", 366.868, 277.435], ["M9", 366.868, 281.435], ["M9", 360.618, 269.435], ["M9", 360.618, 273.435], ["M9", 360.618, 277.435], ["M9", 360.618, 281.435], ["M9", 466.868, 269.435], ["M9", 466.868, 273.435], ["M9", 466.868, 277.435], ["M9", 466.868, 281.435], ["M9", 460.618, 269.435], ["M9", 460.618, 273.435], ["M9", 460.618, 277.435], ["M9", 460.618, 281.435], ["M9", 16.868, 319.435], ["M9", 16.868, 323.435], ["M9", 16.868, 327.435], ["M9", 16.868, 331.435], ["M9", 10.618, 319.435], ["M9", 10.618, 323.435], ["M9", 10.618, 327.435], ["M9", 10.618, 331.435], ["M9", 116.868, 319.435], ["M9", 116.868, 323.435], ["M9", 116.868, 327.435], ["M9", 116.868, 331.435], ["M9", 110.618, 319.435], ["M9", 110.618, 323.435], ["M9", 110.618, 327.435], ["M9", 110.618, 331.435], ["M9", 216.868, 319.435], ["M9", 216.868, 323.435], ["M9", 216.868, 327.435], ["M9", 216.868, 331.435], ["M9", 210.618, 319.435], ["M9", 210.618, 323.435], ["M9", 210.618, 327.435], ["M9", 210.618, 331.435], ["M9", 316.868, 319.435], ["M9", 316.868, 323.435], ["M9", 316.868, 327.435], ["M9", 316.868, 331.435], ["M9", 310.618, 319.435], ["M9", 310.618, 323.435], ["M9", 310.618, 327.435], ["M9", 310.618, 331.435], ["M9", 416.868, 319.435], ["M9", 416.868, 323.435], ["M9", 416.868, 327.435], ["M9", 416.868, 331.435], ["M9", 410.618, 319.435], ["M9", 410.618, 323.435], ["M9", 410.618, 327.435], ["M9", 410.618, 331.435], ["M9", 66.868, 369.435], ["M9", 66.868, 373.435], ["M9", 66.868, 377.435], ["M9", 66.868, 381.435], ["M9", 60.618, 369.435], ["M9", 60.618, 373.435], ["M9", 60.618, 377.435], ["M9", 60.618, 381.435], ["M9", 166.868, 369.435], ["M9", 166.868, 373.435], ["M9", 166.868, 377.435], ["M9", 166.868, 381.435], ["M9", 160.618, 369.435], ["M9", 160.618, 373.435], ["M9", 160.618, 377.435], ["M9", 160.618, 381.435], ["M9", 266.868, 369.435], ["M9", 266.868, 373.435], ["M9", 266.868, 377.435], ["M9", 266.868, 381.435], ["M9", 260.618, 369.435], ["M9", 260.618, 373.435], ["M9", 260.618, 377.435], ["M9", 260.618, 381.435], ["M9", 366.868, 369.435], ["M9", 366.868, 373.435], ["M9", 366.868, 377.435], ["M9", 366.868, 381.435], ["M9", 360.618, 369.435], ["M9", 360.618, 373.435], ["M9", 360.618, 377.435], ["M9", 360.618, 381.435], ["M9", 466.868, 369.435], ["M9", 466.868, 373.435], ["M9", 466.868, 377.435], ["M9", 466.868, 381.435], ["M9", 460.618, 369.435], ["M9", 460.618, 373.435], ["M9", 460.618, 377.435], ["M9", 460.618, 381.435], ["M9", 16.868, 419.435], ["M9", 16.868, 423.435], ["M9", 16.868, 427.435], ["M9", 16.868, 431.435], ["M9", 10.618, 419.435], ["M9", 10.618, 423.435], ["M9", 10.618, 427.435], ["M9", 10.618, 431.435], ["M9", 116.868, 419.435], ["M9", 116.868, 423.435], ["M9", 116.868, 427.435], ["M9", 116.868, 431.435], ["M9", 110.618, 419.435], ["M9", 110.618, 423.435], ["M9", 110.618, 427.435], ["M9", 110.618, 431.435], ["M9", 216.868, 419.435], ["M9", 216.868, 423.435], ["M9", 216.868, 427.435], ["M9", 216.868, 431.435], ["M9", 210.618, 419.435], ["M9", 210.618, 423.435], ["M9", 210.618, 427.435], ["M9", 210.618, 431.435], ["M9", 316.868, 419.435], ["M9", 316.868, 423.435], ["M9", 316.868, 427.435], ["M9", 316.868, 431.435], ["M9", 310.618, 419.435], ["M9", 310.618, 423.435], ["M9", 310.618, 427.435], ["M9", 310.618, 431.435], ["M9", 416.868, 419.435], ["M9", 416.868, 423.435], ["M9", 416.868, 427.435], ["M9", 416.868, 431.435], ["M9", 410.618, 419.435], ["M9", 410.618, 423.435], ["M9", 410.618, 427.435], ["M9", 410.618, 431.435], ["M9", 66.868, 469.435], ["M9", 66.868, 473.435], ["M9", 66.868, 477.435], ["M9", 66.868, 481.435], ["M9", 60.618, 469.435], ["M9", 60.618, 473.435], ["M9", 60.618, 477.435], ["M9", 60.618, 481.435], ["M9", 166.868, 469.435], ["M9", 166.868, 473.435], ["M9", 166.868, 477.435], ["M9", 166.868, 481.435], ["M9", 160.618, 469.435], ["M9", 160.618, 473.435], ["M9", 160.618, 477.435], ["M9", 160.618, 481.435], ["M9", 266.868, 469.435], ["M9", 266.868, 473.435], ["M9", 266.868, 477.435], ["M9", 266.868, 481.435], ["M9", 260.618, 469.435], ["M9", 260.618, 473.435], ["M9", 260.618, 477.435], ["M9", 260.618, 481.435], ["M9", 366.868, 469.435], ["M9", 366.868, 473.435], ["M9", 366.868, 477.435], ["M9", 366.868, 481.435], ["M9", 360.618, 469.435], ["M9", 360.618, 473.435], ["M9", 360.618, 477.435], ["M9", 360.618, 481.435], ["M9", 466.868, 469.435], ["M9", 466.868, 473.435], ["M9", 466.868, 477.435], ["M9", 466.868, 481.435], ["M9", 460.618, 469.435], ["M9", 460.618, 473.435], ["M9", 460.618, 477.435], ["M9", 460.618, 481.435], ["M9", 16.868, 519.435], ["M9", 16.868, 523.435], ["M9", 16.868, 527.435], ["M9", 16.868, 531.435], ["M9", 10.618, 519.435], ["M9", 10.618, 523.435], ["M9", 10.618, 527.435], ["M9", 10.618, 531.435], ["M9", 116.868, 519.435], ["M9", 116.868, 523.435], ["M9", 116.868, 527.435], ["M9", 116.868, 531.435], ["M9", 110.618, 519.435], ["M9", 110.618, 523.435], ["M9", 110.618, 527.435], ["M9", 110.618, 531.435], ["M9", 216.868, 519.435], ["M9", 216.868, 523.435], ["M9", 216.868, 527.435], ["M9", 216.868, 531.435], ["M9", 210.618, 519.435], ["M9", 210.618, 523.435], ["M9", 210.618, 527.435], ["M9", 210.618, 531.435], ["M9", 316.868, 519.435], ["M9", 316.868, 523.435], ["M9", 316.868, 527.435], ["M9", 316.868, 531.435], ["M9", 310.618, 519.435], ["M9", 310.618, 523.435], ["M9", 310.618, 527.435], ["M9", 310.618, 531.435], ["M9", 416.868, 519.435], ["M9", 416.868, 523.435], ["M9", 416.868, 527.435], ["M9", 416.868, 531.435], ["M9", 410.618, 519.435], ["M9", 410.618, 523.435], ["M9", 410.618, 527.435], ["M9", 410.618, 531.435], ["M9", 66.868, 569.435], ["M9", 66.868, 573.435], ["M9", 66.868, 577.435], ["M9", 66.868, 581.435], ["M9", 60.618, 569.435], ["M9", 60.618, 573.435], ["M9", 60.618, 577.435], ["M9", 60.618, 581.435], ["M9", 166.868, 569.435], ["M9", 166.868, 573.435], ["M9", 166.868, 577.435], ["M9", 166.868, 581.435], ["M9", 160.618, 569.435], ["M9", 160.618, 573.435], ["M9", 160.618, 577.435], ["M9", 160.618, 581.435], ["M9", 266.868, 569.435], ["M9", 266.868, 573.435], ["M9", 266.868, 577.435], ["M9", 266.868, 581.435], ["M9", 260.618, 569.435], ["M9", 260.618, 573.435], ["M9", 260.618, 577.435], ["M9", 260.618, 581.435], ["M9", 366.868, 569.435], ["M9", 366.868, 573.435], ["M9", 366.868, 577.435], ["M9", 366.868, 581.435], ["M9", 360.618, 569.435], ["M9", 360.618, 573.435], ["M9", 360.618, 577.435], ["M9", 360.618, 581.435], ["M9", 466.868, 569.435], ["M9", 466.868, 573.435], ["M9", 466.868, 577.435], ["M9", 466.868, 581.435], ["M9", 460.618, 569.435], ["M9", 460.618, 573.435], ["M9", 460.618, 577.435], ["M9", 460.618, 581.435]]
+sources.VSS = [["M9", 63.743, 19.435], ["M9", 63.743, 23.435], ["M9", 63.743, 27.435], ["M9", 63.743, 31.435], ["M9", 57.493, 19.435], ["M9", 57.493, 23.435], ["M9", 57.493, 27.435], ["M9", 57.493, 31.435], ["M9", 163.743, 19.435], ["M9", 163.743, 23.435], ["M9", 163.743, 27.435], ["M9", 163.743, 31.435], ["M9", 157.493, 19.435], ["M9", 157.493, 23.435], ["M9", 157.493, 27.435], ["M9", 157.493, 31.435], ["M9", 263.743, 19.435], ["M9", 263.743, 23.435], ["M9", 263.743, 27.435], ["M9", 263.743, 31.435], ["M9", 257.493, 19.435], ["M9", 257.493, 23.435], ["M9", 257.493, 27.435], ["M9", 257.493, 31.435], ["M9", 363.743, 19.435], ["M9", 363.743, 23.435], ["M9", 363.743, 27.435], ["M9", 363.743, 31.435], ["M9", 357.493, 19.435], ["M9", 357.493, 23.435], ["M9", 357.493, 27.435], ["M9", 357.493, 31.435], ["M9", 463.743, 19.435], ["M9", 463.743, 23.435], ["M9", 463.743, 27.435], ["M9", 463.743, 31.435], ["M9", 457.493, 19.435], ["M9", 457.493, 23.435], ["M9", 457.493, 27.435], ["M9", 457.493, 31.435], ["M9", 13.743, 69.435], ["M9", 13.743, 73.435], ["M9", 13.743, 77.435], ["M9", 13.743, 81.435], ["M9", 7.493, 69.435], ["M9", 7.493, 73.435], ["M9", 7.493, 77.435], ["M9", 7.493, 81.435], ["M9", 113.743, 69.435], ["M9", 113.743, 73.435], ["M9", 113.743, 77.435], ["M9", 113.743, 81.435], ["M9", 107.493, 69.435], ["M9", 107.493, 73.435], ["M9", 107.493, 77.435], ["M9", 107.493, 81.435], ["M9", 213.743, 69.435], ["M9", 213.743, 73.435], ["M9", 213.743, 77.435], ["M9", 213.743, 81.435], ["M9", 207.493, 69.435], ["M9", 207.493, 73.435], ["M9", 207.493, 77.435], ["M9", 207.493, 81.435], ["M9", 313.743, 69.435], ["M9", 313.743, 73.435], ["M9", 313.743, 77.435], ["M9", 313.743, 81.435], ["M9", 307.493, 69.435], ["M9", 307.493, 73.435], ["M9", 307.493, 77.435], ["M9", 307.493, 81.435], ["M9", 413.743, 69.435], ["M9", 413.743, 73.435], ["M9", 413.743, 77.435], ["M9", 413.743, 81.435], ["M9", 407.493, 69.435], ["M9", 407.493, 73.435], ["M9", 407.493, 77.435], ["M9", 407.493, 81.435], ["M9", 63.743, 119.435], ["M9", 63.743, 123.435], ["M9", 63.743, 127.435], ["M9", 63.743, 131.435], ["M9", 57.493, 119.435], ["M9", 57.493, 123.435], ["M9", 57.493, 127.435], ["M9", 57.493, 131.435], ["M9", 163.743, 119.435], ["M9", 163.743, 123.435], ["M9", 163.743, 127.435], ["M9", 163.743, 131.435], ["M9", 157.493, 119.435], ["M9", 157.493, 123.435], ["M9", 157.493, 127.435], ["M9", 157.493, 131.435], ["M9", 263.743, 119.435], ["M9", 263.743, 123.435], ["M9", 263.743, 127.435], ["M9", 263.743, 131.435], ["M9", 257.493, 119.435], ["M9", 257.493, 123.435], ["M9", 257.493, 127.435], ["M9", 257.493, 131.435], ["M9", 363.743, 119.435], ["M9", 363.743, 123.435], ["M9", 363.743, 127.435], ["M9", 363.743, 131.435], ["M9", 357.493, 119.435], ["M9", 357.493, 123.435], ["M9", 357.493, 127.435], ["M9", 357.493, 131.435], ["M9", 463.743, 119.435], ["M9", 463.743, 123.435], ["M9", 463.743, 127.435], ["M9", 463.743, 131.435], ["M9", 457.493, 119.435], ["M9", 457.493, 123.435], ["M9", 457.493, 127.435], ["M9", 457.493, 131.435], ["M9", 13.743, 169.435], ["M9", 13.743, 173.435], ["M9", 13.743, 177.435], ["M9", 13.743, 181.435], ["M9", 7.493, 169.435], ["M9", 7.493, 173.435], ["M9", 7.493, 177.435], ["M9", 7.493, 181.435], ["M9", 113.743, 169.435], ["M9", 113.743, 173.435], ["M9", 113.743, 177.435], ["M9", 113.743, 181.435], ["M9", 107.493, 169.435], ["M9", 107.493, 173.435], ["M9", 107.493, 177.435], ["M9", 107.493, 181.435], ["M9", 213.743, 169.435], ["M9", 213.743, 173.435], ["M9", 213.743, 177.435], ["M9", 213.743, 181.435], ["M9", 207.493, 169.435], ["M9", 207.493, 173.435], ["M9", 207.493, 177.435], ["M9", 207.493, 181.435], ["M9", 313.743, 169.435], ["M9", 313.743, 173.435], ["M9", 313.743, 177.435], ["M9", 313.743, 181.435], ["M9", 307.493, 169.435], ["M9", 307.493, 173.435], ["M9", 307.493, 177.435], ["M9", 307.493, 181.435], ["M9", 413.743, 169.435], ["M9", 413.743, 173.435], ["M9", 413.743, 177.435], ["M9", 413.743, 181.435], ["M9", 407.493, 169.435], ["M9", 407.493, 173.435], ["M9", 407.493, 177.435], ["M9", 407.493, 181.435], ["M9", 63.743, 219.435], ["M9", 63.743, 223.435], ["M9", 63.743, 227.435], ["M9", 63.743, 231.435], ["M9", 57.493, 219.435], ["M9", 57.493, 223.435], ["M9", 57.493, 227.435], ["M9", 57.493, 231.435], ["M9", 163.743, 219.435], ["M9", 163.743, 223.435], ["M9", 163.743, 227.435], ["M9", 163.743, 231.435], ["M9", 157.493, 219.435], ["M9", 157.493, 223.435], ["M9", 157.493, 227.435], ["M9", 157.493, 231.435], ["M9", 263.743, 219.435], ["M9", 263.743, 223.435], ["M9", 263.743, 227.435], ["M9", 263.743, 231.435], ["M9", 257.493, 219.435], ["M9", 257.493, 223.435], ["M9", 257.493, 227.435], ["M9", 257.493, 231.435], ["M9", 363.743, 219.435], ["M9", 363.743, 223.435], ["M9", 363.743, 227.435], ["M9", 363.743, 231.435], ["M9", 357.493, 219.435], ["M9", 357.493, 223.435], ["M9", 357.493, 227.435], ["M9", 357.493, 231.435], ["M9", 463.743, 219.435], ["M9", 463.743, 223.435], ["M9", 463.743, 227.435], ["M9", 463.743, 231.435], ["M9", 457.493, 219.435], ["M9", 457.493, 223.435], ["M9", 457.493, 227.435], ["M9", 457.493, 231.435], ["M9", 13.743, 269.435], ["M9", 13.743, 273.435], ["M9", 13.743, 277.435], ["M9", 13.743, 281.435], ["M9", 7.493, 269.435], ["M9", 7.493, 273.435], ["M9", 7.493, 277.435], ["M9", 7.493, 281.435], ["M9", 113.743, 269.435], ["M9", 113.743, 273.435], ["M9", 113.743, 277.435], ["M9", 113.743, 281.435], ["M9", 107.493, 269.435], ["M9", 107.493, 273.435], ["M9", 107.493, 277.435], ["M9", 107.493, 281.435], ["M9", 213.743, 269.435], ["M9", 213.743, 273.435], ["M9", 213.743, 277.435], ["M9", 213.743, 281.435], ["M9", 207.493, 269.435], ["M9", 207.493, 273.435], ["M9", 207.493, 277.435], ["M9", 207.493, 281.435], ["M9", 313.743, 269.435], ["M9", 313.743, 273.435], ["M9", 313.743, 277.435], ["M9", 313.743, 281.435], ["M9", 307.493, 269.435], ["M9", 307.493, 273.435], ["M9", 307.493, 277.435], ["M9", 307.493, 281.435], ["M9", 413.743, 269.435], ["M9", 413.743, 273.435], ["M9", 413.743, 277.435], ["M9", 413.743, 281.435], ["M9", 407.493, 269.435], ["M9", 407.493, 273.435], ["M9", 407.493, 277.435], ["M9", 407.493, 281.435], ["M9", 63.743, 319.435], ["M9", 63.743, 323.435], ["M9", 63.743, 327.435], ["M9", 63.743, 331.435], ["M9", 57.493, 319.435], ["M9", 57.493, 323.435], ["M9", 57.493, 327.435], ["M9", 57.493, 331.435], ["M9", 163.743, 319.435], ["M9", 163.743, 323.435], ["M9", 163.743, 327.435], ["M9", 163.743, 331.435], ["M9", 157.493, 319.435], ["M9", 157.493, 323.435], ["M9", 157.493, 327.435], ["M9", 157.493, 331.435], ["M9", 263.743, 319.435], ["M9", 263.743, 323.435], ["M9", 263.743, 327.435], ["M9", 263.743, 331.435], ["M9", 257.493, 319.435], ["M9", 257.493, 323.435], ["M9", 257.493, 327.435], ["M9", 257.493, 331.435], ["M9", 363.743, 319.435], ["M9", 363.743, 323.435], ["M9", 363.743, 327.435], ["M9", 363.743, 331.435], ["M9", 357.493, 319.435], ["M9", 357.493, 323.435], ["M9", 357.493, 327.435], ["M9", 357.493, 331.435], ["M9", 463.743, 319.435], ["M9", 463.743, 323.435], ["M9", 463.743, 327.435], ["M9", 463.743, 331.435], ["M9", 457.493, 319.435], ["M9", 457.493, 323.435], ["M9", 457.493, 327.435], ["M9", 457.493, 331.435], ["M9", 13.743, 369.435], ["M9", 13.743, 373.435], ["M9", 13.743, 377.435], ["M9", 13.743, 381.435], ["M9", 7.493, 369.435], ["M9", 7.493, 373.435], ["M9", 7.493, 377.435], ["M9", 7.493, 381.435], ["M9", 113.743, 369.435], ["M9", 113.743, 373.435], ["M9", 113.743, 377.435], ["M9", 113.743, 381.435], ["M9", 107.493, 369.435], ["M9", 107.493, 373.435], ["M9", 107.493, 377.435], ["M9", 107.493, 381.435], ["M9", 213.743, 369.435], ["M9", 213.743, 373.435], ["M9", 213.743, 377.435], ["M9", 213.743, 381.435], ["M9", 207.493, 369.435], ["M9", 207.493, 373.435], ["M9", 207.493, 377.435], ["M9", 207.493, 381.435], ["M9", 313.743, 369.435], ["M9", 313.743, 373.435], ["M9", 313.743, 377.435], ["M9", 313.743, 381.435], ["M9", 307.493, 369.435], ["M9", 307.493, 373.435], ["M9", 307.493, 377.435], ["M9", 307.493, 381.435], ["M9", 413.743, 369.435], ["M9", 413.743, 373.435], ["M9", 413.743, 377.435], ["M9", 413.743, 381.435], ["M9", 407.493, 369.435], ["M9", 407.493, 373.435], ["M9", 407.493, 377.435], ["M9", 407.493, 381.435], ["M9", 63.743, 419.435], ["M9", 63.743, 423.435], ["M9", 63.743, 427.435], ["M9", 63.743, 431.435], ["M9", 57.493, 419.435], ["M9", 57.493, 423.435], ["M9", 57.493, 427.435], ["M9", 57.493, 431.435], ["M9", 163.743, 419.435], ["M9", 163.743, 423.435], ["M9", 163.743, 427.435], ["M9", 163.743, 431.435], ["M9", 157.493, 419.435], ["M9", 157.493, 423.435], ["M9", 157.493, 427.435], ["M9", 157.493, 431.435], ["M9", 263.743, 419.435], ["M9", 263.743, 423.435], ["M9", 263.743, 427.435], ["M9", 263.743, 431.435], ["M9", 257.493, 419.435], ["M9", 257.493, 423.435], ["M9", 257.493, 427.435], ["M9", 257.493, 431.435], ["M9", 363.743, 419.435], ["M9", 363.743, 423.435], ["M9", 363.743, 427.435], ["M9", 363.743, 431.435], ["M9", 357.493, 419.435], ["M9", 357.493, 423.435], ["M9", 357.493, 427.435], ["M9", 357.493, 431.435], ["M9", 463.743, 419.435], ["M9", 463.743, 423.435], ["M9", 463.743, 427.435], ["M9", 463.743, 431.435], ["M9", 457.493, 419.435], ["M9", 457.493, 423.435], ["M9", 457.493, 427.435], ["M9", 457.493, 431.435], ["M9", 13.743, 469.435], ["M9", 13.743, 473.435], ["M9", 13.743, 477.435], ["M9", 13.743, 481.435], ["M9", 7.493, 469.435], ["M9", 7.493, 473.435], ["M9", 7.493, 477.435], ["M9", 7.493, 481.435], ["M9", 113.743, 469.435], ["M9", 113.743, 473.435], ["M9", 113.743, 477.435], ["M9", 113.743, 481.435], ["M9", 107.493, 469.435], ["M9", 107.493, 473.435], ["M9", 107.493, 477.435], ["M9", 107.493, 481.435], ["M9", 213.743, 469.435], ["M9", 213.743, 473.435], ["M9", 213.743, 477.435], ["M9", 213.743, 481.435], ["M9", 207.493, 469.435], ["M9", 207.493, 473.435], ["M9", 207.493, 477.435], ["M9", 207.493, 481.435], ["M9", 313.743, 469.435], ["M9", 313.743, 473.435], ["M9", 313.743, 477.435], ["M9", 313.743, 481.435], ["M9", 307.493, 469.435], ["M9", 307.493, 473.435], ["M9", 307.493, 477.435], ["M9", 307.493, 481.435], ["M9", 413.743, 469.435], ["M9", 413.743, 473.435], ["M9", 413.743, 477.435], ["M9", 413.743, 481.435], ["M9", 407.493, 469.435], ["M9", 407.493, 473.435], ["M9", 407.493, 477.435], ["M9", 407.493, 481.435], ["M9", 63.743, 519.435], ["M9", 63.743, 523.435], ["M9", 63.743, 527.435], ["M9", 63.743, 531.435], ["M9", 57.493, 519.435], ["M9", 57.493, 523.435], ["M9", 57.493, 527.435], ["M9", 57.493, 531.435], ["M9", 163.743, 519.435], ["M9", 163.743, 523.435], ["M9", 163.743, 527.435], ["M9", 163.743, 531.435], ["M9", 157.493, 519.435], ["M9", 157.493, 523.435], ["M9", 157.493, 527.435], ["M9", 157.493, 531.435], ["M9", 263.743, 519.435], ["M9", 263.743, 523.435], ["M9", 263.743, 527.435], ["M9", 263.743, 531.435], ["M9", 257.493, 519.435], ["M9", 257.493, 523.435], ["M9", 257.493, 527.435], ["M9", 257.493, 531.435], ["M9", 363.743, 519.435], ["M9", 363.743, 523.435], ["M9", 363.743, 527.435], ["M9", 363.743, 531.435], ["M9", 357.493, 519.435], ["M9", 357.493, 523.435], ["M9", 357.493, 527.435], ["M9", 357.493, 531.435], ["M9", 463.743, 519.435], ["M9", 463.743, 523.435], ["M9", 463.743, 527.435], ["M9", 463.743, 531.435], ["M9", 457.493, 519.435], ["M9", 457.493, 523.435], ["M9", 457.493, 527.435], ["M9", 457.493, 531.435], ["M9", 13.743, 569.435], ["M9", 13.743, 573.435], ["M9", 13.743, 577.435], ["M9", 13.743, 581.435], ["M9", 7.493, 569.435], ["M9", 7.493, 573.435], ["M9", 7.493, 577.435], ["M9", 7.493, 581.435], ["M9", 113.743, 569.435], ["M9", 113.743, 573.435], ["M9", 113.743, 577.435], ["M9", 113.743, 581.435], ["M9", 107.493, 569.435], ["M9", 107.493, 573.435], ["M9", 107.493, 577.435], ["M9", 107.493, 581.435], ["M9", 213.743, 569.435], ["M9", 213.743, 573.435], ["M9", 213.743, 577.435], ["M9", 213.743, 581.435], ["M9", 207.493, 569.435], ["M9", 207.493, 573.435], ["M9", 207.493, 577.435], ["M9", 207.493, 581.435], ["M9", 313.743, 569.435], ["M9", 313.743, 573.435], ["M9", 313.743, 577.435], ["M9", 313.743, 581.435], ["M9", 307.493, 569.435], ["M9", 307.493, 573.435], ["M9", 307.493, 577.435], ["M9", 307.493, 581.435], ["M9", 413.743, 569.435], ["M9", 413.743, 573.435], ["M9", 413.743, 577.435], ["M9", 413.743, 581.435], ["M9", 407.493, 569.435], ["M9", 407.493, 573.435], ["M9", 407.493, 577.435], ["M9", 407.493, 581.435]]
 # End of bump feed points
