@@ -16,8 +16,8 @@ SIGNOFF_OUT := build/signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/steps.txt
 	@$(call signoff_step,bank flow,$(MAKE) -j1 --no-print-directory bank-handoff)
-	@$(call signoff_step,bank sign-off,signoff run signoff/wmu_bank.toml --record -j 8 --out $(SIGNOFF_OUT)/wmu_bank-peak)
-	@$(call signoff_step,bank shift IR,signoff run signoff/wmu_bank.toml -D variant=shift --only power$(comma)ir -j 8 --out $(SIGNOFF_OUT)/wmu_bank-shift)
+	@$(call signoff_step,bank sign-off,signoff run signoff/wmu_bank.toml -D flow_variant=$(BANK_HANDOFF_VARIANT) --record -j 8 --out $(SIGNOFF_OUT)/wmu_bank-peak)
+	@$(call signoff_step,bank shift IR,signoff run signoff/wmu_bank.toml -D variant=shift -D flow_variant=$(BANK_HANDOFF_VARIANT) --only power$(comma)ir -j 8 --out $(SIGNOFF_OUT)/wmu_bank-shift)
 	@$(call signoff_step,top flow,$(MAKE) -j1 --no-print-directory top-final top-bumps-check)
 	@$(call signoff_step,top sign-off,signoff run signoff/wmu_top.toml --record -j 8 --out $(SIGNOFF_OUT)/wmu_top-peak)
 	@$(call signoff_step,top shift IR,signoff run signoff/wmu_top.toml -D variant=shift --only power$(comma)ir -j 8 --out $(SIGNOFF_OUT)/wmu_top-shift)

@@ -23,7 +23,8 @@ BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc flow/w
 BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc flow/wmu_bank/route.mk flow/wmu_bank/grt_pre.tcl flow/wmu_bank/grt_post.tcl
 BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.sdc flow/wmu_bank/route.mk
 BANK_FINAL_INPUTS = $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.sdc flow/wmu_bank/final_timing.tcl
-BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb mk/flow.mk flow/common/eco.tcl flow/common/port_buffers.tcl flow/wmu_bank/final_timing.tcl \
+BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb mk/flow.mk flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/port_buffers.tcl \
+  flow/wmu_bank/final_timing.tcl \
   constraints/wmu_bank/func.sdc constraints/wmu_bank/common.sdc
 
 # A stage runs again only when the content of its inputs has changed.
@@ -66,16 +67,18 @@ bank-route: bank-grt
 bank-final: bank-route
 	$(call bank_stage,final,$(BANK_FINAL_INPUTS),$(BANK_RESULTS)/6_final.gds,do-finish do-gds)
 
-# Timing ECO on the routed database. It writes the eco variant's 6_1_fill.odb, from which the
-# stock final report and GDS steps make that variant's 6_final.odb and 6_final.gds.
+# Timing ECO on the routed database. Its parasitics are extracted first, in a session of their own.
+# It writes the eco variant's 6_1_fill.odb, from which the stock final report and GDS steps make
+# that variant's 6_final.odb and 6_final.gds.
 BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/wmu_bank/eco
 bank-eco: bank-final
-	$(call bank_stage,eco,$(BANK_ECO_INPUTS),$(BANK_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_bank/func.sdc ECO_REROUTE=all ECO_PORT_BUFFERS='scan_out*',cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc && $(BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+	$(call bank_stage,eco,$(BANK_ECO_INPUTS),$(BANK_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics,$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_bank/func.sdc ECO_REROUTE=touched ECO_PORT_BUFFERS='scan_out*' && cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc && $(BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
 # Hand-off views for the top: abstract, GDS, netlist, constraints, and parasitics and a timing view
 # for each corner, each corner written in a session of its own. Nothing else writes this folder.
-# BANK_HANDOFF_VARIANT names the database that is handed off, base or eco.
-BANK_HANDOFF_VARIANT := base
+# BANK_HANDOFF_VARIANT names the database that is handed off, base or eco. The ECO database passes
+# sign-off's clocks, routing, DRC and LVS checks and misses setup and slew by less than base (run 066).
+BANK_HANDOFF_VARIANT := eco
 BANK_HANDOFF_RESULTS := $(BANK_WORK)/results/asap7/wmu_bank/$(BANK_HANDOFF_VARIANT)
 BANK_VIEWS_DIR := build/views/wmu_bank
 bank-handoff: $(if $(filter eco,$(BANK_HANDOFF_VARIANT)),bank-eco,bank-final)

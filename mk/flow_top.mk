@@ -47,7 +47,7 @@ TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/wm
 # The bank GDS is found when the stage runs, after bank-handoff has written it.
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/wmu_top/finish.mk flow/wmu_top/final_pre.tcl flow/wmu_top/final_post.tcl \
   $(wildcard $(BANK_VIEWS)/wmu_bank.gds)
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/common/eco.tcl flow/common/port_buffers.tcl $(TOP_SDC_INPUTS)
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/port_buffers.tcl $(TOP_SDC_INPUTS)
 
 # A stage runs again only when the content of its inputs has changed, and every stage's time is
 # logged. $(1) stage, $(2) inputs, $(3) output, $(4) ORFS targets, $(5) a command after them,
@@ -97,7 +97,7 @@ top-final: top-route
 # Timing ECO on the routed top. It writes the eco variant's 6_1_fill.odb, from which the stock
 # final report and GDS steps make that variant's 6_final.odb and 6_final.gds.
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_top/flow.sdc ECO_PORT_BUFFERS='scan_out*',cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_top/flow.sdc ECO_PORT_BUFFERS='scan_out*' && cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
 # Slow-corner timing by unit and by interface, congestion, the nets across the spine and two pictures
 TOP_REPORT := $(CURDIR)/$(TOP_WORK)/report

@@ -3,13 +3,16 @@ include = ["signoff/wmu_bank.limits.toml", "signoff/wmu_bank_$variant.toml"]
 name = "wmu_bank-$variant"
 design = "designs/wmu_bank.json"
 
+# flow_variant names the routed database, base or eco (the ECO stage's), and follows
+# BANK_HANDOFF_VARIANT in mk/flow.mk.
 [vars]
 variant = "peak"
+flow_variant = "eco"
 
 [files]
 synth = "build/flow/wmu_bank/results/asap7/wmu_bank/base/1_2_yosys.v"
-odb = "build/flow/wmu_bank/results/asap7/wmu_bank/base/6_final.odb"
-gds = "build/flow/wmu_bank/results/asap7/wmu_bank/base/6_final.gds"
+odb = "build/flow/wmu_bank/results/asap7/wmu_bank/$flow_variant/6_final.odb"
+gds = "build/flow/wmu_bank/results/asap7/wmu_bank/$flow_variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -16,10 +16,7 @@ read_sdc $::env(ECO_SDC)
 cd $here
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_before.spef
+# Extracted parasitics at both corners, from eco_parasitics.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before.spef
 }
@@ -29,11 +26,7 @@ report_tns
 
 # Pins, masters and places of every net, to find the nets that repair touches
 # A resized cell keeps its name and place, but its pin shapes change under the old wires, so its
-# master counts too. Without it the wires of 590 resized cells stayed (run 034), whose route counted
-# 691,478 violations at 30% of its first pass. With it the route of run 048 (121 cells added, 1,671
-# nets touched) still counted 1,090,548 at 60%, so that was not the whole cause. The router counts
-# a batch's violations only when the batch ends, so the clean first 20% of a route of the unchanged
-# bank (run 044) showed nothing either way.
+# master counts too.
 proc net_signatures {block} {
   set signatures {}
   foreach net [$block getNets] {
@@ -53,17 +46,60 @@ set before [net_signatures $block]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# Clock pins over the slew limit
+# Such a pin moves to the leaf of its own branch whose buffer stands nearest, where that is nearer
+# than its own leaf buffer. The limit (60 ps) is sign-off's at TT, and is checked here at SS, whose
+# slew is higher. In run 064 leaf 47 of the W gate reached u_merge.w_tag[20] over a 100 um detour
+# (77 ps at TT), with two leaves of the same branch within 5 um of the register.
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 60} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set leaf [$iterm getNet]
+  set leaf_buffer NULL
+  foreach load [$leaf getITerms] { if {[$load isOutputSignal]} { set leaf_buffer [$load getInst] } }
+  if {$leaf_buffer eq "NULL" || [$leaf_buffer findITerm A] eq "NULL"} continue
+  lassign [center [$iterm getBBox]] x y
+  set best {}
+  foreach sibling [[[$leaf_buffer findITerm A] getNet] getITerms] {
+    set buffer [$sibling getInst]
+    if {[$sibling isOutputSignal] || [$buffer findITerm Y] eq "NULL"} continue
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    lassign [center [$buffer getBBox]] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $buffer $output] }
+  }
+  lassign $best distance buffer output
+  if {$buffer eq $leaf_buffer} {
+    puts "eco.tcl: [get_full_name $pin] at $slew ps stays on [$leaf getName], the nearest leaf"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $output
+  puts [format "eco.tcl: %s at %.1f ps moved from %s to %s (%.1f um away)" [get_full_name $pin] $slew \
+    [$leaf getName] [$output getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+}
+
 # Ports that leave straight from a flop or a partition pin get a buffer (ECO_PORT_BUFFERS).
 source $::env(PROJECT_DIR)/flow/common/port_buffers.tcl
 buffer_unbuffered_outputs $::env(ECO_PORT_BUFFERS)
 
-# Slew on the extracted wires, setup, then hold with the one delay cell that the clock-tree stage
-# also frees
+# Slew on the extracted wires
 # The margin covers the gap between the flow's extraction and sign-off's on the longest wires
-# (run 027: 12 pins at 0.346 ns in sign-off, one over the limit here), and setup repair works on
-# every failing endpoint rather than the worst tenth.
+# (run 027: 12 pins at 0.346 ns in sign-off, one over the limit here).
 repair_design -slew_margin 15 -cap_margin 10
+
+# Setup, then hold with the one delay cell that the clock-tree stage also frees
+# Setup repair works on every failing endpoint rather than the worst tenth. Its 5 ps margin covers
+# the rerouted nets, whose wires the repair can only estimate.
 set ::env(TNS_END_PERCENT) 100
+set ::env(SETUP_SLACK_MARGIN) 5
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 set_opt_config -disable_buffer_pruning true
@@ -103,7 +139,8 @@ proc unroute {block names} {
 # On a routed block, detailed_route can stop with DRT-1231 (a pin without an access point) on a net
 # that repair did not touch. That net loses its wires as well, and the route runs again.
 # With ECO_REROUTE = all, every signal net loses its wires and the router takes them all from the
-# guides, since the route of the touched nets alone ended far from clean on the bank (run 048).
+# guides. The route of the touched nets alone counted a million violations in runs 034 and 048 only
+# because the old wires had lost their patches to this session's extraction (run 066).
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
 if {$reroute eq "all"} {
   set touched {}
