@@ -5,6 +5,11 @@ read_db $::env(RESULTS_DIR)/../base/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
+# The platform's barred cells
+# read_db alone leaves every library cell free, and repair_design then took the HB1xp67 delay cell
+# as a long-wire buffer.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Constraints against the built tree
 # ECO_SDC names them from the project's root. The routed database's own SDC is not read first:
 # its port delays carry reference pins, and OpenSTA crashes some time after such a delay is
