@@ -201,5 +201,5 @@ The status says how far the covering test or run has got, from the bench runs of
      - serious
      - Every external link has an active handshake (``*_active_in``, ``*_active_out``).
        While a link is down both ends clear their credits and send nothing, and once it is up each receiver announces its free entries.
-     - ``top test=core_reset``
+     - ``top test=core_reset``, ``top test=links`` (a client link that comes back up at each point of its queue's drain)
      - passes on the RTL

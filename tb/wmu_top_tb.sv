@@ -1359,6 +1359,24 @@ module wmu_top_tb;
     tap_idle(1);
   endtask
 
+  // Netlists prefix and escape instance names (u_u_bank_w0 at the top, u_g_macro[2].u_rf.u_macro
+  // in a bank netlist), so the pattern leaves the text ahead of each name open
+  function automatic string macro_pattern(int bank, int macro);
+    return $sformatf("*u_bank_%s%0d.*g_macro[%0d].*", (bank < 4) ? "w" : "e", bank % 4, macro);
+  endfunction
+
+  // One stuck cell at a random word and bit
+  task automatic stick_macro(int bank, int macro, bit value);
+    string pattern;
+    int match_count;
+    pattern = macro_pattern(bank, macro);
+    match_count = fakeregfile_faults::count_matches(pattern);
+    if (match_count != 1)
+      fail($sformatf("stuck-cell pattern %s matches %0d of %0d SRAM models", pattern, match_count,
+                     fakeregfile_faults::macro_path.size()));
+    stick_cell(pattern, random_range(0, LINES - 1), random_range(0, 63), value);
+  endtask
+
   task automatic mbist_write(bit value);
     bit [127:0] out;
     tap_ir(IR_MBIST_CTRL);
@@ -2130,19 +2148,9 @@ module wmu_top_tb;
     // mid-march must still show no fail bit, because they are qualified by done.
     expected = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      string pattern;
-      int match_count;
       macro = (2 + 3 * bank) % MACROS;
-
-      // Netlists prefix and escape instance names (u_u_bank_w0 at the top, u_g_macro[2].u_rf.u_macro
-      // in a bank netlist), so the pattern leaves the text ahead of each name open
-      pattern = $sformatf("*u_bank_%s%0d.*g_macro[%0d].*", (bank < 4) ? "w" : "e", bank % 4, macro);
-      match_count = fakeregfile_faults::count_matches(pattern);
-      if (match_count != 1)
-        fail($sformatf("stuck-cell pattern %s matches %0d of %0d SRAM models", pattern, match_count,
-                       fakeregfile_faults::macro_path.size()));
-      if (bank == 0) $display("bank 0 stuck cell in %s", fakeregfile_faults::matching_path(pattern));
-      stick_cell(pattern, random_range(0, LINES - 1), random_range(0, 63), bank % 2);
+      stick_macro(bank, macro, bit'(bank % 2));
+      if (bank == 0) $display("bank 0 stuck cell in %s", fakeregfile_faults::matching_path(macro_pattern(bank, macro)));
       expected[bank * MACROS + macro] = 1'b1;
     end
     mbist_write(1'b0);
@@ -2156,6 +2164,33 @@ module wmu_top_tb;
     if (!done) fail("MBIST march with stuck cells not done");
     if (fails != expected) fail($sformatf("MBIST fail bits %h with stuck cells, expected %h", fails, expected));
     clear_cells();
+
+    // Walking fault sets
+    // March k sticks a cell in every macro whose status position (1 + 10b + m) has bit k set, so
+    // each of the 80 fail bits reads 1 in some march and 0 in another, and no two share a pattern.
+    for (int k = 0; k < 7; k++) begin
+      expected = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int m = 0; m < MACROS; m++) begin
+          int position;
+          position = 1 + bank * MACROS + m;
+          if (position[k]) begin
+            stick_macro(bank, m, bit'(random_range(0, 1)));
+            expected[bank * MACROS + m] = 1'b1;
+          end
+        end
+      end
+      mbist_write(1'b0);
+      mbist_write(1'b1);
+      tap_ir(IR_MBIST_STATUS);
+      tap_idle(45);
+      mbist_status(BANKS*MACROS + 1, done, fails);
+      if (!done) fail($sformatf("MBIST march %0d of the walking fault sets not done", k));
+      if (fails != expected)
+        fail($sformatf("MBIST fail bits %h in walking set %0d, expected %h (differing bits %h)", fails, k, expected,
+                       fails ^ expected));
+      clear_cells();
+    end
 
     // Core reset with the start bit still set: no new march, and traffic works
     wait_cycles(5);
@@ -2206,8 +2241,54 @@ module wmu_top_tb;
     drain();
   endtask
 
-  // Both links to one bank, each bank in turn, then to different banks, then with reserved flits
-  // and a client link reset
+  // Client link k goes down with a full queue whose head waits at its bank for another line. A snoop
+  // then closes that line, the queue drains into the bank, and the link comes back up after a delay.
+  // Across the delays the link comes up before, between and after the pops, and on each of them
+  // the receiver must announce only the entries that are free, however many are still queued.
+  localparam int LINK_RETURN_DELAYS = 24;
+
+  task automatic return_while_draining(int k, int delay);
+    int bank;
+    bit [ADDR_W-1:0] blocker;
+    // A queue and not a fixed array: Verilator 5.046 drops a store to a fixed array element when
+    // the next statement is an assignment through line_of() of that element.
+    bit [ADDR_W-1:0] queued [$];
+    bank = (k == 0) ? 2 : 5;
+    blocker = make_address(bank, 100, generation_hash[generation], generation_enables[generation]);
+    line_of(blocker).hold = 1'b1;
+    client[1 - k].txq.push_back(make_write(1 - k, blocker, random_mask()));
+    wait_cycles(20);
+
+    // The first request meets the blocker's index, the rest fill the bank and the link queue
+    for (int i = 0; i < LINK_DEPTH + 3; i++) begin
+      queued.push_back(make_address(bank, 100 + i, generation_hash[generation], generation_enables[generation]));
+      line_of(queued[i]).hold = 1'b1;
+      client[k].txq.push_back(make_write(k, queued[i], random_mask()));
+    end
+    wait_cycles(30);
+    if (client[k].txq.size() != 0 || client[k].credits != 0)
+      fail($sformatf("client %0d: %0d requests unsent and %0d credits left with its queue blocked", k,
+                     client[k].txq.size(), client[k].credits));
+
+    client[k].active_in = 1'b0;
+    wait_cycles(6);
+    push_snoop(blocker);
+    wait_cycles(delay);
+    client[k].active_in = 1'b1;
+    wait_cycles(40);
+
+    // Close every line, then the client must hold exactly one credit for each entry
+    line_of(blocker).hold = 1'b0;
+    for (int i = 0; i < LINK_DEPTH + 3; i++) line_of(queued[i]).hold = 1'b0;
+    for (int t = 0; t < 1000 && active_lines.size() > 0; t++) wait_cycles(1);
+    wait_cycles(10);
+    if (client[k].credits != LINK_DEPTH)
+      fail($sformatf("client %0d holds %0d credits after its link came back %0d cycles after the snoop, expected %0d",
+                     k, client[k].credits, delay, LINK_DEPTH));
+  endtask
+
+  // Both links to one bank, each bank in turn, then to different banks, then with reserved flits,
+  // a client link reset, and each link's return while its queue drains
   task automatic test_links();
     int share0;
     int share1;
@@ -2267,6 +2348,10 @@ module wmu_top_tb;
     wait_cycles(20);
     client[1].active_in = 1'b1;
     wait_cycles(380);
+    drain();
+
+    for (int k = 0; k < 2; k++)
+      for (int delay = 0; delay < LINK_RETURN_DELAYS; delay++) return_while_draining(k, delay);
     drain();
   endtask
 
