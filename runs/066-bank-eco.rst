@@ -134,3 +134,29 @@ On the handed-off ECO database: equivalence, gate-level simulation, antennas, th
 shift IR variant. The hand-off views were not written from it in this run. Its files were restored
 into the build folder's eco results after the rejected attempt, and the ECO stage's stamp was
 removed, so the next ``make bank-handoff`` runs the stage again from the committed scripts.
+
+Run 068: the committed stage again, with the dont-use list
+----------------------------------------------------------
+
+Run 068 ran ``make bank-eco`` from the committed scripts (commit 8ba00ec, four threads), which now
+apply the platform's dont-use list in the ECO session, so ``repair_design`` can no longer take
+HB1xp67 as a long-wire buffer. It added 7 cells, touched 1,528 nets, and the route ended clean.
+The whole sign-off then ran on the ECO database (``signoff run signoff/wmu_bank.toml --record -j
+6``): 26 checks pass, clocks, DRC, LVS, equivalence, gate-level simulation, IR and routing among
+them, and slack and electrical stay open. Its record replaces run 064's in ``runs/signoff.csv``.
+
+=====================================  ==========================  ==========================
+sign-off                               run 066, ECO                run 068, ECO rerun
+=====================================  ==========================  ==========================
+setup at SS (ps)                       -0.7 (1)                    -20.9 (26, TNS -0.21 ns)
+hold at FF (ps)                        +5.8                        +6.0
+slew over 320 ps at SS                 3 pins, worst 446.7         10 pins, worst 545.4
+clocks                                 20 items pass               20 items pass
+=====================================  ==========================  ==========================
+
+The worst path of run 068 is ``u_merge.m_op_data[239]`` into ``u_merge.m_old_data[126]``, the same
+endpoint that the rejected second attempt missed, and ``u_merge.w_data[357]``'s scan input is back
+on the slew list at 469.3 ps. Without HB1xp67, ``repair_design`` left that net as it found it. We
+have not yet looked at why the setup repair stopped 21 ps short on the same database, and the
+hand-off views have not been written from the ECO database, so the top of run 067 was built on run
+064's base views.

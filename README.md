@@ -7,9 +7,9 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 *The routed bank partition (run 064, core 123.012 um wide): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
-![routed top](runs/056-top-routed.png)
+![routed top](runs/067-top-routed.png)
 
-*The routed top (run 056): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 216 remaining markers (white crosses).*
+*The routed top (run 067): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 167 remaining markers (white crosses).*
 
 ## Status
 
@@ -17,17 +17,16 @@ The design is **not signed off**, and neither level has passed a whole `signoff 
 What is known to miss stands in `signoff/pending` with its figure.
 The RTL is frozen at commit fdc35bd (the plan, section RTL freeze).
 
-The bank (run 062, branch bank-s13, merged into main) has the old quarter of the forward picked by a copy of the M select after the quarter mux, scan chains ordered again by clock leaf after the tree, the result and writeback heads' gates taken from the point of their branch nearest the mean clock arrival, and delay cells ahead of the endpoints that hold repair left under its margin.
-Its route is clean.
-Its whole sign-off passes 25 checks, clocks, LVS, DRC, equivalence, crossings, gate-level simulation, coverage and mutants among them, and the VSS drop of the functional peak now passes (its record, `runs/signoff.csv`, is replaced by run 064's).
-Setup misses by 9.9 ps at SS on 8 endpoints into macro 3's write data, the `wb_data` outputs by 7.7 ps on 157 endpoints, and slew by 72.7 ps on five pins of long scan hops, which came from a scan order made twice on one placement. Hold is met at FF.
-Of the own checks, utilization (51.0%), the SLVT share (10.8%), the hold buffers (2.86% of the cell area, from 8.21% in run 058), scan shift through the four reordered chains, the four-state runs and the shift IR variant pass.
-Since the utilization sat at the edge of the band, main now builds a core 4.8 um narrower (123.012 um), which run 064 routed clean at 53.2%. It costs setup: the final report reads -37.6 ps on 432 endpoints, and its sign-off -37.6 ps on 86 endpoints into macro 2's write data, -14.0 ps on 217 outputs and slew on 20 pins, with hold met, IR passing for the functional peak, and DRC, LVS, equivalence, crossings, routing, gate-level simulation, coverage and mutants passing (run 064 record). Its clocks check fails on one register's clock pin (76.9 ps of slew at TT against 60), and its record is in runs/signoff.csv. Its hold buffers take 3.03% of the cell area, its SLVT share is 11.1%, and scan shift passes.
+The bank is handed off from its ECO stage, which runs on the routed database after the final report.
+The ECO extracts its parasitics in a session of its own (extraction had dropped the router's patches, which is why earlier incremental routes never ended clean), moves a register clock pin with too much slew to the nearest leaf of its own branch, repairs slew, setup and hold, and reroutes only the nets it touched.
+Run 068, the committed stage on run 064's routed bank, routed clean, and its whole sign-off passes 26 checks, clocks, DRC, LVS, IR, equivalence, crossings, gate-level simulation, coverage and mutants among them (record in `runs/signoff.csv`).
+Setup misses by 20.9 ps at SS on 26 endpoints into `u_merge.m_old_data`, and slew by 225 ps on 10 pins at the inputs of repair's long-wire buffers on detoured routes. Hold is met at FF (+6.0 ps), at 53.2% utilization (run 066 record).
+Run 066, the same stage before the platform's dont-use list was applied in it, read -0.7 ps on one endpoint and 3 slew pins, with HB1xp67 delay cells as long-wire buffers.
 
-The top was last routed in run 056, on run 055's bank views, and that database was lost with the machine before its DRC, IR and routing checks and the own checks that read it had reported.
-This session took it through the clock tree and global route only (runs 063 and 065): the tree stage now repairs setup (from -308.0 ps to -207.0 ps at SS in run 065), orders the scan chains by leaf, gives the clock controllers' capture gates more drive and buffers the shift inputs of the merge-gate copies that the tree builder makes, and repairs slew after the tree.
-The hold buffers take 4.79% of the top's cell area at global route.
-The top's registers are clocked about 800 ps after its clock port at SS, and the 5% derate on the branches that a top register and a bank register do not share costs about 80 ps of every interface path, so the top's tree is its next work (run 063 record).
+The top (run 067) went from synthesis to GDS on run 064's base bank views and through its whole sign-off, the first routed top since run 056.
+The route ends with 167 violations, and sign-off reads -359.5 ps of setup at SS (TNS -986.5 ns), -55.3 ps of hold at FF, 624 slew pins, 29 shorts in LVS, 40 DRC markers where the router left its violations, and a static drop of 6.2% on VDD and 6.45% on VSS against 2.0%.
+Its crossings, constraints, SDC, exceptions, equivalence, gate-level simulation, bench, coverage and mutants pass; routing and the record had not reported at landing (run 067 record).
+Its registers are clocked about 860 ps after the clock port, and its tree stage read -129.9 ps on placement parasitics, so the top's repair never sees its routed wires. The top's ECO stage has not run.
 
 Closed:
 
@@ -49,15 +48,15 @@ Closed:
 
 Open:
 
-- issue 3: the top has no routed database on this machine. Its detailed route, GDS, whole sign-off (DRC, IR, routing and record never reported for run 056) and the own checks that read it (flat timing, port skew, scan shift, flat MBIST, Vt mix, hold buffers) must run on one top database in one session;
-- the top's timing: -386.6 ps of setup at SS in func (TNS -1,045 ns) and -206.4 ps in shift on the pops and dispatch selects into the bank inputs, -120.1 ps on 17 scan outputs, and -132.0 ps of hold at FF on the MBIST fail bits (run 056 sign-off); -207.0 ps after the tree in run 065. The top's tree, 765 to 812 ps deep at SS, is the next work;
-- the top's slew (2,464 pins at SS in run 056; the tree stage now buffers the copied merge gates' shift inputs and repairs slew, with 11 pins left at global route of run 065), its clocks (MBIST fail registers' routed clock slew, client link 1's `active_out` skew) and its crossings, whose entries were added after run 056;
-- the top's hold buffers ahead of the link receivers' `port_flit` registers (5,030 of 13,699 in run 063), whose clocks come about 30 ps after the mean;
-- the bank's clock slew on one register in run 064 (76.9 ps at TT against 60), and its setup: -37.6 ps into macro 2's write data and -14.0 ps on 217 outputs on the 53% core (run 064), against -9.9 ps and -7.7 ps on the 51% core (run 062), and its slew (20 pins in run 064, worst at repair's long-wire buffers);
+- issue 3: the top's routing and record checks, its shift IR variant and its ECO stage have not run on run 067, and its hand-off and the bank's both miss (see `signoff/pending`);
+- the top's timing: -359.5 ps of setup at SS in func, -127.7 ps in shift, -125.3 ps on 18 scan outputs, hold -55.3 ps at FF in func and -135.5 ps in shift on scan inputs (run 067 sign-off). The tree (about 860 ps deep at SS) and a repair that sees the routed wires are the next work;
+- the top's slew (624 pins at SS), clocks (client link 1's `active_out` skew 95.6 ps, clock slew 420.7 ps at `u_tap.dr`), 29 LVS shorts, 40 DRC markers and its static drop (6.2% on VDD, 6.45% on VSS against 2.0%), all run 067;
+- the top's own checks: scan shift fails on the top's four own chains (one or two cycles early, with shift hold misses in sign-off as the likely cause), and the func runs of flat timing and port skew leave most endpoints without a clock, so their figures cannot stand yet (run 067 record);
+- the bank's setup (-20.9 ps on 26 endpoints) and slew (10 pins) on the ECO database (run 068);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
-- two mutants of the top's control draw survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
+- two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-CI (`.ci/run`, which calls `make ci`) ran at commit bc294a5 in a fresh clone with an empty HOME, and all six steps pass, `ci-bank-place` on the narrower core among them. The coverage and mutant figures in the table are those of commit a975fc1, since this run's were not read out.
+CI (`.ci/run`, which calls `make ci`) ran at commit 906a243 in a fresh clone with an empty HOME, and all six steps pass. The coverage and mutant figures in the table are those of commit a975fc1, since this run's were not read out.
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -71,17 +70,17 @@ The figures below come from the runs named in the last column, on main at the co
 | top cells of its own | 36,000 (sign-off allows 1.5 times) | 54,141 at synthesis without the eight banks, 47,787 of them logic (buffers and ties aside, as sign-off counts), 19,362 flops (far pop copies, commit 2d77ae9) | run 054 synthesis |
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.44% / 95.62% | CI (`make ci`); top at commit a975fc1 |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`); top at commit a975fc1 |
-| core clock 1.2 GHz at SS, bank | slack not negative | -37.6 ps routed on 86 endpoints (into macro 2's write data), -14.0 ps on 217 outputs (run 064); -9.9 ps and -7.7 ps on the wider core (run 062) | runs 062, 064 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -386.6 ps routed (TNS -1,045 ns) on run 055's bank views; -176.3 ps placed and -207.0 ps after the clock tree (run 065) | runs 056, 065 |
-| hold at FF | not negative | bank met (runs 062 and 064 sign-off); top -132.0 ps on the MBIST fail bits into their register beside the TAP (run 056 sign-off) | runs 056, 062 |
+| core clock 1.2 GHz at SS, bank | slack not negative | -20.9 ps routed on 26 endpoints into `u_merge.m_old_data`, outputs met, on the ECO database (run 068); -37.6 ps on run 064's base | runs 064, 068 sign-off |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -359.5 ps routed (TNS -986.5 ns) on run 064's bank views; -70.9 ps placed and -129.9 ps after the clock tree | run 067 |
+| hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -55.3 ps in func on scan inputs inside `u_wb_tx` (run 067 sign-off) | runs 067, 068 |
 | partition utilization | 53% | 53.2% on run 064's routed bank (core 123.012 um wide); 51.0% on run 062's (127.818 um) | own check `utilization_bank` (runs 062, 064) |
-| SLVT share | at most 25% of cells | bank 11.1% on run 064's routed bank, top 11.5% on run 049's routed top | own checks `vt_mix_bank` (run 064), `vt_mix_top` (run 049) |
-| hold buffers | under 8% of cell area | bank 3.03% (run 064), 2.86% (run 062); top 4.79% at global route (run 065), not checked on a routed top | own check `hold_buffers_bank` (runs 062, 064), run 065 |
-| routing | clean | bank: no router violations (runs 062, 064); top: 216 violations after eleven rounds (run 056) | runs 056, 062 |
-| scan shift, 36 chains at four phases | passes | the bank's four reordered chains pass (runs 062, 064); the top's not run on the current flow | own check `scan_shift_bank` |
-| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak (runs 062, 064) and for shift (run 062); top not reported | runs 062, 064 sign-off |
-| march test on the final netlists | passes | passes on the final databases of both levels (top of run 049, bank of run 044); not run on the current netlists | own check `mbist_flat` (run 049) |
-| DRC, LVS | clean | bank passes both (runs 062 and 064; LVS traces metal to pins, as the kit has no LVS deck); top LVS finds 35 shorts, DRC not reported (run 056) | runs 056, 062 sign-off |
+| SLVT share | at most 25% of cells | bank 12.5% on run 066's ECO database, top 12.4% on run 067's routed top | own checks `vt_mix_bank` (run 066), `vt_mix_top` (run 067) |
+| hold buffers | under 8% of cell area | bank 3.03% (runs 064 and 066), top 4.58% on run 067's routed top | own check `hold_buffers_*` (runs 066, 067) |
+| routing | clean | bank: no router violations (runs 064, 068); top: 167 violations after eleven rounds (run 067) | runs 067, 068 |
+| scan shift, 36 chains at four phases | passes | the 32 bank chains pass at their four phases in the routed top; the top's four own chains fail (one or two cycles early, run 067) | own check `scan_shift_top` (run 067) |
+| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak (runs 064, 066, 068) and for shift (run 062); top 6.2% on VDD and 6.45% on VSS for the functional peak, shift not run | runs 067, 068 sign-off |
+| march test on the final netlists | passes | passes on run 067's routed top with run 064's bank | own check `mbist_flat` (run 067) |
+| DRC, LVS | clean | bank passes both (run 068; LVS traces metal to pins, as the kit has no LVS deck); top 40 DRC markers in three M4 rules and 29 shorts (run 067) | runs 067, 068 sign-off |
 
 ## Use
 
