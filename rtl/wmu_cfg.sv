@@ -1,8 +1,9 @@
 // Hash select and bank remap table, and the sequence that applies a configuration packet.
-// A packet at a link head stops request dispatch from both links until the banks are idle and
-// nothing is in flight in the top. It then applies and is popped. Snoops stop only for the apply
-// cycle and the one after it, in which the queue heads take their bank selects again. The holds
-// leave as next-state values, and every dispatch slice and pop copy registers its own.
+// A packet at a link head stops request dispatch from both links until the WMU is empty. While
+// it waits, snoops are held until every snoop sent to a bank has left as a completion; the packet
+// then applies if the WMU is empty, or snoops flow for a few cycles so that open lines can close,
+// and the hold starts again. The holds leave as next-state values, and every dispatch slice and
+// pop copy registers its own.
 module wmu_cfg
   import wmu_pkg::*;
 (
@@ -22,6 +23,8 @@ module wmu_cfg
   input  logic                    credits_full,
   input  logic                    results_empty,
   input  logic                    writebacks_empty,
+  input  logic                    snoop_sent,
+  input  logic                    snoop_completed,
 
   // Configuration in force
   output logic                    hash_select,
@@ -30,12 +33,20 @@ module wmu_cfg
   output logic                    hold_snoops_next
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    WAIT,
+    HOLD,
+    OPEN,
     APPLY,
     SETTLE
   } state_t;
+
+  // A bank's idle output reaches the empty register a few cycles after the bank's last
+  // completion has left the top, so a hold judges only after eight cycles with no snoop inside.
+  localparam int QUIET_CYCLES = 8;
+  localparam int OPEN_CYCLES = 8;
+  localparam int COUNT_W = 3;
+  localparam int FLIGHT_W = 7;
 
   // Left in its own encoding. Yosys would recode it and keep the old register beside the new
   // one, because the next state leaves the module.
@@ -44,6 +55,11 @@ module wmu_cfg
   state_t                  state_next;
   logic                    source;
   logic                    empty;
+  logic                    sent;
+  logic                    completed;
+  logic [FLIGHT_W-1:0]     in_flight;
+  logic [COUNT_W-1:0]      phase_count;
+  logic                    phase_done;
   logic                    new_hash;
   logic [BANKS-1:0]        new_enable;
   logic [BANKS*BANK_W-1:0] new_remap;
@@ -54,12 +70,17 @@ module wmu_cfg
     case (state)
       IDLE: begin
         if (head_config != 2'b00) begin
-          state_next = WAIT;
+          state_next = HOLD;
         end
       end
-      WAIT: begin
-        if (empty) begin
-          state_next = APPLY;
+      HOLD: begin
+        if (phase_done) begin
+          state_next = empty ? APPLY : OPEN;
+        end
+      end
+      OPEN: begin
+        if (phase_done) begin
+          state_next = HOLD;
         end
       end
       APPLY: begin
@@ -76,20 +97,37 @@ module wmu_cfg
       state <= IDLE;
       source <= 1'b0;
       empty <= 1'b0;
+      sent <= 1'b0;
+      completed <= 1'b0;
+      in_flight <= '0;
+      phase_count <= '0;
     end else begin
       state <= state_next;
       // A request sent in the cycle the packet was taken shows in the credit counters one
       // cycle later, so emptiness is sampled only once the wait has begun.
-      empty <= (state == WAIT) & (&bank_idle) & credits_full & results_empty & writebacks_empty;
+      empty <= (state == HOLD) & (&bank_idle) & credits_full & results_empty & writebacks_empty;
+      sent <= snoop_sent;
+      completed <= snoop_completed;
+      in_flight <= in_flight + FLIGHT_W'(sent) - FLIGHT_W'(completed);
+
+      // Quiet cycles in a hold, or cycles of an open phase
+      if (state_next != state || (state == HOLD && (sent || in_flight != '0))) begin
+        phase_count <= '0;
+      end else if (!phase_done) begin
+        phase_count <= phase_count + 1'b1;
+      end
+
       if (state == IDLE && head_config != 2'b00) begin
         source <= ~head_config[0];
       end
     end
   end
 
+  assign phase_done = phase_count == COUNT_W'((state == HOLD ? QUIET_CYCLES : OPEN_CYCLES) - 1);
+
   // Every dispatch slice and pop copy resets its own hold registers in the same cycle as state
   assign hold_requests_next = state_next != IDLE;
-  assign hold_snoops_next = (state_next == APPLY) | (state_next == SETTLE);
+  assign hold_snoops_next = (state_next == HOLD) | (state_next == APPLY) | (state_next == SETTLE);
   assign config_pop = {(state == APPLY) & source, (state == APPLY) & ~source};
 
   // Remap table of the packet, or the table in force when no bank is enabled

@@ -343,6 +343,8 @@ module wmu_top
     .credits_full      (credits_full),
     .results_empty     (results_empty),
     .writebacks_empty  (writebacks_empty),
+    .snoop_sent        (snoop_pop),
+    .snoop_completed   (snp_cmp_valid),
     .hash_select       (hash_select),
     .remap             (remap),
     .hold_requests_next(hold_requests_next),
