@@ -45,8 +45,8 @@ The status says how far the covering test or run has got, from the bench runs of
        A build at depth 2 that records its rate has no test yet.
      - passes on the RTL (1000 operations per 1000 cycles); depth 2 measured at 667 by the depth-2 script
    * - R3
-     - A client link's credit loop (client, port register, queue, dispatch, registered credit, client) is four to five cycles against three queue entries.
-       Each link then carries 600 to 750 flits per 1000 cycles and the top at most 1,500.
+     - A client link's credit loop (client, port register, queue, dispatch, registered credit, client) is six cycles against three queue entries.
+       Each link then carries 500 to 600 flits per 1000 cycles and the top at most 1,200.
      - serious
      - Six-flit queue per client link at the north end.
        The top's cell estimate is corrected at the first synthesis.
@@ -141,7 +141,7 @@ The status says how far the covering test or run has got, from the bench runs of
    * - L5
      - A snoop overtakes a request for its own line that is still in the ingress buffer, and finds no buffer.
      - lesser
-     - The completion says no buffer, with sequence number 0, and the home agent snoops again once it knows that the line is open.
+     - The completion says no buffer, with sequence number 0, and the home agent snoops the line again as the interface specification, section Snoop link, requires.
      - ``model/wmu_messages.m``, ``bank test=hazard``
      - passes on the RTL
    * - L6

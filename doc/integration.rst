@@ -101,8 +101,9 @@ The far end of every link must:
 The home agent must also:
 
 * send at most one snoop for a line until it has received that snoop's completion,
-* go on snooping open lines while a configuration packet is pending, because the configuration applies only once every line has closed,
-* snoop a line again after a completion with ``snp_cmp_nobuf`` set, once its own records show that a write for the line has reached the WMU.
+* go on snooping open lines while a configuration packet is pending, because the configuration applies only once every line has closed.
+
+After a completion with ``snp_cmp_nobuf`` set, the home agent snoops the line again, after any delay of its own, while the line's completions have not covered every request that it knows of for the line.
 
 The LLC must order a received writeback ahead of any later read of that line.
 A writeback and its completion leave in the same cycle, and the home agent may read the line from the LLC as soon as it sees the completion.
@@ -137,7 +138,7 @@ The march runs on all 80 macros at once and is controlled from the TAP:
 #. Stop traffic on every link, keep ``test_mode`` and ``scan_en`` low, and keep ``clk`` running with ``rst_n`` high.
 #. Load the instruction ``MBIST_CTRL`` (``1000``). If its bit is still 1 from an earlier march, write 0 first.
 #. Shift in 1 and pass Update-DR. The 0-to-1 change starts the march within four ``clk`` cycles.
-#. Load ``MBIST_STATUS`` (``1001``) and read its 81 bits until bit 0 (done) is 1. A march takes under 1,500 ``clk`` cycles, which is about 32 cycles of a 25 MHz ``tck``.
+#. Load ``MBIST_STATUS`` (``1001``) and read its 81 bits until bit 0 (done) is 1. The march length is given in the interface specification, section TAP and MBIST.
 #. Read the fail bits. Bit 1 + 10b + m is the fail of macro m of bank b (numbered as in `Partitions`_), where macros 0 to 7 hold the data bytes 8m to 8m+7, macro 8 the byte-valid bits and macro 9 the tags.
 #. Write 0 to ``MBIST_CTRL``.
 #. Pulse ``rst_n``. The march overwrites every SRAM word, tags included, and this core reset is required before traffic resumes.

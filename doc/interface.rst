@@ -186,7 +186,7 @@ Configuration
 
 Reserved
    ``op`` = 3.
-   The receiver drops the flit and returns its credit.
+   The receiver drops the flit and returns its credit at once, ahead of any flit still in the queue.
    It never reaches a bank.
 
 Links
@@ -201,7 +201,7 @@ Link activation
 ~~~~~~~~~~~~~~~
 
 Each link has a pair of active signals, ``*_active_out`` from the WMU and ``*_active_in`` from the far end.
-The WMU drives ``*_active_out`` high from the fourth cycle after its internal reset ends, and low from the first rising edge of ``clk`` at which ``rst_n`` is low.
+The WMU drives every ``*_active_out`` high from the fifth rising edge of ``clk`` after the first one at which ``rst_n`` is high, and low from the first rising edge of ``clk`` at which ``rst_n`` is low.
 From that edge on it sends no flit and returns no credit.
 The WMU registers each ``*_active_in`` at its port before it uses it, so it acts on the far end's signal one cycle later than on its own.
 The link is up in the cycle after both signals are seen high, or in the second cycle after if ``*_active_in`` rises last.
@@ -221,7 +221,7 @@ The far end must keep ``*_active_in`` low while it is in reset, so that a reset 
 Client links
 ~~~~~~~~~~~~
 
-A request flit sent in cycle c is held in the link's port register in cycle c+1 and is in the receive queue from cycle c+2.
+A request flit sent in cycle c is held in the link's port register in cycle c+1, is in the receive queue from cycle c+2 and can be dispatched from cycle c+3.
 Its credit is returned one cycle after the flit leaves the queue for a bank.
 Requests of one link reach the banks in the order sent.
 Requests of the two links are taken in round-robin order wherever both want the same bank in one cycle.
@@ -235,6 +235,8 @@ The writeback link carries one merged line per cycle and needs one writeback cre
 A completion for a written-back line leaves on ``snp_cmp_*`` in the same cycle as its line leaves on ``wb_*``, and needs a credit on both links.
 A completion with ``snp_cmp_nobuf`` set carries no line and needs only a completion credit.
 Each result lane and each half of the writeback path takes the banks of its half in round-robin order, starting after the bank it served last, so banks that keep offering flits are served in turn.
+The two halves of the writeback path alternate on the writeback and completion links when both have a flit that can leave.
+A writeback that waits for a writeback credit holds back the other banks of its half, their ``nobuf`` completions included, while the other half goes on.
 The LLC must order a received writeback ahead of any later read of that line.
 The system must make a writeback visible to reads of the LLC no later than the home agent receives its completion, because the two leave the WMU together on links whose delays it does not control.
 
@@ -265,15 +267,15 @@ After reset the hash select is 1 and all eight banks are enabled.
 Banks are numbered 0 to 3 for ``u_bank_w0`` to ``u_bank_w3`` and 4 to 7 for ``u_bank_e0`` to ``u_bank_e3``.
 
 A configuration packet is taken from its link's queue when it reaches the head.
-From then on neither link sends a request to a bank until the WMU is empty, which means that every bank reports idle (no open line, nothing in its buffers, pipeline or output queues) and no request, result or writeback is in flight in the top.
+From then on neither link sends a request to a bank until the WMU is empty, which means that every bank reports idle (no open line, nothing in its buffers, pipeline or output queues) and no request, snoop, result, writeback or completion is in flight in the top.
 The new hash and enables then apply, the bank select of every flit still queued in both client receivers and in the snoop receiver is computed again under the new configuration, and dispatch resumes in the following cycle.
 The packet's credit is returned when it applies.
 If both links hold a configuration packet, the one that reached its queue head first applies first, and link 0's when both arrive in the same cycle.
 The other packet waits at its head until the first has applied, and then starts its own sequence.
 A packet whose enables are all zero changes the hash select and keeps the previous enables.
-Snoops continue to flow while a configuration waits, so that the open lines can close.
-The WMU samples the banks' idle outputs two cycles late, so a snoop can still be sent to a bank up to two cycles before a packet applies.
-That snoop is dispatched under the old configuration and, because no line is open by then, is answered with a completion that has ``snp_cmp_nobuf`` set.
+While a packet waits, the WMU holds snoops in the snoop receiver until every snoop already sent to a bank has left as a completion, and for eight cycles more.
+If the WMU is then empty the packet applies, so no snoop is in a bank or in the top's senders when it does.
+Otherwise snoops flow to the banks for eight cycles, so that open lines can close, and the hold starts again.
 
 Requests that reach a bank before the packet in their link's order use the old configuration; those after it use the new one.
 Note that a configuration waits for every open line to be closed by a snoop, so the home agent must go on snooping while a configuration is pending.
@@ -330,7 +332,7 @@ held for the same line                                 a completion with ``nobuf
 A snoop never waits behind requests.
 It goes ahead of any request that has not yet been looked up, so a snoop can overtake a request for its own line that is still in the bank's ingress buffer.
 If that request was the first for its line, the snoop finds no buffer and its completion says so.
-The home agent then snoops again once it sees that the write's buffer is open, which it learns from its own records of requests.
+After a completion with ``snp_cmp_nobuf`` set, the home agent snoops the line again, after any delay of its own, while the line's completions have not covered every request that it knows of for the line.
 
 An atomic is looked up only when the bank's result queue has room for its result, so while results are held back a snoop can also overtake an atomic that would open its line.
 
@@ -342,7 +344,9 @@ Throughput and latency
 
 A bank completes one operation per cycle, including a run of writes to one line and any mix of writes and atomics whose bytes are valid.
 A snoop keeps its writeback slot until its writeback or completion leaves the bank, so with the output ready a bank sustains one operation per cycle while at most one operation in three is a snoop.
+Inside the top, which takes a bank's writeback or completion two cycles after the bank offers it, a bank sustains one operation per cycle while at most two operations in seven are snoops.
 With its output ready, an atomic that enters a bank's ingress buffer at the end of cycle 0 and runs at its first lookup is on the bank's ``rsp_`` port in cycle 5.
+At the top, with every far end returning credits, an atomic sent in cycle 0 that runs at its first lookup is on ``rsp_`` in cycle 12, and the completion of a snoop sent in cycle 0 leaves in cycle 12.
 
 Ordering
 ~~~~~~~~
@@ -368,6 +372,7 @@ Resets
 
 Core reset (``rst_n``)
    Low asserts the core reset at once.
+   A pulse of ``rst_n`` that no rising edge of ``clk`` sees low also resets the core, and every ``*_active_out`` is low from the next rising edge.
    The top releases it through a two-flop synchronizer, and each partition gets it one register later.
    A core reset discards every request, snoop, result and writeback held in the WMU, and brings every link down.
    It does not change the TAP, the L2 fill bus or the SRAM contents.
@@ -378,7 +383,8 @@ Core reset (``rst_n``)
 
 TAP reset (``trst_n``)
    Low puts the TAP in Test-Logic-Reset at once, clears ``MBIST_CTRL`` and selects IDCODE.
-   It changes nothing on the core side: a march that is running goes on to its end, and its result stays in the engines until it is read or the next march starts.
+   Test-Logic-Reset clears ``MBIST_CTRL`` whether ``trst_n`` or TMS puts the TAP there.
+   A TAP reset changes nothing on the core side: a march that is running goes on to its end, and its result stays, through any number of reads and TAP resets, until the next march starts or a core reset.
 
 In test mode (``test_mode`` high) the core reset that the registers see follows ``rst_n`` directly, with no synchronizer, so that the tester controls it.
 
@@ -393,7 +399,7 @@ It has no boundary-scan register.
 instruction     code         length  data register
 ==============  ===========  ======  ========================================================================
 IDCODE          0001         32      ``1A5E0001`` (hexadecimal); manufacturer field zero, set at chip level
-MBIST_CTRL      1000         1       bit 0 starts a march on every bank when it changes from 0 to 1
+MBIST_CTRL      1000         1       bit 0 starts a march on every bank when it changes from 0 to 1; captures the bit as last written
 MBIST_STATUS    1001         81      bit 0 done; bit 1 + 10b + m fail of macro m of bank b
 BYPASS          1111         1       bypass
 others                       1       bypass
@@ -406,7 +412,7 @@ Writing MBIST_CTRL in Update-DR takes effect in ``clk`` within four cycles.
 
 Every bank runs March C- with masked-write steps on all ten macros at once:
 w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0; then a masked write of ones under the mask ``5555...5`` and a read of ``5555...5``, and a masked write of ones under ``AAAA...A`` and a read of all ones.
-A march takes under 2,000 cycles of ``clk``.
+A march takes under 1,500 cycles of ``clk``.
 It overwrites every SRAM word, so a core reset is required after it before traffic resumes.
 Traffic must not be sent while a march runs.
 

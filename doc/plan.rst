@@ -353,13 +353,13 @@ Bank snoop loop
    The loop is two cycles, and two entries sustain one snoop per cycle.
 
 Client link loop
-   The client sends in cycle 0, the port register writes the flit into the queue at the end of cycle 1, and the head can be dispatched in cycle 2.
-   The credit leaves in cycle 3, and the client sends with it in cycle 4, or in cycle 5 if it registers credits before use.
-   Six entries cover the five-cycle loop with one to spare.
-   Three entries would carry 600 to 750 flits per 1000 cycles on each link.
+   The client sends in cycle 0, the port register holds the flit in cycle 1 and writes it into the queue's ring at the end of that cycle, and the flit moves into a head slot at the end of cycle 2.
+   The head can be dispatched in cycle 3, the credit leaves in cycle 4, and the client sends with it in cycle 5, or in cycle 6 if it registers credits before use.
+   Six entries cover the six-cycle loop with none to spare, and the top still delivers 2000 requests per 1000 cycles.
+   Three entries would carry 500 to 600 flits per 1000 cycles on each link.
 
 Snoop link loop
-   The snoop receiver has the same port register, queue and registered credit return as a client receiver, and the same four to five cycles and six entries apply.
+   The snoop receiver has the same port register, queue and registered credit return as a client receiver, so the same timing and six entries apply.
 
 Results and writebacks
    The WMU's senders count the credits that the far end returns and need no fixed depth there.
