@@ -140,10 +140,10 @@ check-mbist_flat:
 	@$(CHECKS_RUN) mbist_flat 7200 scripts/checks/mbist_flat.sh $(call checks_final,$(CHECKS_TOP_RESULTS)) \
 	  $(call checks_final,$(CHECKS_BANK_RESULTS))
 
-# Bad inputs that each check must reject, and the reason it must give
+# Inputs that each check must reject, with the reason it must give, or must time in full
 CHECKS_CASES := tests/cases/checks
 CHECKS_CASE_NAMES := scan_shift_bank_long_chain scan_shift_top_wrong_phase flat_timing_no_spef flat_timing_unclocked_register \
-  flat_timing_short_period port_skew_late_register hold_buffers_no_database
+  flat_timing_short_period flat_timing_capture_gate port_skew_late_register hold_buffers_no_database
 .PHONY: check-cases $(addprefix check-case-,$(CHECKS_CASE_NAMES))
 
 check-cases:
@@ -175,6 +175,15 @@ check-case-flat_timing_short_period:
 	  SDC=$(CHECKS_CASES)/flat_timing_short_period.sdc $(CHECKS_RUN) case_flat_timing_short_period 300 \
 	  sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
 	  grep -q 'setup -[0-9.]* ps .* negative slack' $(CHECKS_OUT)/case_flat_timing_short_period.result
+
+# The register behind a capture gate must be timed in func, where test_mode holds the gate's SE high,
+# and test_mode must still shut the bypass into it
+check-case-flat_timing_capture_gate:
+	@LEVEL=bank MODE=func CORNER=slow BANK_NETLIST=$(CHECKS_CASES)/flat_timing_capture_gate.v \
+	  BANK_SPEF=$(CHECKS_CASES)/flat_timing_capture_gate.spef SDC=$(CHECKS_CASES)/flat_timing_capture_gate.sdc \
+	  $(CHECKS_RUN) case_flat_timing_capture_gate 300 sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
+	  grep -q 'PASS setup [0-9.]* ps (0 endpoints failing), hold [0-9.]* ps (0 failing), 0 unconstrained endpoints, 0 untimed registers' \
+	  $(CHECKS_OUT)/case_flat_timing_capture_gate.result
 
 # Needs a routed bank with its parasitics
 check-case-port_skew_late_register:
