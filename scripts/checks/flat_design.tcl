@@ -108,36 +108,78 @@ foreach sdc $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
-# Clock gates in shift
-# The gates' SE pins are held at 0, where the SDC holds scan_en at 1. At 1, OpenSTA keeps only the
-# gate's conditional falling arc and leaves the registers behind it untimed, while at 0 the clock
-# takes every arc and ENA is checked too, which is the more pessimistic reading. scan_en itself is
-# freed and its other loads keep the SDC's value, because a case against a driven constant crashes OpenSTA.
-if {$mode eq "shift"} {
-  set scan_enable [get_ports -quiet scan_en]
-  if {$scan_enable eq ""} { fail - "no port scan_en" }
-  set gate_pins {}
-  set load_values {}
-  foreach pin [get_fanout -from $scan_enable -flat -trace_arcs all -endpoints_only] {
-    if {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend gate_pins $pin
-    } else {
-      lappend load_values $pin [sta::pin_sim_logic_value $pin]
+# Clock gates held open
+# A gate whose SE pin the SDC holds at 1 is timed with SE at 0. That is scan_en at the banks' gates in
+# shift, and the inverse of test_mode at the five capture gates in func and mbist. At 1, OpenSTA keeps
+# only the gate's conditional falling arc and leaves the registers behind it untimed, while at 0 the
+# clock takes every arc and ENA is checked too, which is the more pessimistic reading. A case against
+# a driven constant crashes OpenSTA, so the port that holds the pin is freed, and every load of that
+# port's buffer and inverter tree keeps the value it had, apart from the gates' SE pins.
+proc tree_loads {root} {
+  set loads {}
+  set drivers [list $root]
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers driver]
+    foreach pin [get_fanout -from $driver -flat -pin_levels 1 -trace_arcs all] {
+      if {[get_full_name $pin] eq [get_full_name $driver]} continue
+      set cell [expr {[get_property $pin is_port] ? "" : [get_cells -of_objects $pin]}]
+      set library_cell [expr {$cell eq "" ? "" : [get_property $cell liberty_cell]}]
+      if {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
+        lappend drivers [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend loads $pin
+      }
     }
   }
-  unset_case_analysis $scan_enable
+  return $loads
+}
+
+proc open_gate_pins {} {
+  set pins {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend pins $pin }
+  }
+  return $pins
+}
+
+set open_gates [open_gate_pins]
+if {[llength $open_gates]} {
+  set roots {}
+  foreach pin [get_fanin -to $open_gates -flat -startpoints_only -trace_arcs all] {
+    if {[get_property $pin is_port] && [sta::pin_sim_logic_value $pin] in {0 1}} { lappend roots [get_ports [get_full_name $pin]] }
+  }
+  if {![llength $roots]} {
+    fail - "SE of [llength $open_gates] clock gates held at 1 by no port (first [get_full_name [lindex $open_gates 0]])"
+  }
+  set load_values {}
+  set gate_loads 0
+  foreach root $roots {
+    foreach pin [tree_loads $root] {
+      set gate [expr {[get_property $pin is_port] ? "" : [get_cells -of_objects $pin]}]
+      if {$gate ne "" && [string match ICG* [get_property $gate ref_name]] && [get_property $pin lib_pin_name] eq "SE"} {
+        lappend load_values $pin 0
+        incr gate_loads
+      } else {
+        lappend load_values $pin [sta::pin_sim_logic_value $pin]
+      }
+    }
+  }
+  unset_case_analysis $roots
 
   set held {0 {} 1 {}}
   foreach {pin value} $load_values {
     if {$value in {0 1} && [sta::pin_sim_logic_value $pin] ni {0 1}} { dict lappend held $value $pin }
   }
-  foreach pin $gate_pins {
-    if {[sta::pin_sim_logic_value $pin] ni {0 1}} { dict lappend held 0 $pin }
-  }
   dict for {value pins} $held {
     if {[llength $pins]} { set_case_analysis $value $pins }
   }
-  puts "shift: scan_en held on [llength [dict get $held 1]] loads at 1 and [llength [dict get $held 0]] at 0, [llength $gate_pins] of them clock gates"
+  set still_open [open_gate_pins]
+  if {[llength $still_open]} {
+    fail - "SE of [llength $still_open] clock gates still at 1, behind logic other than buffers and inverters (first [get_full_name [lindex $still_open 0]])"
+  }
+  puts "$mode: [llength $open_gates] clock gates held open by [join [lmap root $roots {get_full_name $root}] { and }];\
+    [llength [dict get $held 1]] loads held at 1 and [llength [dict get $held 0]] at 0, $gate_loads of them clock gates"
 }
 
 # The top's SDC knows no macros, so the banks' register files get here the derate that the bank's
