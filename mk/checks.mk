@@ -143,7 +143,8 @@ check-mbist_flat:
 # Inputs that each check must reject, with the reason it must give, or must time in full
 CHECKS_CASES := tests/cases/checks
 CHECKS_CASE_NAMES := scan_shift_bank_long_chain scan_shift_top_wrong_phase flat_timing_no_spef flat_timing_unclocked_register \
-  flat_timing_short_period flat_timing_capture_gate port_skew_late_register hold_buffers_no_database
+  flat_timing_short_period flat_timing_capture_gate port_skew_capture_gate port_skew_late_register \
+  hold_buffers_no_database
 .PHONY: check-cases $(addprefix check-case-,$(CHECKS_CASE_NAMES))
 
 check-cases:
@@ -184,6 +185,13 @@ check-case-flat_timing_capture_gate:
 	  $(CHECKS_RUN) case_flat_timing_capture_gate 300 sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
 	  grep -q 'PASS setup [0-9.]* ps (0 endpoints failing), hold [0-9.]* ps (0 failing), 0 unconstrained endpoints, 0 untimed registers' \
 	  $(CHECKS_OUT)/case_flat_timing_capture_gate.result
+
+# Both registers of the same case must see the rising edge of clk
+check-case-port_skew_capture_gate:
+	@LEVEL=bank MODE=func CORNER=slow BANK_NETLIST=$(CHECKS_CASES)/flat_timing_capture_gate.v \
+	  BANK_SPEF=$(CHECKS_CASES)/flat_timing_capture_gate.spef SDC=$(CHECKS_CASES)/flat_timing_capture_gate.sdc \
+	  $(CHECKS_RUN) case_port_skew_capture_gate 300 sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/port_skew.tcl; \
+	  grep -q 'PASS clk: 2 registers' $(CHECKS_OUT)/case_port_skew_capture_gate.result
 
 # Needs a routed bank with its parasitics
 check-case-port_skew_late_register:
