@@ -33,8 +33,10 @@ CHECKS_UTILIZATION := utilization_bank
 CHECKS_VT_MIX := vt_mix_bank vt_mix_top
 CHECKS_HOLD_BUFFERS := hold_buffers_bank hold_buffers_top
 CHECKS_SCAN_SHIFT := scan_shift_bank scan_shift_top
-CHECKS_FLAT_TIMING := flat_timing_func_slow flat_timing_func_fast flat_timing_shift_slow flat_timing_shift_fast
-CHECKS_PORT_SKEW := port_skew_func_slow port_skew_func_fast port_skew_shift_slow port_skew_shift_fast
+CHECKS_FLAT_TIMING := flat_timing_func_slow flat_timing_func_fast flat_timing_shift_slow flat_timing_shift_fast \
+  flat_timing_mbist_slow flat_timing_mbist_fast
+CHECKS_PORT_SKEW := port_skew_func_slow port_skew_func_fast port_skew_shift_slow port_skew_shift_fast \
+  port_skew_mbist_slow port_skew_mbist_fast
 CHECKS_MBIST_FLAT := mbist_flat
 CHECKS_ALL := $(CHECKS_FOURSTATE) $(CHECKS_CAPTURE) $(CHECKS_UTILIZATION) $(CHECKS_VT_MIX) $(CHECKS_HOLD_BUFFERS) \
   $(CHECKS_SCAN_SHIFT) $(CHECKS_FLAT_TIMING) $(CHECKS_PORT_SKEW) $(CHECKS_MBIST_FLAT)
