@@ -40,6 +40,7 @@ module wmu_top_tb;
     bit hold;
     bit [DATA_W-1:0] shadow;
     request snoop_request;
+    int snoop_due = -1;
   endclass
 
   // Sending end of a link (client or home agent). The far end is up while both it and the WMU
@@ -199,6 +200,7 @@ module wmu_top_tb;
   int next_id [2];
   int completions;
   int nobuf_completions;
+  int resnoops;
   int writebacks;
   int results;
   int atomics_checked;
@@ -230,6 +232,9 @@ module wmu_top_tb;
   int snoop_early_percent;
   int absent_snoop_percent;
   int snoop_stall_limit;
+  bit resnoop_after_nobuf;
+  int resnoop_delay_min;
+  int resnoop_delay_max;
 
   // Fill bus history
   bit [FILL_W-1:0] fill_west [$];
@@ -519,6 +524,10 @@ module wmu_top_tb;
       if (seq != 0) fail($sformatf("nobuf completion for line %h carries sequence %0d", addr, seq));
       if (rec.min_cover > 0)
         fail($sformatf("nobuf completion for line %h, whose atomic %0d had already run", addr, rec.min_cover));
+      if (resnoop_after_nobuf && rec.pending0.size() + rec.pending1.size() > 0) begin
+        rec.snoop_due = cycle + random_range(resnoop_delay_min, resnoop_delay_max);
+        resnoops++;
+      end
       refresh_active(rec);
       return;
     end
@@ -631,6 +640,7 @@ module wmu_top_tb;
       lines[a].pending0.delete();
       lines[a].pending1.delete();
       lines[a].snoop_out = 1'b0;
+      lines[a].snoop_due = -1;
     end
     active_lines.delete();
     live.delete();
@@ -904,14 +914,26 @@ module wmu_top_tb;
     return 0;
   endfunction
 
-  // The home agent snoops a line that has requests once it has gone quiet
+  // The home agent snoops a line that has requests once it has gone quiet. A line with a snoop
+  // due, after a nobuf completion or at a set cycle, waits for that cycle instead and then goes
+  // first, earliest due first, whether or not its requests have left the receive queues.
   function automatic line_record snoop_candidate();
+    line_record due;
+    due = null;
+    foreach (active_lines[a]) begin
+      line_record rec;
+      rec = lines[a];
+      if (rec.snoop_out || rec.hold || rec.snoop_due < 0 || rec.snoop_due > cycle) continue;
+      if (rec.pending0.size() == 0 && rec.pending1.size() == 0) continue;
+      if (due == null || rec.snoop_due < due.snoop_due) due = rec;
+    end
+    if (due != null) return due;
     foreach (active_lines[a]) begin
       line_record rec;
       bit delivered;
       int quiet;
       rec = lines[a];
-      if (rec.snoop_out || rec.hold) continue;
+      if (rec.snoop_out || rec.hold || rec.snoop_due >= 0) continue;
       if (rec.pending0.size() == 0 && rec.pending1.size() == 0) continue;
       delivered = (rec.pending0.size() > 0 && rec.pending0[0].delivered_cycle >= 0) ||
                   (rec.pending1.size() > 0 && rec.pending1[0].delivered_cycle >= 0);
@@ -949,6 +971,7 @@ module wmu_top_tb;
     r.serial = serial_count++;
     r.data = random_line();
     rec.snoop_out = 1'b1;
+    rec.snoop_due = -1;
     rec.snoop_request = r;
     rec.snoop_data = r.data;
     rec.min_cover = cover_of(rec);
@@ -1539,6 +1562,14 @@ module wmu_top_tb;
     absent_snoop_percent = absent;
   endtask
 
+  // After a nobuf completion the home agent snoops the line again, once the delay has passed,
+  // while it still knows of requests that no completion has covered
+  task automatic set_resnoop(bit enable, int delay_min, int delay_max);
+    resnoop_after_nobuf = enable;
+    resnoop_delay_min = delay_min;
+    resnoop_delay_max = delay_max;
+  endtask
+
   task automatic random_pool(int count, int shared);
     pool_addr.delete();
     pool_owner.delete();
@@ -1961,15 +1992,121 @@ module wmu_top_tb;
     probe_quietly(8);
   endtask
 
+  function automatic bit credits_home();
+    return client[0].up && client[1].up && snooper.up && client[0].credits == LINK_DEPTH &&
+           client[1].credits == LINK_DEPTH && snooper.credits == SNOOP_LINK_DEPTH &&
+           result_sink[0].given == result_sink[0].depth && result_sink[1].given == result_sink[1].depth &&
+           writeback_sink.given == writeback_sink.depth && completion_sink.given == completion_sink.depth;
+  endfunction
+
+  function automatic int open_count(bit [ADDR_W-1:0] addresses [$]);
+    int count;
+    count = 0;
+    foreach (addresses[i]) if (active_lines.exists(addresses[i])) count++;
+    return count;
+  endfunction
+
+  // Right after a core reset, cl0 sends a packet (hash 0, all banks) in cycle 0, and cl1 and cl0
+  // send a write a cycle to fresh lines of every bank, which wait behind the packet in the receive
+  // queues. From cycle 30 the home agent snoops each line, and again a fixed delay after each
+  // nobuf completion. The bank sweep keeps the packet waiting until about cycle 130. No line is
+  // open then and only snoops are in flight, so the packet must apply by cycle 330, which leaves
+  // some 200 cycles for the snoops to drain. A packet still waiting then has the snoops stopped,
+  // so that the case can finish and the run goes on.
+  localparam int RESNOOP_START = 30;
+  localparam int RESNOOP_APPLY_BOUND = 300;
+  localparam int RESNOOP_LINES [3] = '{4, 8, 11};
+
+  task automatic config_behind_snoops(int line_count, int delay);
+    bit [ADDR_W-1:0] addresses [$];
+    request writes [$];
+    request packet;
+    int start;
+    int applied;
+    int nobuf_before;
+
+    traffic_on = 1'b0;
+    set_resnoop(1'b1, delay, delay);
+    core_reset_pulse(12);
+    for (int t = 0; t < 200 && !credits_home(); t++) wait_cycles(1);
+    if (!credits_home()) fail($sformatf("credits not home 200 cycles after the core reset, before the case of %0d lines",
+                                        line_count));
+
+    // Even lines on cl1, odd lines on cl0, each moving to another bank under the packet
+    packet = make_config(0, 1'b0, 8'hff);
+    client[0].txq.push_back(packet);
+    for (int i = 0; i < line_count; i++) begin
+      bit [ADDR_W-1:0] line;
+      request write;
+      do line = make_address(i % BANKS, i, 1'b0, '1);
+      while (bank_of(line, generation) == i % BANKS);
+      write = make_write(1 - i % 2, line, random_mask());
+      client[1 - i % 2].txq.push_back(write);
+      addresses.push_back(line);
+      writes.push_back(write);
+    end
+    start = cycle + 2;
+    foreach (addresses[i]) line_of(addresses[i]).snoop_due = start + RESNOOP_START - 1;
+    applied = configs_applied;
+    nobuf_before = nobuf_completions;
+
+    while (configs_applied == applied && cycle < start + RESNOOP_START + RESNOOP_APPLY_BOUND) wait_cycles(1);
+    if (packet.sent_cycle != start)
+      fail($sformatf("bench: packet sent in cycle %0d, expected %0d", packet.sent_cycle, start));
+    foreach (writes[i])
+      if (writes[i].sent_cycle != start + i / 2 + i % 2)
+        fail($sformatf("bench: write %0d sent in cycle %0d of the case", i, writes[i].sent_cycle - start));
+    if (configs_applied == applied) begin
+      fail($sformatf("%0d lines, re-snoop delay %0d: packet not applied by cycle %0d, %0d nobuf completions and %0d lines closed",
+                     line_count, delay, cycle - start, nobuf_completions - nobuf_before,
+                     line_count - open_count(addresses)));
+      set_resnoop(1'b0, 0, 0);
+      foreach (addresses[i]) line_of(addresses[i]).snoop_due = -1;
+      for (int t = 0; t < 2000 && configs_applied == applied; t++) wait_cycles(1);
+      if (configs_applied == applied) begin
+        $display("configuration packet still waiting with the home agent stopped");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end else begin
+      $display("%0d lines, re-snoop delay %0d: packet applied in cycle %0d after %0d nobuf completions",
+               line_count, delay, config_cycle - start, nobuf_completions - nobuf_before);
+    end
+
+    // Every line then closes with its write under the new configuration
+    for (int t = 0; t < 500 && open_count(addresses) > 0; t++) wait_cycles(1);
+    foreach (writes[i]) begin
+      if (active_lines.exists(writes[i].addr))
+        fail($sformatf("line %h still open %0d cycles after the packet applied", writes[i].addr, cycle - config_cycle));
+      else if (writes[i].generation != generation)
+        fail($sformatf("write to line %h left its queue under configuration %0d, not %0d", writes[i].addr,
+                       writes[i].generation, generation));
+    end
+    set_resnoop(1'b0, 0, 0);
+  endtask
+
   task automatic test_config();
+    set_snoop_policy(2, 12, 0, 0);
+    set_sinks(8, 0, 0);
+    start_core();
+
+    // Packet behind held writes whose lines the home agent keeps snooping
+    foreach (RESNOOP_LINES[n])
+      for (int delay = 0; delay <= 8; delay++) config_behind_snoops(RESNOOP_LINES[n], delay);
+    if (configs_applied != 9 * $size(RESNOOP_LINES))
+      fail($sformatf("%0d configurations applied behind held writes, expected %0d", configs_applied,
+                     9 * $size(RESNOOP_LINES)));
+
+    // Random traffic, in which the home agent also snoops lines whose requests are still queued
     traffic_kind = KIND_RANDOM;
     random_pool(48, 4);
     atomic_percent = 25;
     zero_mask_percent = 5;
     full_mask_percent = 20;
-    set_snoop_policy(2, 12, 0, 5);
+    set_snoop_policy(2, 12, 10, 5);
+    set_resnoop(1'b1, 0, 8);
+    resnoops = 0;
     set_sinks(4, 1, 3);
-    start_core();
     wait_for_each_bank();
     traffic_on = 1'b1;
     wait_cycles(300);
@@ -1990,8 +2127,9 @@ module wmu_top_tb;
     wait_cycles(200);
     drain();
     $display("closest snoop to a configuration: its credit came %0d cycles before the packet's", config_snoop_gap);
-    if (configs_applied != BANKS + 9)
-      fail($sformatf("%0d configurations applied, expected %0d", configs_applied, BANKS + 9));
+    $display("random traffic: %0d snoops again after a nobuf completion", resnoops);
+    if (configs_applied != 9 * $size(RESNOOP_LINES) + BANKS + 9)
+      fail($sformatf("%0d configurations applied, expected %0d", configs_applied, 9 * $size(RESNOOP_LINES) + BANKS + 9));
   endtask
 
   // Core reset in mid-traffic, then an access in the first cycle that each link allows
@@ -2615,6 +2753,7 @@ module wmu_top_tb;
     serial_count = 0;
     completions = 0;
     nobuf_completions = 0;
+    resnoops = 0;
     writebacks = 0;
     results = 0;
     window_results = 0;
@@ -2659,6 +2798,7 @@ module wmu_top_tb;
     full_mask_percent = 0;
     snoop_stall_limit = 64;
     set_snoop_policy(4, 8, 0, 0);
+    set_resnoop(1'b0, 0, 0);
     for (int k = 0; k < 2; k++) begin
       client[k] = new();
       client[k].name = $sformatf("client %0d", k);
