@@ -2013,15 +2013,24 @@ module wmu_top_tb;
   // open then and only snoops are in flight, so the packet must apply by cycle 330, which leaves
   // some 200 cycles for the snoops to drain. A packet still waiting then has the snoops stopped,
   // so that the case can finish and the run goes on.
+  //
+  // With open_cycles set, the banks have finished their sweep and one line opened ahead of the
+  // packet keeps it waiting instead, while the home agent leaves that line alone until cycle
+  // open_cycles. The bound then counts from that cycle.
   localparam int RESNOOP_START = 30;
   localparam int RESNOOP_APPLY_BOUND = 300;
   localparam int RESNOOP_LINES [3] = '{4, 8, 11};
+  localparam int RESNOOP_OPEN_CYCLES = 100;
+  localparam int RESNOOP_CASES = 9 * ($size(RESNOOP_LINES) + 1);
 
-  task automatic config_behind_snoops(int line_count, int delay);
+  task automatic config_behind_snoops(int line_count, int delay, int open_cycles);
     bit [ADDR_W-1:0] addresses [$];
     request writes [$];
     request packet;
+    request blocker;
+    string name;
     int start;
+    int limit;
     int applied;
     int nobuf_before;
 
@@ -2031,6 +2040,18 @@ module wmu_top_tb;
     for (int t = 0; t < 200 && !credits_home(); t++) wait_cycles(1);
     if (!credits_home()) fail($sformatf("credits not home 200 cycles after the core reset, before the case of %0d lines",
                                         line_count));
+    name = $sformatf("%0d lines, re-snoop delay %0d", line_count, delay);
+
+    // Open line ahead of the packet
+    if (open_cycles > 0) begin
+      name = {name, $sformatf(", a line open until cycle %0d", open_cycles)};
+      wait_cycles(150);
+      blocker = make_write(0, random_address(), random_mask());
+      line_of(blocker.addr).hold = 1'b1;
+      client[0].txq.push_back(blocker);
+      for (int t = 0; t < 100 && blocker.delivered_cycle < 0; t++) wait_cycles(1);
+      wait_cycles(10);
+    end
 
     // Even lines on cl1, odd lines on cl0, each moving to another bank under the packet
     packet = make_config(0, 1'b0, 8'hff);
@@ -2050,16 +2071,24 @@ module wmu_top_tb;
     applied = configs_applied;
     nobuf_before = nobuf_completions;
 
-    while (configs_applied == applied && cycle < start + RESNOOP_START + RESNOOP_APPLY_BOUND) wait_cycles(1);
+    limit = start + ((open_cycles > RESNOOP_START) ? open_cycles : RESNOOP_START) + RESNOOP_APPLY_BOUND;
+    while (configs_applied == applied && cycle < limit) begin
+      wait_cycles(1);
+
+      // The released line goes first among the home agent's snoops
+      if (open_cycles > 0 && cycle == start + open_cycles) begin
+        line_of(blocker.addr).hold = 1'b0;
+        line_of(blocker.addr).snoop_due = cycle;
+      end
+    end
     if (packet.sent_cycle != start)
       fail($sformatf("bench: packet sent in cycle %0d, expected %0d", packet.sent_cycle, start));
     foreach (writes[i])
       if (writes[i].sent_cycle != start + i / 2 + i % 2)
         fail($sformatf("bench: write %0d sent in cycle %0d of the case", i, writes[i].sent_cycle - start));
     if (configs_applied == applied) begin
-      fail($sformatf("%0d lines, re-snoop delay %0d: packet not applied by cycle %0d, %0d nobuf completions and %0d lines closed",
-                     line_count, delay, cycle - start, nobuf_completions - nobuf_before,
-                     line_count - open_count(addresses)));
+      fail($sformatf("%s: packet not applied by cycle %0d, %0d nobuf completions and %0d lines closed", name,
+                     cycle - start, nobuf_completions - nobuf_before, line_count - open_count(addresses)));
       set_resnoop(1'b0, 0, 0);
       foreach (addresses[i]) line_of(addresses[i]).snoop_due = -1;
       for (int t = 0; t < 2000 && configs_applied == applied; t++) wait_cycles(1);
@@ -2069,16 +2098,18 @@ module wmu_top_tb;
         $finish;
       end
     end else begin
-      $display("%0d lines, re-snoop delay %0d: packet applied in cycle %0d after %0d nobuf completions",
-               line_count, delay, config_cycle - start, nobuf_completions - nobuf_before);
+      $display("%s: packet applied in cycle %0d after %0d nobuf completions", name, config_cycle - start,
+               nobuf_completions - nobuf_before);
     end
 
-    // Every line then closes with its write under the new configuration
+    // Every line then closes with its write. Only the writes sent after the packet must take the
+    // new configuration: cl1's first write reaches its queue head in the same cycle as the packet
+    // reaches cl0's, and may leave first.
     for (int t = 0; t < 500 && open_count(addresses) > 0; t++) wait_cycles(1);
     foreach (writes[i]) begin
       if (active_lines.exists(writes[i].addr))
         fail($sformatf("line %h still open %0d cycles after the packet applied", writes[i].addr, cycle - config_cycle));
-      else if (writes[i].generation != generation)
+      else if (writes[i].sent_cycle > packet.sent_cycle && writes[i].generation != generation)
         fail($sformatf("write to line %h left its queue under configuration %0d, not %0d", writes[i].addr,
                        writes[i].generation, generation));
     end
@@ -2092,10 +2123,10 @@ module wmu_top_tb;
 
     // Packet behind held writes whose lines the home agent keeps snooping
     foreach (RESNOOP_LINES[n])
-      for (int delay = 0; delay <= 8; delay++) config_behind_snoops(RESNOOP_LINES[n], delay);
-    if (configs_applied != 9 * $size(RESNOOP_LINES))
-      fail($sformatf("%0d configurations applied behind held writes, expected %0d", configs_applied,
-                     9 * $size(RESNOOP_LINES)));
+      for (int delay = 0; delay <= 8; delay++) config_behind_snoops(RESNOOP_LINES[n], delay, 0);
+    for (int delay = 0; delay <= 8; delay++) config_behind_snoops(11, delay, RESNOOP_OPEN_CYCLES);
+    if (configs_applied != RESNOOP_CASES)
+      fail($sformatf("%0d configurations applied behind held writes, expected %0d", configs_applied, RESNOOP_CASES));
 
     // Random traffic, in which the home agent also snoops lines whose requests are still queued
     traffic_kind = KIND_RANDOM;
@@ -2128,8 +2159,8 @@ module wmu_top_tb;
     drain();
     $display("closest snoop to a configuration: its credit came %0d cycles before the packet's", config_snoop_gap);
     $display("random traffic: %0d snoops again after a nobuf completion", resnoops);
-    if (configs_applied != 9 * $size(RESNOOP_LINES) + BANKS + 9)
-      fail($sformatf("%0d configurations applied, expected %0d", configs_applied, 9 * $size(RESNOOP_LINES) + BANKS + 9));
+    if (configs_applied != RESNOOP_CASES + BANKS + 9)
+      fail($sformatf("%0d configurations applied, expected %0d", configs_applied, RESNOOP_CASES + BANKS + 9));
   endtask
 
   // Core reset in mid-traffic, then an access in the first cycle that each link allows
