@@ -212,6 +212,7 @@ module wmu_top_tb;
   int configs_applied;
   int config_cycle;
   int config_snoop_gap;
+  int last_snoop_credit;
   int rst_low_samples;
   int rst_release_cycle;
   bit [3:0] active_prev;
@@ -701,6 +702,7 @@ module wmu_top_tb;
       return;
     end
     r = s.awaiting.pop_front();
+    if (r.is_snoop) last_snoop_credit = cycle;
     if (r.op == OP_CONFIG && !r.is_snoop) s.config_ready = r;
     else mark_delivered(r);
   endtask
@@ -752,24 +754,17 @@ module wmu_top_tb;
   endtask
 
   // A snoop that has left the receiver is in a bank or on its way out until its completion is
-  // seen, so a configuration must not apply then. The receiver's credit comes back a cycle after
-  // the snoop leaves, and emptiness is sampled two cycles before the packet's credit, so a snoop
-  // that left within SNOOP_APPLY_SLACK cycles of the credit is not judged.
-  localparam int SNOOP_APPLY_SLACK = 4;
-
+  // seen. The WMU holds snoops while a packet waits and applies it only once every snoop sent to
+  // a bank has completed, so no such snoop may be outstanding when the packet's credit comes.
   task automatic check_config_snoops();
     foreach (active_lines[a]) begin
       request snoop;
-      int gap;
       snoop = lines[a].snoop_request;
-      if (!lines[a].snoop_out || snoop == null) continue;
-      if (snoop.delivered_cycle < 0) continue;
-      gap = cycle - snoop.delivered_cycle;
-      if (gap < config_snoop_gap) config_snoop_gap = gap;
-      if (gap > SNOOP_APPLY_SLACK)
+      if (lines[a].snoop_out && snoop != null && snoop.delivered_cycle >= 0)
         fail($sformatf("configuration applied while the snoop of line %h, in the WMU since cycle %0d, had no completion",
                        a, snoop.delivered_cycle));
     end
+    if (cycle - last_snoop_credit < config_snoop_gap) config_snoop_gap = cycle - last_snoop_credit;
   endtask
 
   // The internal reset ends two or three edges after rst_n rises, and the active signals follow
@@ -2797,6 +2792,7 @@ module wmu_top_tb;
     configs_applied = 0;
     config_cycle = -1;
     config_snoop_gap = 1 << 30;
+    last_snoop_credit = -(1 << 30);
     fill_checked = 0;
     rst_low_samples = 0;
     rst_release_cycle = 0;
