@@ -2033,9 +2033,8 @@ module wmu_top_tb;
     set_resnoop(1'b1, delay, delay);
     core_reset_pulse(12);
     for (int t = 0; t < 200 && !credits_home(); t++) wait_cycles(1);
-    if (!credits_home()) fail($sformatf("credits not home 200 cycles after the core reset, before the case of %0d lines",
-                                        line_count));
     name = $sformatf("%0d lines, re-snoop delay %0d", line_count, delay);
+    if (!credits_home()) fail($sformatf("%s: credits not home 200 cycles after the core reset", name));
 
     // Open line ahead of the packet
     if (open_cycles > 0) begin
@@ -2082,7 +2081,7 @@ module wmu_top_tb;
       if (writes[i].sent_cycle != start + i / 2 + i % 2)
         fail($sformatf("bench: write %0d sent in cycle %0d of the case", i, writes[i].sent_cycle - start));
     if (configs_applied == applied) begin
-      fail($sformatf("%s: packet not applied by cycle %0d, %0d nobuf completions and %0d lines closed", name,
+      fail($sformatf("%s: packet not applied by cycle %0d, %0d nobuf completions, lines closed %0d", name,
                      cycle - start, nobuf_completions - nobuf_before, line_count - open_count(addresses)));
       set_resnoop(1'b0, 0, 0);
       foreach (addresses[i]) line_of(addresses[i]).snoop_due = -1;
