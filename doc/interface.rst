@@ -278,6 +278,7 @@ If the WMU is then empty the packet applies, so no snoop is in a bank or in the 
 Otherwise snoops flow to the banks for eight cycles, so that open lines can close, and the hold starts again.
 
 Requests that reach a bank before the packet in their link's order use the old configuration; those after it use the new one.
+A request at the other link's queue head in the cycle the packet reaches its own head can still be sent in that cycle, under the old configuration.
 Note that a configuration waits for every open line to be closed by a snoop, so the home agent must go on snooping while a configuration is pending.
 
 Bank behaviour
