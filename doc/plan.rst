@@ -723,7 +723,11 @@ RTL freeze
 The RTL is frozen at commit fdc35bd.
 Later RTL changes need a reason from a report, a review or a failing test, and each is named here.
 
-The last change is the bank's quarter forward.
+The last change is the top's configuration wait (commit 39b3d15).
+A home agent that snoops the lines of writes held behind a packet again after each ``nobuf`` completion kept some bank busy with a snoop in every cycle, so the WMU was never empty and the packet never applied.
+The wait now holds snoops while it judges emptiness and lets them through only between holds (interface specification, section Configuration), and ``test=config`` runs that case at re-snoop delays of 0 to 8 cycles.
+
+The change before it is the bank's quarter forward.
 Run 058's worst path ran from the M select, which loads the whole line, through the 4:1 quarter mux into the captured old quarter (-32.2 ps).
 The lookup now picks each source's quarter by ``l_quarter`` first and takes M's quarter last, through its own copy of the select's two registers, and ``make proof-forward`` shows that the copy and the new order equal the old ones.
 With it and the scan order by leaf the bank's final report went from -32.2 ps to -9.9 ps (runs 059 and 062).
