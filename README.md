@@ -15,11 +15,11 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 The design is **not signed off**, and neither level has passed a whole `signoff run`.
 What is known to miss stands in `signoff/pending` with its figure.
-The RTL is frozen at commit fdc35bd (the plan, section RTL freeze).
+The RTL was frozen at commit fdc35bd, and the top's configuration wait has changed since (commit 39b3d15, the plan, section RTL freeze).
 
 The bank is handed off from its ECO stage, which runs on the routed database after the final report.
 The ECO extracts its parasitics in a session of its own (extraction had dropped the router's patches, which is why earlier incremental routes never ended clean), moves a register clock pin with too much slew to the nearest leaf of its own branch, repairs slew, setup and hold, and reroutes only the nets it touched.
-Run 068, the committed stage on run 064's routed bank, routed clean, and its whole sign-off passes 26 checks, clocks, DRC, LVS, IR, equivalence, crossings, gate-level simulation, coverage and mutants among them (record in `runs/signoff.csv`).
+Run 069 rebuilt the bank from synthesis through this stage on a new machine, at eight threads, and reproduced run 068 exactly: the stage's route is clean, and its whole sign-off passes 26 checks, clocks, DRC, LVS, IR, equivalence, crossings, gate-level simulation, coverage and mutants among them (record in `runs/signoff.csv`, the same figures in both runs). Its shift IR variant and its own checks pass too (run 069).
 Setup misses by 20.9 ps at SS on 26 endpoints into `u_merge.m_old_data`, and slew by 225 ps on 10 pins at the inputs of repair's long-wire buffers on detoured routes. Hold is met at FF (+6.0 ps), at 53.2% utilization (run 066 record).
 Run 066, the same stage before the platform's dont-use list was applied in it, read -0.7 ps on one endpoint and 3 slew pins, with HB1xp67 delay cells as long-wire buffers.
 
@@ -42,9 +42,12 @@ Closed:
 - the bank's routing, DRC, LVS, equivalence, gate-level simulation, clocks (port-register skew) and crossings on its routed database (runs 058 and 062);
 - the bank's fourth and fifth rounds of timing RTL: the output queues' pop as the last select, the forward compares a cycle early, the atomic op one-hot in the L/M register (commit be76e55), and the quarter forward copy (commit fdc35bd, `make proof-forward`, which failed on each of three broken copies); with the scan order by leaf they took the bank's setup from -42.5 ps (run 055) to -9.9 ps (run 062);
 - the bank's hold buffers: 2.86% of the cell area with the scan order by leaf (run 062), from 8.21% (run 058), and the bank's hold at FF (run 062);
-- the bank's static IR drop for the functional peak and for shift (run 062);
+- the bank's static IR drop for the functional peak and for shift (runs 062 and 069);
 - one-cycle resets in the bank's `test=reset`, timed to meet each kind of op in every pipeline stage;
-- RTL freeze (commit fdc35bd), and the chain and phase table for hand-off (`doc/scan_chains.csv`, `make scan-table`).
+- RTL freeze (commit fdc35bd), and the chain and phase table for hand-off (`doc/scan_chains.csv`, `make scan-table`);
+- issue 21, the configuration wait: a packet now applies in bounded time whatever delay the home agent takes to snoop again after a `nobuf` completion (commit 39b3d15). `test=config` runs the held-writes case at re-snoop delays 0 to 8 with 4, 8 and 11 lines and with an open line, and its random traffic snoops again after every `nobuf` completion. On the RTL before the change the run fails (11 lines miss the bound at delays 0 to 7 with seed 1) and ends at its watchdog, and after it every case applies by cycle 166. The bench also fails a packet that applies with a snoop inside the WMU;
+- issue 21, the flat checks' clock set-up: every clock gate whose SE pin the constraints hold at 1 (the five capture gates in func and mbist, the banks' gates in shift) is timed with SE at 0, and both checks now run in func, mbist and shift. The capture-gate cases (`make check-cases`) fail on the old set-up and pass on the new one;
+- issue 22, the documents: receiver timing, the snoop share inside the top, the top's latency, link start and short reset pulses, the writeback halves, the TAP's MBIST register and march result, one march length and one re-snoop rule.
 
 Open:
 
@@ -56,7 +59,7 @@ Open:
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-CI (`.ci/run`, which calls `make ci`) ran at commit 906a243 in a fresh clone with an empty HOME, and all six steps pass. The coverage and mutant figures in the table are those of commit a975fc1, since this run's were not read out.
+CI (`.ci/run`, which calls `make ci`) ran at commit 62ad65f in a fresh clone with an empty HOME, and all six steps pass.
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -68,17 +71,17 @@ The figures below come from the runs named in the last column, on main at the co
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
 | bank cells | 52,000 | 29,954 at synthesis (runs 062, 064) | run 062 sign-off |
 | top cells of its own | 36,000 (sign-off allows 1.5 times) | 54,141 at synthesis without the eight banks, 47,787 of them logic (buffers and ties aside, as sign-off counts), 19,362 flops (far pop copies, commit 2d77ae9) | run 054 synthesis |
-| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.44% / 95.62% | CI (`make ci`); top at commit a975fc1 |
-| mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`); top at commit a975fc1 |
+| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.46% / 95.58% | CI (`make ci`) at commit 62ad65f |
+| mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`) at commit 62ad65f |
 | core clock 1.2 GHz at SS, bank | slack not negative | -20.9 ps routed on 26 endpoints into `u_merge.m_old_data`, outputs met, on the ECO database (run 068); -37.6 ps on run 064's base | runs 064, 068 sign-off |
 | core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -359.5 ps routed (TNS -986.5 ns) on run 064's bank views; -70.9 ps placed and -129.9 ps after the clock tree | run 067 |
 | hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -55.3 ps in func on scan inputs inside `u_wb_tx` (run 067 sign-off) | runs 067, 068 |
-| partition utilization | 53% | 53.2% on run 064's routed bank (core 123.012 um wide); 51.0% on run 062's (127.818 um) | own check `utilization_bank` (runs 062, 064) |
-| SLVT share | at most 25% of cells | bank 12.5% on run 066's ECO database, top 12.4% on run 067's routed top | own checks `vt_mix_bank` (run 066), `vt_mix_top` (run 067) |
-| hold buffers | under 8% of cell area | bank 3.03% (runs 064 and 066), top 4.58% on run 067's routed top | own check `hold_buffers_*` (runs 066, 067) |
-| routing | clean | bank: no router violations (runs 064, 068); top: 167 violations after eleven rounds (run 067) | runs 067, 068 |
+| partition utilization | 53% | 53.2% on run 069's ECO database (core 123.012 um wide) | own check `utilization_bank` (run 069) |
+| SLVT share | at most 25% of cells | bank 12.7% on run 069's ECO database, top 12.4% on run 067's routed top | own checks `vt_mix_bank` (run 069), `vt_mix_top` (run 067) |
+| hold buffers | under 8% of cell area | bank 3.03% (run 069), top 4.58% on run 067's routed top | own check `hold_buffers_*` (runs 067, 069) |
+| routing | clean | bank: no router violations (runs 068, 069); top: 167 violations after eleven rounds (run 067) | runs 067, 068 |
 | scan shift, 36 chains at four phases | passes | the 32 bank chains pass at their four phases in the routed top; the top's four own chains fail (one or two cycles early, run 067) | own check `scan_shift_top` (run 067) |
-| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak (runs 064, 066, 068) and for shift (run 062); top 6.2% on VDD and 6.45% on VSS for the functional peak, shift not run | runs 067, 068 sign-off |
+| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top 6.2% on VDD and 6.45% on VSS for the functional peak, shift not run | runs 067, 068 sign-off |
 | march test on the final netlists | passes | passes on run 067's routed top with run 064's bank | own check `mbist_flat` (run 067) |
 | DRC, LVS | clean | bank passes both (run 068; LVS traces metal to pins, as the kit has no LVS deck); top 40 DRC markers in three M4 rules and 29 shorts (run 067) | runs 067, 068 sign-off |
 
