@@ -3,9 +3,9 @@
 The write-merge unit (WMU) of a GPU's coherent home slice collects partial writes and 16-byte integer atomics from two client links, lays the home agent's snoop data under the bytes that clients wrote, returns atomic results to the NoC and writes merged lines back to the last-level cache.
 It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 128 line buffers in ten register-file macros each) and a top (`wmu_top`) that hashes lines over the banks, runs the links, the TAP-driven MBIST and the staggered-shift scan clocking.
 
-![routed bank partition](runs/064-bank-routed.png)
+![routed bank partition](runs/069-bank-routed.png)
 
-*The routed bank partition (run 064, core 123.012 um wide): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
+*The routed bank partition after its ECO stage (run 069, core 123.012 um wide): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
 ![routed top](runs/067-top-routed.png)
 
