@@ -67,3 +67,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 066,wmu_bank,ECO stage on run 064 with the extraction in its own session and only the touched nets rerouted (clean in five rounds; clock pin on a nearer leaf; sign-off setup -0.7 ps and 3 slew pins),-4.5,-5,5.4,,0,5904,066-bank-eco.rst
 067,wmu_top,synthesis to GDS on run 064's bank views and whole sign-off (167 router violations; sign-off setup -359.5 ps and IR 6.2% open; DRC 3 rules; clocks routing and LVS not reported at landing),-359.5,-986500,-55.3,995,167,20179,067-top-routed.rst
 068,wmu_bank,ECO stage rerun from the committed scripts with the platform's dont-use cells barred; whole sign-off (26 pass; setup -20.9 ps and slew on 10 pins open),-20.9,-209,6.0,,0,5810,066-bank-eco.rst
+069,wmu_bank,synthesis through the ECO stage to views on a new machine at eight threads; whole sign-off (26 pass; reproduces run 068),-20.9,-209,6.0,3,0,5810,069-rebuild-and-config-wait.rst
