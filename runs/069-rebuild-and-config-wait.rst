@@ -51,4 +51,25 @@ database::
 Top (run 070)
 -------------
 
-TOP_PLACEHOLDER
+``make top-final`` on run 069's views with the RTL of commit 39b3d15 (main at c720d99 when it
+started), eight threads up to global route and 14 for the detailed route.
+
+=====================  =======  ==================================================================
+stage                  time     result
+=====================  =======  ==================================================================
+synthesis, floorplan   3 min    
+placement              19 min   -554.6 ps before repair, -126.8 ps after (301 endpoints)
+clock tree             19 min   -195.3 ps before setup repair, -139.5 ps after; hold +4.1 ps
+global route           18 min   overflow 1,009 (M2 477, M4 318, M6 171)
+detailed route         110 min  98 violations after eleven rounds, 48.9 GB peak (with swap)
+final report, GDS      6 min    -298.0 ps setup (TNS -538.4 ns), -44.5 ps hold
+=====================  =======  ==================================================================
+
+Before its repair, placement's worst endpoint was ``u_dispatch.g_bank[7].hold_snoops``. The wait
+now holds snoops from the cycle a packet reaches its queue head, so the hold's next state depends
+on the queue heads' configuration bits, as the request hold already did, and crosses the die to
+every dispatch slice. Repair took it off the worst paths within its first iterations, and the
+worst endpoints after placement and after the tree are ``u_link_rx0.u_credit.credit`` and
+``u_wb_tx``'s flit registers. Run 067 read -70.9 ps after placement and -129.9 ps after the tree.
+
+TOP_REST

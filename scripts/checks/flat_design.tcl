@@ -180,6 +180,23 @@ if {[llength $open_gates]} {
   }
   puts "$mode: [llength $open_gates] clock gates held open by [join [lmap root $roots {get_full_name $root}] { and }];\
     [llength [dict get $held 1]] loads held at 1 and [llength [dict get $held 0]] at 0, $gate_loads of them clock gates"
+
+  # Port budgets that at_mean_arrival set while the gates were shut follow the registers before the
+  # gates only (126 ps at SS, against some 770 ps behind them), so the budget files that the mode
+  # sources are read again. Budgets written in the mode's own file stay as they were read.
+  foreach sdc $sdc_files {
+    set text [read [set channel [open $sdc]]]
+    close $channel
+    foreach {line budgets} [regexp -all -inline -line {^source\s+(\S+)\s*$} $text] {
+      if {![file exists $budgets]} continue
+      set channel [open $budgets]
+      set uses_arrival [string match *at_mean_arrival* [read $channel]]
+      close $channel
+      if {!$uses_arrival} continue
+      if {[catch {source $budgets} message]} { fail - "cannot read $budgets again: $message" }
+      puts "$mode: port budgets of $budgets set again with the gates open"
+    }
+  }
 }
 
 # The top's SDC knows no macros, so the banks' register files get here the derate that the bank's
