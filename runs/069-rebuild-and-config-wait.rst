@@ -72,4 +72,58 @@ every dispatch slice. Repair took it off the worst paths within its first iterat
 worst endpoints after placement and after the tree are ``u_link_rx0.u_credit.credit`` and
 ``u_wb_tx``'s flit registers. Run 067 read -70.9 ps after placement and -129.9 ps after the tree.
 
-TOP_REST
+The route left 98 violations, against 167 in run 067, in two groups at the spine's west edge
+(about y = 180 um and y = 449 um). The final report reads -298.0 ps of setup and -44.5 ps of hold,
+against -359.5 ps and -55.3 ps in run 067. Its worst path shows where the time goes::
+
+   970.34 source latency u_dispatch.g_bank[5].hold_requests$_SDFF_PN0_/CLK ^
+  -489.53 target latency u_bank_e1/clk ^
+   497.53 setup skew
+
+Own checks on run 070
+---------------------
+
+The flat checks now hold the capture gates' SE pins at 0 in func and mbist (issue 21). The first
+func run at slow showed a second fault in the check's set-up: the port budgets that the SDC takes
+from ``at_mean_arrival`` were set while the gates were still shut, so they followed the registers
+ahead of the gates (126 ps) instead of those behind them (768 ps on average). The check now reads
+the mode's budget files again once the gates are open.
+
+==============================  ======================  =========================  =======================
+run                             run 067's set-up        gates open, old budgets    budgets set again
+==============================  ======================  =========================  =======================
+flat_timing func slow, setup    -25.6 ps, 176,222       -723.9 ps on 30,865        -325.5 ps on 29,377
+                                unconstrained
+flat_timing func slow, hold     (not meaningful)        -652.6 ps on 2,422         -57.5 ps on 44
+==============================  ======================  =========================  =======================
+
+Run 067's column is on run 067's top; the other two are on run 070. With the budgets set again,
+the func and mbist runs read alike: at fast, setup +53.2 ps and hold -40.8 ps on 221 endpoints,
+worst from ``cl0_data[45]`` into ``u_link_rx0.port_flit[101]``. Port skew sees all 44,597 port
+registers in func and mbist: mean insertion 768.4 ps at slow with 3,186 registers more than 30 ps
+off it, worst ``u_mbist_ctl.all_done`` at +146.3 ps, and 477.1 ps at fast with 1,115 off.
+
+SHIFT_RECORD
+
+``vt_mix_top`` passes at 11.9% SLVT and ``hold_buffers_top`` at 4.71% of the cell area.
+
+The top's scan chains
+---------------------
+
+The top's four chains failed ``scan_shift_top`` in run 067 by delivering their pattern one or two
+cycles early. The simulation has no delays, so hold cannot be the cause. Each top chain holds two of
+the per-partition MBIST start registers (``u_mbist_ctl.g_bank[b].start``), which are clocked by
+their partition's phase clock, while the rest of the chain is on phase 0. A start register on phase
+1, 2 or 3 that follows a phase-0 flop takes that flop's new bit in the same shift cycle, so one bit
+is skipped. Run 070's chain table has banks 4 and 0 (phases 2 and 0) in chain 32, 1 and 5 (1 and 3)
+in chain 33, 6 and 2 (0 and 2) in chain 34, and 3 and 7 (3 and 1) in chain 35: one, two, one and
+two skipped bits. The mend is to clock the start registers on the top's clock or to leave them out
+of the top's chains, and it needs another top layout.
+
+Not run
+-------
+
+The top's whole sign-off, its shift IR variant and its ECO stage did not run on run 070, nor did
+``scan_shift_top`` and ``mbist_flat``. A sign-off run of slack, clocks, electrical and routing alone
+was started on run 070 and had not reported at landing. The re-read budgets have no check case of
+their own yet; the change was judged on run 070's func runs above.

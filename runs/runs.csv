@@ -68,3 +68,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 067,wmu_top,synthesis to GDS on run 064's bank views and whole sign-off (167 router violations; sign-off setup -359.5 ps and IR 6.2% open; DRC 3 rules; clocks routing and LVS not reported at landing),-359.5,-986500,-55.3,995,167,20179,067-top-routed.rst
 068,wmu_bank,ECO stage rerun from the committed scripts with the platform's dont-use cells barred; whole sign-off (26 pass; setup -20.9 ps and slew on 10 pins open),-20.9,-209,6.0,,0,5810,066-bank-eco.rst
 069,wmu_bank,synthesis through the ECO stage to views on a new machine at eight threads; whole sign-off (26 pass; reproduces run 068),-20.9,-209,6.0,3,0,5810,069-rebuild-and-config-wait.rst
+070,wmu_top,synthesis to GDS on run 069's views with the configuration wait and the flat checks on the routed top (98 router violations; final report setup -298.0 ps; sign-off not run),-298.0,-538354,-44.5,1009,98,20072,069-rebuild-and-config-wait.rst

@@ -7,9 +7,9 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 *The routed bank partition after its ECO stage (run 069, core 123.012 um wide): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
-![routed top](runs/067-top-routed.png)
+![routed top](runs/070-top-routed.png)
 
-*The routed top (run 067): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 167 remaining markers (white crosses).*
+*The routed top (run 070): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 98 remaining markers (white crosses) in two groups at the spine's west edge.*
 
 ## Status
 
@@ -23,10 +23,11 @@ Run 069 rebuilt the bank from synthesis through this stage on a new machine, at 
 Setup misses by 20.9 ps at SS on 26 endpoints into `u_merge.m_old_data`, and slew by 225 ps on 10 pins at the inputs of repair's long-wire buffers on detoured routes. Hold is met at FF (+6.0 ps), at 53.2% utilization (run 066 record).
 Run 066, the same stage before the platform's dont-use list was applied in it, read -0.7 ps on one endpoint and 3 slew pins, with HB1xp67 delay cells as long-wire buffers.
 
-The top (run 067) went from synthesis to GDS on run 064's base bank views and through its whole sign-off, the first routed top since run 056.
-The route ends with 167 violations, and sign-off reads -359.5 ps of setup at SS (TNS -986.5 ns), -55.3 ps of hold at FF, 624 slew pins, 29 shorts in LVS, 40 DRC markers where the router left its violations, and a static drop of 6.2% on VDD and 6.45% on VSS against 2.0%.
-Its crossings, constraints, SDC, exceptions, equivalence, gate-level simulation, bench, coverage and mutants pass; routing and the record had not reported at landing (run 067 record).
-Its registers are clocked about 860 ps after the clock port, and its tree stage read -129.9 ps on placement parasitics, so the top's repair never sees its routed wires. The top's ECO stage has not run.
+The top (run 070) went from synthesis to GDS on run 069's views with the configuration wait of commit 39b3d15.
+Its route ends with 98 violations after eleven rounds (run 067 had 167), and its final report reads -298.0 ps of setup at SS (TNS -538.4 ns) and -44.5 ps of hold, against -359.5 ps and -55.3 ps for run 067.
+The worst path starts at a dispatch slice's hold register, which the tree clocks 970 ps after the clock port, and ends in a bank whose clock pin it reaches at 490 ps, so most of what is missing is the top's clock tree, not its logic.
+The own flat checks on run 070 read -325.5 ps of setup and -57.5 ps of hold at slow in func, now with every register timed.
+Run 070's whole sign-off, its shift IR variant and its ECO stage have not run, so the top's DRC, LVS, IR and clock figures below are still run 067's.
 
 Closed:
 
@@ -51,11 +52,12 @@ Closed:
 
 Open:
 
-- issue 3: the top's routing and record checks, its shift IR variant and its ECO stage have not run on run 067, and its hand-off and the bank's both miss (see `signoff/pending`);
-- the top's timing: -359.5 ps of setup at SS in func, -127.7 ps in shift, -125.3 ps on 18 scan outputs, hold -55.3 ps at FF in func and -135.5 ps in shift on scan inputs (run 067 sign-off). The tree (about 860 ps deep at SS) and a repair that sees the routed wires are the next work;
-- the top's slew (624 pins at SS), clocks (client link 1's `active_out` skew 95.6 ps, clock slew 420.7 ps at `u_tap.dr`), 29 LVS shorts, 40 DRC markers and its static drop (6.2% on VDD, 6.45% on VSS against 2.0%), all run 067;
-- the top's own checks: scan shift fails on the top's four own chains (one or two cycles early, with shift hold misses in sign-off as the likely cause), and the func runs of flat timing and port skew leave most endpoints without a clock, so their figures cannot stand yet (run 067 record);
-- the bank's setup (-20.9 ps on 26 endpoints) and slew (10 pins) on the ECO database (run 068);
+- issue 3: the whole sign-off, the shift IR variant and the ECO stage of run 070's top have not run, and the top's hand-off and the bank's both miss (see `signoff/pending`);
+- issue 21: the top has been laid out again with the configuration wait (run 070), but its sign-off and its scan-shift and MBIST checks have not run on that layout;
+- the top's timing: -298.0 ps of setup at SS and -44.5 ps of hold in run 070's final report; in run 067's sign-off, -359.5 ps at SS in func, -127.7 ps in shift, -125.3 ps on 18 scan outputs, hold -55.3 ps at FF in func and -135.5 ps in shift on scan inputs. The tree (up to 970 ps deep at SS) and a repair that sees the routed wires are the next work;
+- the top's slew (624 pins at SS), clocks (client link 1's `active_out` skew 95.6 ps, clock slew 420.7 ps at `u_tap.dr`), 29 LVS shorts, 40 DRC markers and its static drop (6.2% on VDD, 6.45% on VSS against 2.0%), all run 067 and not yet measured on run 070;
+- the top's own checks: scan shift fails on the top's four own chains (one or two cycles early, run 067), because each holds two per-partition MBIST start registers that are clocked on their partition's phase, so a start register on a later phase takes its predecessor's new bit in the same shift cycle (run 070's chain table); the mend needs the start registers on the top's clock or out of the top's chains, and a new top layout. Flat timing and port skew fail on run 070 with the figures in `signoff/pending`;
+- the bank's setup (-20.9 ps on 26 endpoints) and slew (10 pins) on the ECO database (runs 068 and 069);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
@@ -74,16 +76,16 @@ The figures below come from the runs named in the last column, on main at the co
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.46% / 95.58% | CI (`make ci`) at commit 62ad65f |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`) at commit 62ad65f |
 | core clock 1.2 GHz at SS, bank | slack not negative | -20.9 ps routed on 26 endpoints into `u_merge.m_old_data`, outputs met, on the ECO database (run 068); -37.6 ps on run 064's base | runs 064, 068 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -359.5 ps routed (TNS -986.5 ns) on run 064's bank views; -70.9 ps placed and -129.9 ps after the clock tree | run 067 |
-| hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -55.3 ps in func on scan inputs inside `u_wb_tx` (run 067 sign-off) | runs 067, 068 |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -298.0 ps routed in the final report (TNS -538.4 ns) on run 069's views, -126.8 ps placed and -139.5 ps after the clock tree (run 070); -359.5 ps in run 067's sign-off | runs 067, 070 |
+| hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -44.5 ps in run 070's final report, -55.3 ps in func on scan inputs inside `u_wb_tx` in run 067's sign-off | runs 067, 068, 070 |
 | partition utilization | 53% | 53.2% on run 069's ECO database (core 123.012 um wide) | own check `utilization_bank` (run 069) |
-| SLVT share | at most 25% of cells | bank 12.7% on run 069's ECO database, top 12.4% on run 067's routed top | own checks `vt_mix_bank` (run 069), `vt_mix_top` (run 067) |
-| hold buffers | under 8% of cell area | bank 3.03% (run 069), top 4.58% on run 067's routed top | own check `hold_buffers_*` (runs 067, 069) |
-| routing | clean | bank: no router violations (runs 068, 069); top: 167 violations after eleven rounds (run 067) | runs 067, 068 |
+| SLVT share | at most 25% of cells | bank 12.7% on run 069's ECO database, top 11.9% on run 070's routed top | own checks `vt_mix_bank` (run 069), `vt_mix_top` (run 070) |
+| hold buffers | under 8% of cell area | bank 3.03% (run 069), top 4.71% on run 070's routed top | own check `hold_buffers_*` (runs 069, 070) |
+| routing | clean | bank: no router violations (runs 068, 069); top: 98 violations after eleven rounds (run 070) | runs 069, 070 |
 | scan shift, 36 chains at four phases | passes | the 32 bank chains pass at their four phases in the routed top; the top's four own chains fail (one or two cycles early, run 067) | own check `scan_shift_top` (run 067) |
-| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top 6.2% on VDD and 6.45% on VSS for the functional peak, shift not run | runs 067, 068 sign-off |
+| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top 6.2% on VDD and 6.45% on VSS for the functional peak (run 067), shift not run | runs 067, 069 sign-off |
 | march test on the final netlists | passes | passes on run 067's routed top with run 064's bank | own check `mbist_flat` (run 067) |
-| DRC, LVS | clean | bank passes both (run 068; LVS traces metal to pins, as the kit has no LVS deck); top 40 DRC markers in three M4 rules and 29 shorts (run 067) | runs 067, 068 sign-off |
+| DRC, LVS | clean | bank passes both (runs 068 and 069; LVS traces metal to pins, as the kit has no LVS deck); top 40 DRC markers in three M4 rules and 29 shorts (run 067) | runs 067, 069 sign-off |
 
 ## Use
 
