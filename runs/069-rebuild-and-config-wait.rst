@@ -103,7 +103,16 @@ worst from ``cl0_data[45]`` into ``u_link_rx0.port_flit[101]``. Port skew sees a
 registers in func and mbist: mean insertion 768.4 ps at slow with 3,186 registers more than 30 ps
 off it, worst ``u_mbist_ctl.all_done`` at +146.3 ps, and 477.1 ps at fast with 1,115 off.
 
-SHIFT_RECORD
+In shift, flat timing at slow reads -85.3 ps of setup and -192.0 ps of hold; the run at fast had
+not ended at landing. Port skew in shift shows each phase clock reaching its two banks about 200 ps
+apart at slow (phase 0: w0 at 544.6 ps, e2 at 755.7 ps), so the phase trees, not the registers
+beside the ports, set the skew there.
+
+A sign-off run of slack, clocks, electrical and routing alone on run 070 agrees with the flow's
+final report: setup -298.0 ps at SS in func from ``u_link_rx0.u_queue.far_select[1]`` into
+``u_bank_e3/in_addr[6]`` (7,355 endpoints), hold -49.2 ps at FF in func on the same client input as
+flat timing, -183.2 ps of hold at SS in shift from the banks' ``mbist_fail`` into
+``u_mbist_ctl.fail_held``, and slew over 320 ps on 699 pins at SS.
 
 ``vt_mix_top`` passes at 11.9% SLVT and ``hold_buffers_top`` at 4.71% of the cell area.
 
@@ -124,6 +133,6 @@ Not run
 -------
 
 The top's whole sign-off, its shift IR variant and its ECO stage did not run on run 070, nor did
-``scan_shift_top`` and ``mbist_flat``. A sign-off run of slack, clocks, electrical and routing alone
-was started on run 070 and had not reported at landing. The re-read budgets have no check case of
+``scan_shift_top`` and ``mbist_flat``. Of the sign-off run of slack, clocks, electrical
+and routing alone, clocks and routing had not reported at landing. The re-read budgets have no check case of
 their own yet; the change was judged on run 070's func runs above.

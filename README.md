@@ -27,6 +27,7 @@ The top (run 070) went from synthesis to GDS on run 069's views with the configu
 Its route ends with 98 violations after eleven rounds (run 067 had 167), and its final report reads -298.0 ps of setup at SS (TNS -538.4 ns) and -44.5 ps of hold, against -359.5 ps and -55.3 ps for run 067.
 The worst path starts at a dispatch slice's hold register, which the tree clocks 970 ps after the clock port, and ends in a bank whose clock pin it reaches at 490 ps, so most of what is missing is the top's clock tree, not its logic.
 The own flat checks on run 070 read -325.5 ps of setup and -57.5 ps of hold at slow in func, now with every register timed.
+Sign-off's slack check, run alone on run 070, reads the same -298.0 ps at SS, with hold -49.2 ps at FF in func and -183.2 ps at SS in shift (`signoff/pending`).
 Run 070's whole sign-off, its shift IR variant and its ECO stage have not run, so the top's DRC, LVS, IR and clock figures below are still run 067's.
 
 Closed:
