@@ -62,7 +62,7 @@ Open:
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-CI (`.ci/run`, which calls `make ci`) ran at commit 62ad65f in a fresh clone with an empty HOME, and all six steps pass.
+CI (`.ci/run`, which calls `make ci`) ran at commit bad78c4 in a fresh clone with an empty HOME, and all six steps pass; the later commits change only records and documents.
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -74,8 +74,8 @@ The figures below come from the runs named in the last column, on main at the co
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
 | bank cells | 52,000 | 29,954 at synthesis (runs 062, 064) | run 062 sign-off |
 | top cells of its own | 36,000 (sign-off allows 1.5 times) | 54,141 at synthesis without the eight banks, 47,787 of them logic (buffers and ties aside, as sign-off counts), 19,362 flops (far pop copies, commit 2d77ae9) | run 054 synthesis |
-| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.46% / 95.58% | CI (`make ci`) at commit 62ad65f |
-| mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`) at commit 62ad65f |
+| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.46% / 95.58% | CI (`make ci`) at commit 62ad65f (bank and top RTL as at bad78c4) |
+| mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`) at commit 62ad65f (bank and top RTL as at bad78c4) |
 | core clock 1.2 GHz at SS, bank | slack not negative | -20.9 ps routed on 26 endpoints into `u_merge.m_old_data`, outputs met, on the ECO database (run 068); -37.6 ps on run 064's base | runs 064, 068 sign-off |
 | core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -298.0 ps routed in the final report (TNS -538.4 ns) on run 069's views, -126.8 ps placed and -139.5 ps after the clock tree (run 070); -359.5 ps in run 067's sign-off | runs 067, 070 |
 | hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -44.5 ps in run 070's final report, -55.3 ps in func on scan inputs inside `u_wb_tx` in run 067's sign-off | runs 067, 068, 070 |
