@@ -86,7 +86,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     if {$rank < 0} { lappend others $flop } else { lappend leading [list $rank $flop]; lappend head_matched $rank }
   }
-  set order [concat [lmap entry [lsort -integer -stable -index 0 $leading] { lindex $entry 1 }] $others]
+  set order [concat [lmap entry [lsort -integer -index 0 $leading] { lindex $entry 1 }] $others]
 
   # A synchronizer's first stage never ends a chain: the last other flop moves to the end
   set last [expr {[llength $order] - 1}]
