@@ -145,7 +145,7 @@ check-mbist_flat:
 # Inputs that each check must reject, with the reason it must give, or must time in full
 CHECKS_CASES := tests/cases/checks
 CHECKS_CASE_NAMES := scan_shift_bank_long_chain scan_shift_top_wrong_phase flat_timing_no_spef flat_timing_unclocked_register \
-  flat_timing_short_period flat_timing_capture_gate port_skew_capture_gate port_skew_late_register \
+  flat_timing_short_period flat_timing_capture_gate flat_timing_budget_reread port_skew_capture_gate port_skew_late_register \
   hold_buffers_no_database
 .PHONY: check-cases $(addprefix check-case-,$(CHECKS_CASE_NAMES))
 
@@ -187,6 +187,15 @@ check-case-flat_timing_capture_gate:
 	  $(CHECKS_RUN) case_flat_timing_capture_gate 300 sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
 	  grep -q 'PASS setup [0-9.]* ps (0 endpoints failing), hold [0-9.]* ps (0 failing), 0 unconstrained endpoints, 0 untimed registers' \
 	  $(CHECKS_OUT)/case_flat_timing_capture_gate.result
+
+# The budget on far_out must be measured from the registers behind the capture gate once it is open.
+# Measured from the ungated register alone, as it was while the gate was shut, it fails setup.
+check-case-flat_timing_budget_reread:
+	@LEVEL=bank MODE=func CORNER=slow BANK_NETLIST=$(CHECKS_CASES)/flat_timing_budget_reread.v \
+	  BANK_SPEF=$(CHECKS_CASES)/flat_timing_budget_reread.spef SDC=$(CHECKS_CASES)/flat_timing_budget_reread.sdc \
+	  $(CHECKS_RUN) case_flat_timing_budget_reread 300 sta -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/flat_timing.tcl; \
+	  grep -q 'PASS setup [5-9][0-9]\.[0-9] ps (0 endpoints failing), hold [0-9.]* ps (0 failing), 0 unconstrained endpoints' \
+	  $(CHECKS_OUT)/case_flat_timing_budget_reread.result
 
 # Both registers of the same case must see the rising edge of clk
 check-case-port_skew_capture_gate:
