@@ -22,5 +22,5 @@ export SCAN_EXCLUDE = u_tap.* u_rst_sync.* u_occ.* u_mbist_ctl.u_start_sync.* u_
 # The per-partition MBIST start registers run on their partition's phase clock (phase 3 for w3
 # and e1, 2 for w2 and e0, 1 for w1 and e3). Those on phases 1 to 3 lead their chain, latest phase
 # first, so that each shifts after the flop it feeds.
-export SCAN_HEAD = u_mbist_ctl.g_bank?3?.start* u_mbist_ctl.g_bank?5?.start* \
-  u_mbist_ctl.g_bank?2?.start* u_mbist_ctl.g_bank?4?.start* u_mbist_ctl.g_bank?1?.start* u_mbist_ctl.g_bank?7?.start*
+export SCAN_HEAD = u_mbist_ctl.g_bank*3*.start* u_mbist_ctl.g_bank*5*.start* \
+  u_mbist_ctl.g_bank*2*.start* u_mbist_ctl.g_bank*4*.start* u_mbist_ctl.g_bank*1*.start* u_mbist_ctl.g_bank*7*.start*
