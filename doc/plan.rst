@@ -706,9 +706,9 @@ Mutant runs leave three survivors that no port shows, so no bench can tell them 
 ===========================================  ==================================================================================
 mutant                                       why no port sees it
 ===========================================  ==================================================================================
-``m_tag_write`` not reset (bank merge)       its extra cycle after a reset falls in the tag sweep, which writes that entry anyway with the state cleared, and its forwards from M and W find L empty, so only data that no queue takes in and the unused bits of free tags change
-bank e0's snoop buffer left out of idle      the one-cycle rise of ``idle`` comes while the dispatcher's snoop credits for that bank are not yet all back, so no configuration can apply
-``accepting`` stuck at 1 (bank e0 lookup)    the top sends only against a credit, and the first credit leaves one register after ``accepting`` rises
+``m_tag_write`` not reset (bank merge)       it differs only in the first cycle after a reset edge, when the tag sweep already writes entry 0 with the state cleared and L is empty, so its forwards from M and W reach only the data macros' write data with their enables low and the sequence field of free entries, which no op reads (an opening write starts it at 1, an atomic at 0, and a snoop that finds the line free completes with 0)
+bank e0's snoop buffer left out of idle      a snoop into an otherwise empty bank issues in the cycle it arrives, so ``idle`` rises in the next cycle while its credit pulse is still uncounted and ``credits_full`` is low; a snoop that stays in the buffer means a full writeback queue, so the bank is not drained anyway, and a packet reads the empty register only after eight cycles with no snoop sent or in flight
+``accepting`` stuck at 1 (bank e0 lookup)    ``accepting`` rises on the same edge as the first credit pulse, the dispatcher sends only against a counted credit or a pulse in that cycle, and its slices and the partitions take ``core_rst_n`` on the same edge, so between a reset and the first pulse the count is zero and ``in_valid`` stays low
 ===========================================  ==================================================================================
 
 The last two are caught at the bank level, by ``test=models`` (a lone snoop into an empty bank) and ``test=reset`` (no credit before the sweep ends).
