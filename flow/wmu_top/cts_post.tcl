@@ -147,6 +147,57 @@ foreach group {g0 g1 g2 g3 top} {
 }
 puts "cts_post.tcl: $repeaters shift clock repeaters"
 
+# Shift phases against the capture tree
+# The tree below each merge gate is balanced for clk alone, so in shift every register below a merge
+# gate is late by the gate's shift arrival less its capture arrival. Those offsets differ with the
+# distance from the shift gate, and run 070 read the two banks of phase 0 about 210 ps apart in
+# shift at SS (w0 544.6 ps, e2 755.7 ps), with 183 ps of hold missed into the top's fail registers.
+# Each merge gate's shift input is delayed in whole BUFx8 stages up to the latest offset, so that
+# every phase reaches its registers with the same skew as clk.
+set phase_ports [get_ports {scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}]
+unset_case_analysis $phase_ports
+foreach phase {0 1 2 3} { create_clock -name shift_probe_$phase -period 4000 [get_ports scan_clk_p$phase] }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {pin clock} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrivals $clock slow]} { error "cts_post.tcl: no $clock arrival at $pin" }
+  return [expr {1e12 * [dict get $arrivals $clock slow]}]
+}
+
+proc shift_offsets {} {
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {u_clk_ctl_(g[0-3]|top)\.u_merge$} [$inst getName] -> group]} continue
+    set phase [expr {$group eq "top" ? 0 : [string index $group 1]}]
+    set name [$inst getName]
+    dict set offsets $name [expr {[pin_arrival $name/B shift_probe_$phase] - [pin_arrival $name/A clk]}]
+  }
+  return $offsets
+}
+
+set offsets [shift_offsets]
+set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+set shift_delays 0
+dict for {name offset} $offsets {
+  set stages [expr {round(($latest - $offset) / $stage_delay)}]
+  puts [format "cts_post.tcl: merge gate %s shift offset %.1f ps, %d delay stages" $name $offset $stages]
+  set box [[$block findInst $name] getBBox]
+  for {set i 0} {$i < $stages} {incr i} {
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $name/B] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name shift_delay -net_name shift_delay_net
+    incr shift_delays
+  }
+}
+estimate_parasitics -placement
+dict for {name offset} [shift_offsets] { puts [format "cts_post.tcl: merge gate %s shift offset %.1f ps after %d delay buffers" $name $offset $shift_delays] }
+foreach phase {0 1 2 3} { delete_clock [get_clocks shift_probe_$phase] }
+set_case_analysis 0 $phase_ports
+
 # Capture controller on the capture gates' own clock
 # The tree builder balances u_occ with the registers behind the five clock controllers, about 800 ps
 # after the capture gates that its enable opens (run 016). Its flops feed only those gates, so they
