@@ -520,6 +520,7 @@ Scan
 
 Scan is inserted by our own odb script, because ``scan_replace`` does not work on ASAP7.
 Plain flops are swapped for ``SDFH`` cells after floorplan, and the chains are stitched by location after global placement.
+Each chain holds flops of one phase only. The TAP, the reset and MBIST synchronizers, the capture controller and the eight ``mbist_start`` registers, which run on their partition's phase, stay plain flops outside the top's chains, because a flop on a later phase takes its neighbour's new bit in the same shift cycle.
 Once the tree is built, each chain's middle is ordered again so that it runs through the flops of one leaf net before it moves to the next, with its ends and its flops unchanged.
 Two neighbours on different leaves see the 5% clock derate on every buffer that they do not share, so in the placement order nearly every hop needed a hold buffer (3,392 at the tree and 3,230 more at global route in run 059's bank), and in the leaf order about one hop in eight changes leaf.
 The kit's ``SDFH`` cells have only an inverting output, and data inverts at every stage of a chain.

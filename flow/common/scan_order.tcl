@@ -9,8 +9,6 @@
 # chains come from the stitch step's table, and the new order goes to scan_chains.tsv. A tree stage
 # run again on the same placement reads the placed order again: runs 061 and 062 read the order
 # that the run before them had written, and run 062 kept 84 hops over 40 um.
-# Flops that the stitch step put at a chain's head because they match SCAN_HEAD (flops on a later
-# shift phase than the rest of the chain) keep their places too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {10 * $dbu}]
@@ -37,25 +35,14 @@ proc qn_net {inst} {
 
 set table [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $table "chain\tposition\tinstance\tx_um\ty_um"
-set head_patterns [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : {}}]
-proc leads {name patterns} {
-  foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
-  return 0
-}
-
 dict for {chain flops} $chains {
-  # The first flop and any SCAN_HEAD flops after it stay where they are
-  set kept 1
-  while {$kept < [llength $flops] - 1 && [leads [[lindex $flops $kept] getName] $head_patterns]} { incr kept }
-
   # Leaf runs within reach, in the old order
   set left {}
-  foreach inst [lrange $flops $kept end-1] {
+  foreach inst [lrange $flops 1 end-1] {
     lappend left [list $inst [[$inst findITerm CLK] getNet] {*}[$inst getLocation]]
   }
-  set last [lindex $flops [expr {$kept - 1}]]
-  set current [list $last [[$last findITerm CLK] getNet] {*}[$last getLocation]]
-  set order [lrange $flops 0 [expr {$kept - 1}]]
+  set current [list [lindex $flops 0] [[[lindex $flops 0] findITerm CLK] getNet] {*}[[lindex $flops 0] getLocation]]
+  set order [list [lindex $flops 0]]
   while {[llength $left]} {
     lassign $current - leaf x y
     set next 0

@@ -13,11 +13,6 @@ set dbu [$block getDbUnitsPerMicron]
 # Flops excluded from chains (reset synchronizers, TAP) and those that must not end one
 set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : {}}]
-# Flops clocked on a later shift phase than the rest of their chain lead it, in the order of the
-# SCAN_HEAD patterns (latest phase first): each then shifts after the flop that it feeds, and no
-# flop takes its predecessor's new bit in the same shift cycle.
-set head_patterns [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : {}}]
-set head_matched {}
 
 proc matches_any {name patterns} {
   foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
@@ -74,20 +69,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat [serpentine [lrange $band 0 [expr {$half - 1}]] [expr {$column_width * $dbu}] 0] \
                     [serpentine [lrange $band $half end] [expr {$column_width * $dbu}] 1]]
 
-  # SCAN_HEAD flops first, by pattern
-  set leading {}
-  set others {}
-  foreach flop $order {
-    set rank -1
-    set index 0
-    foreach pattern $head_patterns {
-      if {[string match $pattern [[lindex $flop 0] getName]]} { set rank $index; break }
-      incr index
-    }
-    if {$rank < 0} { lappend others $flop } else { lappend leading [list $rank $flop]; lappend head_matched $rank }
-  }
-  set order [concat [lmap entry [lsort -integer -index 0 $leading] { lindex $entry 1 }] $others]
-
   # A synchronizer's first stage never ends a chain: the last other flop moves to the end
   set last [expr {[llength $order] - 1}]
   while {$last >= 0 && [matches_any [[lindex $order $last 0] getName] $not_last]} { incr last -1 }
@@ -134,6 +115,3 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan_stitch.tcl: chain $chain has [llength $order] flops"
 }
 close $table
-for {set index 0} {$index < [llength $head_patterns]} {incr index} {
-  if {[lsearch -exact $head_matched $index] < 0} { error "scan_stitch.tcl: SCAN_HEAD pattern [lindex $head_patterns $index] matches no scan flop" }
-}
