@@ -19,7 +19,7 @@ The RTL was frozen at commit fdc35bd, and the top's configuration wait has chang
 
 The bank is handed off from its ECO stage, which runs on the routed database after the final report.
 The ECO extracts its parasitics in a session of its own (extraction had dropped the router's patches, which is why earlier incremental routes never ended clean), moves a register clock pin with too much slew to the nearest leaf of its own branch, repairs slew, setup and hold, and reroutes only the nets it touched.
-Run 069 rebuilt the bank from synthesis through this stage on a new machine, at eight threads, and reproduced run 068 exactly: the stage's route is clean, and its whole sign-off passes 26 checks, clocks, DRC, LVS, IR, equivalence, crossings, gate-level simulation, coverage and mutants among them (record in `runs/signoff.csv`, the same figures in both runs). Its shift IR variant and its own checks pass too (run 069).
+Run 069 rebuilt the bank from synthesis through this stage on a new machine, at eight threads, and reproduced run 068 exactly: the stage's route is clean, and its whole sign-off passes 26 checks, clocks, DRC, LVS, IR, equivalence, crossings, gate-level simulation, coverage and mutants among them (record in `runs/signoff.csv`, the same figures in both runs). Its shift IR variant and its own checks pass too (run 069). Run 071 built it once more on the next new machine, from main at c519827, and its stages, ECO route, sign-off figures, shift IR variant and own checks came out the same again.
 Setup misses by 20.9 ps at SS on 26 endpoints into `u_merge.m_old_data`, and slew by 225 ps on 10 pins at the inputs of repair's long-wire buffers on detoured routes. Hold is met at FF (+6.0 ps), at 53.2% utilization (run 066 record).
 Run 066, the same stage before the platform's dont-use list was applied in it, read -0.7 ps on one endpoint and 3 slew pins, with HB1xp67 delay cells as long-wire buffers.
 
@@ -29,6 +29,12 @@ The worst path starts at a dispatch slice's hold register, which the tree clocks
 The own flat checks on run 070 read -325.5 ps of setup and -57.5 ps of hold at slow in func, now with every register timed.
 Sign-off's slack check, run alone on run 070, reads the same -298.0 ps at SS, with hold -49.2 ps at FF in func and -183.2 ps at SS in shift (`signoff/pending`).
 Run 070's whole sign-off, its shift IR variant and its ECO stage have not run, so the top's DRC, LVS, IR and clock figures below are still run 067's.
+
+Run 074 laid the top out again on run 071's views, as far as global route, with two changes to its scan clocking (record `runs/071-scan-head-and-shift-phases.rst`).
+The eight per-partition MBIST start registers, which run on their partition's phase, leave the top's phase-0 chains.
+Each clock controller's merge gate gets shift delay until its shift arrival less its capture arrival matches the others, so that in shift every phase reaches its registers with the skew that the tree gives clk: the offsets spread over 302.5 ps before and 26.6 ps after, for 60 delay buffers.
+It placed at -103.1 ps and read -178.3 ps of setup and +3.6 ps of hold after the tree, on placement parasitics.
+Its detailed route, 110 minutes in run 070, did not fit in the session, so run 070 is still the latest routed top, and the top's figures below are run 070's or, where marked, run 067's.
 
 Closed:
 
@@ -48,13 +54,13 @@ Closed:
 - one-cycle resets in the bank's `test=reset`, timed to meet each kind of op in every pipeline stage;
 - RTL freeze (commit fdc35bd), and the chain and phase table for hand-off (`doc/scan_chains.csv`, `make scan-table`);
 - issue 21, the configuration wait: a packet now applies in bounded time whatever delay the home agent takes to snoop again after a `nobuf` completion (commit 39b3d15). `test=config` runs the held-writes case at re-snoop delays 0 to 8 with 4, 8 and 11 lines and with an open line, and its random traffic snoops again after every `nobuf` completion. On the RTL before the change the run fails (11 lines miss the bound at delays 0 to 7 with seed 1) and ends at its watchdog, and after it every case applies by cycle 166. The bench also fails a packet that applies with a snoop inside the WMU;
-- issue 21, the flat checks' clock set-up: every clock gate whose SE pin the constraints hold at 1 (the five capture gates in func and mbist, the banks' gates in shift) is timed with SE at 0, and both checks now run in func, mbist and shift. The capture-gate cases (`make check-cases`) fail on the old set-up and pass on the new one;
+- issue 21, the flat checks' clock set-up: every clock gate whose SE pin the constraints hold at 1 (the five capture gates in func and mbist, the banks' gates in shift) is timed with SE at 0, and both checks now run in func, mbist and shift. The capture-gate cases (`make check-cases`) fail on the old set-up and pass on the new one, and the case `flat_timing_budget_reread` fails (-180.6 ps) when the arrival-based port budgets are not read again once the gates are open and passes (+70.4 ps) when they are;
 - issue 22, the documents: receiver timing, the snoop share inside the top, the top's latency, link start and short reset pulses, the writeback halves, the TAP's MBIST register and march result, one march length and one re-snoop rule.
 
 Open:
 
 - issue 3: the whole sign-off, the shift IR variant and the ECO stage of run 070's top have not run, and the top's hand-off and the bank's both miss (see `signoff/pending`);
-- issue 21: the top has been laid out again with the configuration wait (run 070), but its sign-off and its scan-shift and MBIST checks have not run on that layout;
+- issue 21: the top was routed with the configuration wait in run 070, whose database was lost with its machine before its whole sign-off and its scan-shift and MBIST checks had run, and laid out again as far as global route in run 074; neither layout has a whole sign-off;
 - the top's timing: -298.0 ps of setup at SS and -44.5 ps of hold in run 070's final report; in run 067's sign-off, -359.5 ps at SS in func, -127.7 ps in shift, -125.3 ps on 18 scan outputs, hold -55.3 ps at FF in func and -135.5 ps in shift on scan inputs. The tree (up to 970 ps deep at SS) and a repair that sees the routed wires are the next work;
 - the top's slew (624 pins at SS), clocks (client link 1's `active_out` skew 95.6 ps, clock slew 420.7 ps at `u_tap.dr`), 29 LVS shorts, 40 DRC markers and its static drop (6.2% on VDD, 6.45% on VSS against 2.0%), all run 067 and not yet measured on run 070;
 - the top's own checks: scan shift fails on the top's four own chains (one or two cycles early, run 067), because each holds two per-partition MBIST start registers that are clocked on their partition's phase, so a start register on a later phase takes its predecessor's new bit in the same shift cycle (run 070's chain table); the mend needs the start registers on the top's clock or out of the top's chains, and a new top layout. Flat timing and port skew fail on run 070 with the figures in `signoff/pending`;
@@ -62,7 +68,7 @@ Open:
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-CI (`.ci/run`, which calls `make ci`) ran at commit bad78c4 in a fresh clone with an empty HOME, and all six steps pass; the later commits change only records and documents.
+CI (`.ci/run`, which calls `make ci`) ran at commit c071ad3 in a fresh clone with an empty HOME, and all six steps pass; the later commits change only records and documents.
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -74,8 +80,8 @@ The figures below come from the runs named in the last column, on main at the co
 | ingress depth 2 (not used) | | 667 per 1000 cycles | `scripts/depth2_rate.sh` |
 | bank cells | 52,000 | 29,954 at synthesis (runs 062, 064) | run 062 sign-off |
 | top cells of its own | 36,000 (sign-off allows 1.5 times) | 54,141 at synthesis without the eight banks, 47,787 of them logic (buffers and ties aside, as sign-off counts), 19,362 flops (far pop copies, commit 2d77ae9) | run 054 synthesis |
-| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.46% / 95.58% | CI (`make ci`) at commit 62ad65f (bank and top RTL as at bad78c4) |
-| mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`) at commit 62ad65f (bank and top RTL as at bad78c4) |
+| coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.46% / 95.58% | CI (`make ci`) at commit c071ad3 |
+| mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`) at commit c071ad3 |
 | core clock 1.2 GHz at SS, bank | slack not negative | -20.9 ps routed on 26 endpoints into `u_merge.m_old_data`, outputs met, on the ECO database (run 068); -37.6 ps on run 064's base | runs 064, 068 sign-off |
 | core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -298.0 ps routed in the final report (TNS -538.4 ns) on run 069's views, -126.8 ps placed and -139.5 ps after the clock tree (run 070); -359.5 ps in run 067's sign-off | runs 067, 070 |
 | hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -44.5 ps in run 070's final report, -55.3 ps in func on scan inputs inside `u_wb_tx` in run 067's sign-off | runs 067, 068, 070 |
