@@ -66,6 +66,12 @@ first load sees them hold 0, and the eight ``mbist_start`` inputs of the banks a
 for a stuck-at 0. Run 073 was stopped in its tree stage for this, and run
 074 starts again from the floorplan with the exclusion (commit c071ad3).
 
+On run 074's placement, with run 071's ECO bank, the check passes::
+
+  CHECK scan_shift_top PASS 36 chains of 1981 to 4809 flops (12 on phase 0, 8 on phase 1, 8 on
+  phase 2, 8 on phase 3), 256 bits checked after each
+  run time 4633 s
+
 Shift phases
 ------------
 
@@ -121,3 +127,14 @@ registers within 15 ps of it. The shift delays sit on the scan clock nets, which
 
 The chain table for hand-off (``doc/scan_chains.csv``) is written from run 071's bank and run 074's
 top: the top's chains hold 4,809, 4,809, 4,809 and 4,807 flops, none of them a start register.
+
+Not run
+-------
+
+Run 074's detailed route, final report, ECO stage, whole sign-off, shift IR variant, flat checks,
+``mbist_flat`` and ``scan_shift_top`` on a routed database did not run, so no shift-mode figure of
+sign-off shows the shift delays yet, and the top's slack, clocks, DRC, LVS and IR rows in
+``signoff/pending`` are still run 070's or run 067's. The four-state and capture checks read the netlist before scan, which the change leaves alone.
+Timing at global route was not read: ``make top-report-grt``
+was stopped at a 15-minute bound before it had written its table. The top's repair after global
+route stays off, and the routed top's ECO stage has never run.

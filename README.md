@@ -33,7 +33,7 @@ Run 070's whole sign-off, its shift IR variant and its ECO stage have not run, s
 Run 074 laid the top out again on run 071's views, as far as global route, with two changes to its scan clocking (record `runs/071-scan-head-and-shift-phases.rst`).
 The eight per-partition MBIST start registers, which run on their partition's phase, leave the top's phase-0 chains.
 Each clock controller's merge gate gets shift delay until its shift arrival less its capture arrival matches the others, so that in shift every phase reaches its registers with the skew that the tree gives clk: the offsets spread over 302.5 ps before and 26.6 ps after, for 60 delay buffers.
-It placed at -103.1 ps and read -178.3 ps of setup and +3.6 ps of hold after the tree, on placement parasitics.
+It placed at -103.1 ps and read -178.3 ps of setup and +3.6 ps of hold after the tree, on placement parasitics, and `scan_shift_top` passes all 36 chains on its placement.
 Its detailed route, 110 minutes in run 070, did not fit in the session, so run 070 is still the latest routed top, and the top's figures below are run 070's or, where marked, run 067's.
 
 Closed:
@@ -55,6 +55,7 @@ Closed:
 - RTL freeze (commit fdc35bd), and the chain and phase table for hand-off (`doc/scan_chains.csv`, `make scan-table`);
 - issue 21, the configuration wait: a packet now applies in bounded time whatever delay the home agent takes to snoop again after a `nobuf` completion (commit 39b3d15). `test=config` runs the held-writes case at re-snoop delays 0 to 8 with 4, 8 and 11 lines and with an open line, and its random traffic snoops again after every `nobuf` completion. On the RTL before the change the run fails (11 lines miss the bound at delays 0 to 7 with seed 1) and ends at its watchdog, and after it every case applies by cycle 166. The bench also fails a packet that applies with a snoop inside the WMU;
 - issue 21, the flat checks' clock set-up: every clock gate whose SE pin the constraints hold at 1 (the five capture gates in func and mbist, the banks' gates in shift) is timed with SE at 0, and both checks now run in func, mbist and shift. The capture-gate cases (`make check-cases`) fail on the old set-up and pass on the new one, and the case `flat_timing_budget_reread` fails (-180.6 ps) when the arrival-based port budgets are not read again once the gates are open and passes (+70.4 ps) when they are;
+- the top's scan chains: the eight per-partition MBIST start registers, which run on their partition's phase, are out of the top's phase-0 chains (commit c071ad3), and `scan_shift_top` passes all 36 chains at their four phases on run 074's placement (4,633 s);
 - issue 22, the documents: receiver timing, the snoop share inside the top, the top's latency, link start and short reset pulses, the writeback halves, the TAP's MBIST register and march result, one march length and one re-snoop rule.
 
 Open:
@@ -63,7 +64,7 @@ Open:
 - issue 21: the top was routed with the configuration wait in run 070, whose database was lost with its machine before its whole sign-off and its scan-shift and MBIST checks had run, and laid out again as far as global route in run 074; neither layout has a whole sign-off;
 - the top's timing: -298.0 ps of setup at SS and -44.5 ps of hold in run 070's final report; in run 067's sign-off, -359.5 ps at SS in func, -127.7 ps in shift, -125.3 ps on 18 scan outputs, hold -55.3 ps at FF in func and -135.5 ps in shift on scan inputs. The tree (up to 970 ps deep at SS) and a repair that sees the routed wires are the next work;
 - the top's slew (624 pins at SS), clocks (client link 1's `active_out` skew 95.6 ps, clock slew 420.7 ps at `u_tap.dr`), 29 LVS shorts, 40 DRC markers and its static drop (6.2% on VDD, 6.45% on VSS against 2.0%), all run 067 and not yet measured on run 070;
-- the top's own checks: scan shift fails on the top's four own chains (one or two cycles early, run 067), because each holds two per-partition MBIST start registers that are clocked on their partition's phase, so a start register on a later phase takes its predecessor's new bit in the same shift cycle (run 070's chain table); the mend needs the start registers on the top's clock or out of the top's chains, and a new top layout. Flat timing and port skew fail on run 070 with the figures in `signoff/pending`;
+- the top's own checks: flat timing and port skew fail on run 070 with the figures in `signoff/pending`, and scan shift has passed only on run 074's placement, not yet on a routed top;
 - the bank's setup (-20.9 ps on 26 endpoints) and slew (10 pins) on the ECO database (runs 068 and 069);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
@@ -89,7 +90,7 @@ The figures below come from the runs named in the last column, on main at the co
 | SLVT share | at most 25% of cells | bank 12.7% on run 069's ECO database, top 11.9% on run 070's routed top | own checks `vt_mix_bank` (run 069), `vt_mix_top` (run 070) |
 | hold buffers | under 8% of cell area | bank 3.03% (run 069), top 4.71% on run 070's routed top | own check `hold_buffers_*` (runs 069, 070) |
 | routing | clean | bank: no router violations (runs 068, 069); top: 98 violations after eleven rounds (run 070) | runs 069, 070 |
-| scan shift, 36 chains at four phases | passes | the 32 bank chains pass at their four phases in the routed top; the top's four own chains fail (one or two cycles early, run 067) | own check `scan_shift_top` (run 067) |
+| scan shift, 36 chains at four phases | passes | all 36 pass on run 074's placed top with run 071's ECO bank (the top's chains failed on run 067's routed top, one or two cycles early, before the start registers left them) | own check `scan_shift_top` (runs 067, 074) |
 | static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top 6.2% on VDD and 6.45% on VSS for the functional peak (run 067), shift not run | runs 067, 069 sign-off |
 | march test on the final netlists | passes | passes on run 067's routed top with run 064's bank | own check `mbist_flat` (run 067) |
 | DRC, LVS | clean | bank passes both (runs 068 and 069; LVS traces metal to pins, as the kit has no LVS deck); top 40 DRC markers in three M4 rules and 29 shorts (run 067) | runs 067, 069 sign-off |
