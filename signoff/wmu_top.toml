@@ -22,6 +22,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "wmu_bank"
 lef = "$bank_views/wmu_bank.lef"
 gds = "$bank_views/wmu_bank.gds"
+# Each bank counts with the power of its whole run of the same variant, which the peak variant has;
+# the shift variant has only a power and IR run, so the shift configuration states its power.
+report = "build/signoff/wmu_bank-$variant/report.json"
 lib = { slow = "$bank_views/wmu_bank_slow.lib", fast = "$bank_views/wmu_bank_fast.lib", typical = "$bank_views/wmu_bank_typical.lib" }
 
 # Modes

@@ -1,9 +1,14 @@
-# Shift IR workload: chains at 250 MHz, SRAMs idle
+# Shift IR workload: chains at 250 MHz, SRAMs idle. clk runs at 1.2 GHz up to the capture gates, which
+# stay shut in shift, as in the shift mode's constraints, so the bench gets that period.
 [power]
-workload = "test=shift,period_ns=4.0"
+workload = "+test=shift +period_ns=0.8333"
 mode = "shift"
-# The register files are macros of the banks' layouts, not of the top's, so their power comes in
-# with each bank's own run.
+# signoff takes a bank's power from a whole run of its own, and the bank's shift workload has only
+# its power and IR run (make signoff), so each bank is given that run's figure here: 31.09 mW,
+# power_mw of the bank's shift variant on run 071's ECO database. It must follow that run.
+macro_mw.wmu_bank = 31.09
+# The register files are macros of the banks' layouts, not of the top's, so their power is in each
+# bank's figure.
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # Bump feed points (written by make top-bumps from flow/wmu_top/bumps.tcl; do not edit)
