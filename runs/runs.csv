@@ -72,4 +72,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 071,wmu_bank,synthesis through the ECO stage to views on a new machine at eight threads; whole sign-off (26 pass; reproduces runs 068 and 069),-20.9,-209,6.0,,0,5810,071-scan-head-and-shift-phases.rst
 072,wmu_top,trial against early views of run 071's placed bank with the scan head rule and the shift delays; stopped in its tree stage (scan_shift_top on its placement: the four top chains one cycle early),,,,,,,071-scan-head-and-shift-phases.rst
 073,wmu_top,on run 071's views with the scan head rule and the shift delays; stopped in its tree stage (shift offsets 305.6 ps apart before and 21.2 after),,,,,,,071-scan-head-and-shift-phases.rst
-074,wmu_top,synthesis through global route on run 071's views with the start registers out of the top's chains and the shift delays (setup and hold after the tree; detailed route not run),-178.3,-101987,3.6,1000,,20056,071-scan-head-and-shift-phases.rst
+074,wmu_top,synthesis to GDS on run 071's views with the start registers out of the top's chains and the shift delays (global route in one session and the rest in the next; 259 router violations; final report setup and hold; whole sign-off and own checks on the routed top),-305.1,-638671,-36.9,1000,259,20056,074-top-routed.rst

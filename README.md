@@ -7,9 +7,9 @@ It is built in ASAP7 at 1.2 GHz as eight hardened bank partitions (`wmu_bank`, 1
 
 *The routed bank partition after its ECO stage (run 069, core 123.012 um wide): the macro columns in facing pairs on the west side, the fill-bus corridor between them, and the logic towards the spine-side pins on the east edge.*
 
-![routed top](runs/070-top-routed.png)
+![routed top](runs/074-top-routed.png)
 
-*The routed top (run 070): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 98 remaining markers (white crosses) in two groups at the spine's west edge.*
+*The routed top (run 074): the eight banks in light blue on either side of the 200 um spine, the spine's wiring, and the router's 259 remaining markers (white crosses) in two groups at the spine's west side.*
 
 ## Status
 
@@ -23,18 +23,13 @@ Run 069 rebuilt the bank from synthesis through this stage on a new machine, at 
 Setup misses by 20.9 ps at SS on 26 endpoints into `u_merge.m_old_data`, and slew by 225 ps on 10 pins at the inputs of repair's long-wire buffers on detoured routes. Hold is met at FF (+6.0 ps), at 53.2% utilization (run 066 record).
 Run 066, the same stage before the platform's dont-use list was applied in it, read -0.7 ps on one endpoint and 3 slew pins, with HB1xp67 delay cells as long-wire buffers.
 
-The top (run 070) went from synthesis to GDS on run 069's views with the configuration wait of commit 39b3d15.
-Its route ends with 98 violations after eleven rounds (run 067 had 167), and its final report reads -298.0 ps of setup at SS (TNS -538.4 ns) and -44.5 ps of hold, against -359.5 ps and -55.3 ps for run 067.
-The worst path starts at a dispatch slice's hold register, which the tree clocks 970 ps after the clock port, and ends in a bank whose clock pin it reaches at 490 ps, so most of what is missing is the top's clock tree, not its logic.
-The own flat checks on run 070 read -325.5 ps of setup and -57.5 ps of hold at slow in func, now with every register timed.
-Sign-off's slack check, run alone on run 070, reads the same -298.0 ps at SS, with hold -49.2 ps at FF in func and -183.2 ps at SS in shift (`signoff/pending`).
-Run 070's whole sign-off, its shift IR variant and its ECO stage have not run, so the top's DRC, LVS, IR and clock figures below are still run 067's.
-
-Run 074 laid the top out again on run 071's views, as far as global route, with two changes to its scan clocking (record `runs/071-scan-head-and-shift-phases.rst`).
-The eight per-partition MBIST start registers, which run on their partition's phase, leave the top's phase-0 chains.
-Each clock controller's merge gate gets shift delay until its shift arrival less its capture arrival matches the others, so that in shift every phase reaches its registers with the skew that the tree gives clk: the offsets spread over 302.5 ps before and 26.6 ps after, for 60 delay buffers.
-It placed at -103.1 ps and read -178.3 ps of setup and +3.6 ps of hold after the tree, on placement parasitics, and `scan_shift_top` passes all 36 chains on its placement.
-Its detailed route, 110 minutes in run 070, did not fit in the session, so run 070 is still the latest routed top, and the top's figures below are run 070's or, where marked, run 067's.
+The top was laid out last in run 074, from synthesis to GDS on run 071's views (record `runs/074-top-routed.rst`), with the configuration wait, the eight per-partition MBIST start registers out of the top's phase-0 chains, and shift delay at each clock controller's merge gate so that in shift every phase reaches its registers with the skew that the tree gives clk.
+Its route ends with 259 violations after eleven rounds in the same two places at the spine's west side as run 070's 98, and its final report reads -305.1 ps of setup at SS (TNS -638.7 ns) and -36.9 ps of hold.
+The worst path starts at a register of the top that the tree clocks 833 ps after the clock port and ends at a bank whose clock pin it reaches at 510 ps, and its data takes 943 ps across the spine, so the top's clock tree and a repair that sees the routed wires are the work that remains.
+Run 074's whole sign-off (`signoff run signoff/wmu_top.toml --record -j 8`) passes lock, size, design, structure, equivalence, bench, placement, coverage, the RTL comparison, gate-level simulation, grid, crossings, macros, power, parasitics, corners, mutants, SDC, exceptions and constrained, and leaves slack, electrical, clocks, DRC and LVS open with the figures in `signoff/pending` (clock slew at TT 148.0 ps on 66 pins, against run 067's 420.7 ps on 84; 38 LVS shorts and 68 DRC markers where the router left its violations).
+It was stopped at landing, after 3 h 50 min, while its routing check was still running, so routing, the peak variant's IR, levels, goals, faults and the record have not reported on run 074; the peak IR figures below are still run 067's.
+The top's shift IR variant reads 1.47% on VDD and 1.53% on VSS against 2.0%, with each bank counted at the power of its own shift run (31.09 mW, run 071); signoff calls that figure an estimate, since the banks' shift power is stated in the configuration and not taken from a whole run of theirs.
+On the routed top, `scan_shift_top` passes all 36 chains at their four phases, `mbist_flat` passes through the TAP, and the own flat checks time every register in func, mbist and shift: -327.2 ps of setup and -54.3 ps of hold at slow in func and mbist, and each phase's two banks within 44 ps of each other in shift (about 200 ps apart in run 070).
 
 Closed:
 
@@ -55,21 +50,23 @@ Closed:
 - RTL freeze (commit fdc35bd), and the chain and phase table for hand-off (`doc/scan_chains.csv`, `make scan-table`);
 - issue 21, the configuration wait: a packet now applies in bounded time whatever delay the home agent takes to snoop again after a `nobuf` completion (commit 39b3d15). `test=config` runs the held-writes case at re-snoop delays 0 to 8 with 4, 8 and 11 lines and with an open line, and its random traffic snoops again after every `nobuf` completion. On the RTL before the change the run fails (11 lines miss the bound at delays 0 to 7 with seed 1) and ends at its watchdog, and after it every case applies by cycle 166. The bench also fails a packet that applies with a snoop inside the WMU;
 - issue 21, the flat checks' clock set-up: every clock gate whose SE pin the constraints hold at 1 (the five capture gates in func and mbist, the banks' gates in shift) is timed with SE at 0, and both checks now run in func, mbist and shift. The capture-gate cases (`make check-cases`) fail on the old set-up and pass on the new one, and the case `flat_timing_budget_reread` fails (-180.6 ps) when the arrival-based port budgets are not read again once the gates are open and passes (+70.4 ps) when they are;
-- the top's scan chains: the eight per-partition MBIST start registers, which run on their partition's phase, are out of the top's phase-0 chains (commit c071ad3), and `scan_shift_top` passes all 36 chains at their four phases on run 074's placement (4,633 s);
+- the top's scan chains: the eight per-partition MBIST start registers, which run on their partition's phase, are out of the top's phase-0 chains (commit c071ad3), and `scan_shift_top` passes all 36 chains at their four phases on run 074's routed top (4,195 s);
+- the top's shift phases: each phase's two banks are within 44 ps of each other at slow in the flat port-skew check on run 074 (run 070: about 200 ps apart), and sign-off no longer reads the shift hold miss into `u_mbist_ctl.fail_held` (-183.2 ps in run 070);
+- issue 21, the layout: the top with the configuration wait laid out to GDS (run 074) and its whole sign-off run again (stopped at landing before routing, the peak IR and the record had reported), with the bank's whole sign-off of run 071 on the same bank RTL, and the own checks on the routed top; the figures that miss stand under Open and in `signoff/pending`;
+- the top's static IR drop for shift: 1.47% on VDD and 1.53% on VSS against 2.0% on run 074, with each bank at its shift run's power;
+- the flat MBIST run through the TAP on run 074's routed top with run 071's ECO bank (`mbist_flat`), and the four-state and capture checks on run 074's synthesized top;
 - issue 22, the documents: receiver timing, the snoop share inside the top, the top's latency, link start and short reset pulses, the writeback halves, the TAP's MBIST register and march result, one march length and one re-snoop rule.
 
 Open:
 
-- issue 3: the whole sign-off, the shift IR variant and the ECO stage of run 070's top have not run, and the top's hand-off and the bank's both miss (see `signoff/pending`);
-- issue 21: the top was routed with the configuration wait in run 070, whose database was lost with its machine before its whole sign-off and its scan-shift and MBIST checks had run, and laid out again as far as global route in run 074; neither layout has a whole sign-off;
-- the top's timing: -298.0 ps of setup at SS and -44.5 ps of hold in run 070's final report; in run 067's sign-off, -359.5 ps at SS in func, -127.7 ps in shift, -125.3 ps on 18 scan outputs, hold -55.3 ps at FF in func and -135.5 ps in shift on scan inputs. The tree (up to 970 ps deep at SS) and a repair that sees the routed wires are the next work;
-- the top's slew (624 pins at SS), clocks (client link 1's `active_out` skew 95.6 ps, clock slew 420.7 ps at `u_tap.dr`), 29 LVS shorts, 40 DRC markers and its static drop (6.2% on VDD, 6.45% on VSS against 2.0%), all run 067 and not yet measured on run 070;
-- the top's own checks: flat timing and port skew fail on run 070 with the figures in `signoff/pending`, and scan shift has passed only on run 074's placement, not yet on a routed top;
+- the top's timing in run 074's sign-off: setup -305.1 ps at SS in func and capture, -155.8 ps in shift on the same functional path, -135.5 ps on 14 scan outputs; hold -36.8 ps at FF in func and shift into a writeback flit register's scan input, -25.3 ps at SS on the client-link input registers, and -49.4 ps at SS in shift from `scan_in[33]` into the head of a top chain. The tree (the top's registers up to 833 ps deep at SS against the banks' pins at about 510 ps) and a repair that sees the routed wires (the top's ECO stage, `make top-eco`, which has never run) are the next work;
+- the top's slew (790 pins at SS, worst 574.2 ps), DRC (68 markers in five rules at the router's 259 violations) and the items of run 074's sign-off that had not reported at landing, listed in `signoff/pending` and the run record;
+- the top's own flat checks: flat timing and port skew fail on run 074 in every mode with the figures in `signoff/pending`;
 - the bank's setup (-20.9 ps on 26 endpoints) and slew (10 pins) on the ECO database (runs 068 and 069);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-CI (`.ci/run`, which calls `make ci`) ran at commit c071ad3 in a fresh clone with an empty HOME, and all six steps pass; the later commits change only records and documents.
+CI (`.ci/run`, which calls `make ci`) ran at commit c071ad3 in a fresh clone with an empty HOME, and all six steps pass. The later commits change records, documents and the top's sign-off configuration (the banks' power reports and the shift workload, which CI's steps read but whose power and IR checks they do not run); CI has not run on them.
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -84,16 +81,16 @@ The figures below come from the runs named in the last column, on main at the co
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 99.46% / 95.58% | CI (`make ci`) at commit c071ad3 |
 | mutants, all and control | 85% and 70% | bank 100% / 95%, top 96.7% / 95% | CI (`make ci`) at commit c071ad3 |
 | core clock 1.2 GHz at SS, bank | slack not negative | -20.9 ps routed on 26 endpoints into `u_merge.m_old_data`, outputs met, on the ECO database (run 068); -37.6 ps on run 064's base | runs 064, 068 sign-off |
-| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -298.0 ps routed in the final report (TNS -538.4 ns) on run 069's views, -126.8 ps placed and -139.5 ps after the clock tree (run 070); -359.5 ps in run 067's sign-off | runs 067, 070 |
-| hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -44.5 ps in run 070's final report, -55.3 ps in func on scan inputs inside `u_wb_tx` in run 067's sign-off | runs 067, 068, 070 |
+| core clock 1.2 GHz at SS, top | -42 ps at placement, then not negative | -305.1 ps in run 074's sign-off (7,619 of 46,288 endpoints, TNS -636.9 ns) on run 071's views, -103.1 ps placed and -178.3 ps after the clock tree | run 074 |
+| hold at FF | not negative | bank met (+6.0 ps, run 068 sign-off); top -36.8 ps at FF in func and shift into a writeback flit register's scan input (run 074 sign-off) | runs 068, 074 |
 | partition utilization | 53% | 53.2% on run 069's ECO database (core 123.012 um wide) | own check `utilization_bank` (run 069) |
-| SLVT share | at most 25% of cells | bank 12.7% on run 069's ECO database, top 11.9% on run 070's routed top | own checks `vt_mix_bank` (run 069), `vt_mix_top` (run 070) |
-| hold buffers | under 8% of cell area | bank 3.03% (run 069), top 4.71% on run 070's routed top | own check `hold_buffers_*` (runs 069, 070) |
-| routing | clean | bank: no router violations (runs 068, 069); top: 98 violations after eleven rounds (run 070) | runs 069, 070 |
-| scan shift, 36 chains at four phases | passes | all 36 pass on run 074's placed top with run 071's ECO bank (the top's chains failed on run 067's routed top, one or two cycles early, before the start registers left them) | own check `scan_shift_top` (runs 067, 074) |
-| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top 6.2% on VDD and 6.45% on VSS for the functional peak (run 067), shift not run | runs 067, 069 sign-off |
-| march test on the final netlists | passes | passes on run 067's routed top with run 064's bank | own check `mbist_flat` (run 067) |
-| DRC, LVS | clean | bank passes both (runs 068 and 069; LVS traces metal to pins, as the kit has no LVS deck); top 40 DRC markers in three M4 rules and 29 shorts (run 067) | runs 067, 069 sign-off |
+| SLVT share | at most 25% of cells | bank 12.7% on run 069's ECO database, top 11.7% on run 074's routed top | own checks `vt_mix_bank` (run 069), `vt_mix_top` (run 074) |
+| hold buffers | under 8% of cell area | bank 3.03% (run 069), top 4.75% on run 074's routed top | own check `hold_buffers_*` (runs 069, 074) |
+| routing | clean | bank: no router violations (runs 068, 069); top: 259 violations after eleven rounds (run 074) | runs 069, 074 |
+| scan shift, 36 chains at four phases | passes | all 36 pass on run 074's routed top with run 071's ECO bank | own check `scan_shift_top` (run 074) |
+| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top shift 1.47% on VDD and 1.53% on VSS with each bank at its shift run's power (run 074), functional peak 6.2% on VDD and 6.45% on VSS (run 067; run 074's had not reported at landing) | runs 067, 069, 074 sign-off |
+| march test on the final netlists | passes | passes on run 074's routed top with run 071's ECO bank | own check `mbist_flat` (run 074) |
+| DRC, LVS | clean | bank passes both (runs 068 and 069; LVS traces metal to pins, as the kit has no LVS deck); top 68 DRC markers in five rules at the router's violations and 38 shorts (run 074) | runs 069, 074 sign-off |
 
 ## Use
 
