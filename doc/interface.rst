@@ -333,6 +333,7 @@ held for the same line                                 a completion with ``nobuf
 A snoop never waits behind requests.
 It goes ahead of any request that has not yet been looked up, so a snoop can overtake a request for its own line that is still in the bank's ingress buffer.
 If that request was the first for its line, the snoop finds no buffer and its completion says so.
+While a snoop waits in the bank for room in the writeback queue, the bank goes on looking up requests, so the snoop can cover a write to its line that reached the bank after it.
 After a completion with ``snp_cmp_nobuf`` set, the home agent snoops the line again, after any delay of its own, while the line's completions have not covered every request that it knows of for the line.
 
 An atomic is looked up only when the bank's result queue has room for its result, so while results are held back a snoop can also overtake an atomic that would open its line.
@@ -359,7 +360,7 @@ two writes to one line from one link                  applied in link order; ove
 two writes to one line from both links                applied in the order the banks receive them; which goes first is free
 a write and then an atomic to one line, one link      the atomic sees the write's bytes
 snoop data and a write already applied                the write's bytes win over the snoop data
-snoop data and a write still in the ingress buffer    the snoop goes first (see `Snoops`_); the write then opens a new buffer or joins the line it finds
+snoop data and a write still in the ingress buffer    the snoop goes first, unless it waits for room in the writeback queue (see `Snoops`_); the write then opens a new buffer or joins the line it finds
 a configuration packet and requests behind it         the requests behind it use the new configuration
 a snoop and a request for one bank in one cycle        the snoop is sent first, the request waits a cycle
 results of one bank                                   in the order the bank ran the atomics
