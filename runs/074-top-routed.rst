@@ -74,9 +74,14 @@ clocks          open: port-register skew 79.9 ps against 41.7 at SS (567 of 2,71
 drc             open: M2.S.6 (1), M4.AUX.3 (28), M4.S.1 (22), M4.S.2 (14) and V4.S.1-2-3 (3) at the
                 router's markers; the deck ran on 586 of the die's 2,928 windows
 lvs             open: 38 shorts (run 067: 29), among them VDD and VSS to signal nets
-routing, ir,    not reported: the run was stopped at landing, 3 h 50 min after its start, while the
-levels, goals,  routing check was still at work on its tiles; the peak IR had written its drop maps
-faults, record  for both rails
+ir              open: static drop 6.21% on VDD (43.4 mV at bank w3) and 6.45% on VSS (45.2 mV at
+                bank w0) against 2.0% for the functional peak, as in run 067 (reported at 11,086 s)
+routing         open, in a run of its own in the next session (``--only routing``, 58 min): 242
+                markers in 20 rules and 68 shorts, no open net among 112,557, all in the router's
+                two groups (goals, asked in the same run, stopped as an error: its figure comes
+                from the bench, which that run left out)
+levels, goals,  not reported: the run was stopped at landing, 3 h 50 min after its start, while the
+faults, record  routing check was still at work on its tiles
 ==============  ======================================================================================
 
 The worst setup path at SS in func launches at ``u_link_rx0.u_queue.far_select[0]``, which the tree

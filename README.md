@@ -27,7 +27,7 @@ The top was laid out last in run 074, from synthesis to GDS on run 071's views (
 Its route ends with 259 violations after eleven rounds in the same two places at the spine's west side as run 070's 98, and its final report reads -305.1 ps of setup at SS (TNS -638.7 ns) and -36.9 ps of hold.
 The worst path starts at a register of the top that the tree clocks 833 ps after the clock port and ends at a bank whose clock pin it reaches at 510 ps, and its data takes 943 ps across the spine, so the top's clock tree and a repair that sees the routed wires are the work that remains.
 Run 074's whole sign-off (`signoff run signoff/wmu_top.toml --record -j 8`) passes lock, size, design, structure, equivalence, bench, placement, coverage, the RTL comparison, gate-level simulation, grid, crossings, macros, power, parasitics, corners, mutants, SDC, exceptions and constrained, and leaves slack, electrical, clocks, DRC and LVS open with the figures in `signoff/pending` (clock slew at TT 148.0 ps on 66 pins, against run 067's 420.7 ps on 84; 38 LVS shorts and 68 DRC markers where the router left its violations).
-It was stopped at landing, after 3 h 50 min, while its routing check was still running, so routing, the peak variant's IR, levels, goals, faults and the record have not reported on run 074; the peak IR figures below are still run 067's.
+It was stopped at landing, after 3 h 50 min, while its routing check was still running, so levels, goals, faults and the record have not reported on run 074. Its peak IR did report, 6.21% on VDD and 6.45% on VSS against 2.0%, as in run 067, and its routing check, run alone in the next session, reads 242 markers in 20 rules and 68 shorts with no open net, all in the router's two groups.
 The top's shift IR variant reads 1.47% on VDD and 1.53% on VSS against 2.0%, with each bank counted at the power of its own shift run (31.09 mW, run 071); signoff calls that figure an estimate, since the banks' shift power is stated in the configuration and not taken from a whole run of theirs.
 On the routed top, `scan_shift_top` passes all 36 chains at their four phases, `mbist_flat` passes through the TAP, and the own flat checks time every register in func, mbist and shift: -327.2 ps of setup and -54.3 ps of hold at slow in func and mbist, and each phase's two banks within 44 ps of each other in shift (about 200 ps apart in run 070).
 
@@ -52,7 +52,7 @@ Closed:
 - issue 21, the flat checks' clock set-up: every clock gate whose SE pin the constraints hold at 1 (the five capture gates in func and mbist, the banks' gates in shift) is timed with SE at 0, and both checks now run in func, mbist and shift. The capture-gate cases (`make check-cases`) fail on the old set-up and pass on the new one, and the case `flat_timing_budget_reread` fails (-180.6 ps) when the arrival-based port budgets are not read again once the gates are open and passes (+70.4 ps) when they are;
 - the top's scan chains: the eight per-partition MBIST start registers, which run on their partition's phase, are out of the top's phase-0 chains (commit c071ad3), and `scan_shift_top` passes all 36 chains at their four phases on run 074's routed top (4,195 s);
 - the top's shift phases: each phase's two banks are within 44 ps of each other at slow in the flat port-skew check on run 074 (run 070: about 200 ps apart), and sign-off no longer reads the shift hold miss into `u_mbist_ctl.fail_held` (-183.2 ps in run 070);
-- issue 21, the layout: the top with the configuration wait laid out to GDS (run 074) and its whole sign-off run again (stopped at landing before routing, the peak IR and the record had reported), with the bank's whole sign-off of run 071 on the same bank RTL, and the own checks on the routed top; the figures that miss stand under Open and in `signoff/pending`;
+- issue 21, the layout: the top with the configuration wait laid out to GDS (run 074) and its whole sign-off run again (stopped at landing before levels, goals, faults and the record had reported; its routing check ran alone later), with the bank's whole sign-off of run 071 on the same bank RTL, and the own checks on the routed top; the figures that miss stand under Open and in `signoff/pending`;
 - the top's static IR drop for shift: 1.47% on VDD and 1.53% on VSS against 2.0% on run 074, with each bank at its shift run's power;
 - the flat MBIST run through the TAP on run 074's routed top with run 071's ECO bank (`mbist_flat`), and the four-state and capture checks on run 074's synthesized top;
 - issue 22, the documents: receiver timing, the snoop share inside the top, the top's latency, link start and short reset pulses, the writeback halves, the TAP's MBIST register and march result, one march length and one re-snoop rule.
@@ -88,7 +88,7 @@ The figures below come from the runs named in the last column, on main at the co
 | hold buffers | under 8% of cell area | bank 3.03% (run 069), top 4.75% on run 074's routed top | own check `hold_buffers_*` (runs 069, 074) |
 | routing | clean | bank: no router violations (runs 068, 069); top: 259 violations after eleven rounds (run 074) | runs 069, 074 |
 | scan shift, 36 chains at four phases | passes | all 36 pass on run 074's routed top with run 071's ECO bank | own check `scan_shift_top` (run 074) |
-| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top shift 1.47% on VDD and 1.53% on VSS with each bank at its shift run's power (run 074), functional peak 6.2% on VDD and 6.45% on VSS (run 067; run 074's had not reported at landing) | runs 067, 069, 074 sign-off |
+| static IR drop | 0.4% bank, 2.0% top | bank passes for the functional peak and for shift (run 069); top shift 1.47% on VDD and 1.53% on VSS with each bank at its shift run's power (run 074), functional peak 6.21% on VDD and 6.45% on VSS (run 074, as in run 067) | runs 069, 074 sign-off |
 | march test on the final netlists | passes | passes on run 074's routed top with run 071's ECO bank | own check `mbist_flat` (run 074) |
 | DRC, LVS | clean | bank passes both (runs 068 and 069; LVS traces metal to pins, as the kit has no LVS deck); top 68 DRC markers in five rules at the router's violations and 38 shorts (run 074) | runs 069, 074 sign-off |
 
