@@ -1,5 +1,5 @@
 Fill corridor in the channel, split macro stacks, setup repair
-=============================================================
+==============================================================
 
 Run 002 left two routing hot spots and a timing miss of 100 ps. This run changed the floorplan and
 the flow, with the RTL of that time (28,893 cells and 7,918 flops at synthesis, 4,184 um2 of

@@ -61,19 +61,19 @@ These need RTL changes and go to the RTL owner with ``path_interfaces_worst.txt`
 class is a flow SDC artifact: bank chain outputs were held to 310 ps against ``clk``. The flow SDC
 now gives the scan ports four cycles, as it does ``scan_en``; that change came after this run.
 
-=====================================  =============  =============
-figure (SS, ideal clocks)              run 007        this run
-=====================================  =============  =============
+=====================================  ===============  ===============
+figure (SS, ideal clocks)              run 007          this run
+=====================================  ===============  ===============
 bank abstract                          115.56 x 120.15  127.548 x 132.84
-die                                    355.1 x 540.3  379.1 x 591.0
-worst setup slack                      -432.7 ps      -278.6 ps
-total negative slack                   -1,771 ns      -534 ns
-worst hold slack                       +16.2 ps       +15.0 ps
-standard cells (no taps)               54,267         67,513
-standard-cell area                     10,166 um2     11,970 um2
-SLVT share                             6.3%           10.9%
-placement stage                        2,119 s        1,519 s
-=====================================  =============  =============
+die                                    355.1 x 540.3    379.1 x 591.0
+worst setup slack                      -432.7 ps        -278.6 ps
+total negative slack                   -1,771 ns        -534 ns
+worst hold slack                       +16.2 ps         +15.0 ps
+standard cells (no taps)               54,267           67,513
+standard-cell area                     10,166 um2       11,970 um2
+SLVT share                             6.3%             10.9%
+placement stage                        2,119 s          1,519 s
+=====================================  ===============  ===============
 
 Run 007 timed the test controls as 833 ps paths and its bank views had no clock tree, so its
 figures are not a like-for-like comparison.

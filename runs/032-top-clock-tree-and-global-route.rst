@@ -1,5 +1,5 @@
 Top clock tree and global route of run 031's placement
-=====================================================
+======================================================
 
 Run 032 took run 031's placed top (commit 7dce9bf's RTL and hooks, the routed bank views of run 027)
 through the clock tree and into global route on main, eight threads, as the start of the first full

@@ -1,5 +1,5 @@
 Top global route on run 038's tree, and the start of its detailed route
-======================================================================
+=======================================================================
 
 Run 040 took run 038's clock tree (the RTL of commit bb093fe, main's hooks) into global and detailed
 route on main, eight threads, as the first full pass of issue 3.

@@ -57,8 +57,9 @@ check           result
 lock, size,     pass
 design, bench,
 coverage,
-mutants, equiv,
-rtl, structure,
+mutants,
+equiv, rtl,
+structure,
 placement,
 gatesim
 grid, macros,   every item passes; fail only because their pending rows still stood (removed now)

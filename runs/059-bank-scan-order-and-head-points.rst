@@ -1,5 +1,5 @@
 Bank with the scan order by leaf, a copied forward select and the output heads at the mean
-========================================================================================
+==========================================================================================
 
 The machine was replaced before this session, so the bank was built again from commit f254c97 at
 eight threads (run 059). It reproduced run 058: -32.2 ps of setup in the final report on

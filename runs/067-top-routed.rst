@@ -1,5 +1,5 @@
 Top routed on run 064's bank views and its whole sign-off
-========================================================
+=========================================================
 
 Run 067 took the top of commit c921123 from synthesis to GDS on the hand-off views of run 064's
 bank (base database, core 123.012 um wide), eight threads for every stage and fourteen for the

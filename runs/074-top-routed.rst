@@ -140,8 +140,8 @@ check                       result
                             final database with the placed chain table (4,195 s)
 ``mbist_flat``              pass: done after one status read, no fail bit in 80 macros (837 s)
 four-state, capture         pass on run 074's synthesized top (144 s and 78 s)
-``flat_timing`` func, mbist fail: slow setup -327.2 ps on 32,894 endpoints, hold -54.3 ps on 69;
-                            fast setup +31.8 ps, hold -36.8 ps on 263; 0 unconstrained endpoints,
+``flat_timing`` func and    fail: slow setup -327.2 ps on 32,894 endpoints, hold -54.3 ps on 69;
+mbist                       fast setup +31.8 ps, hold -36.8 ps on 263; 0 unconstrained endpoints,
                             0 untimed registers
 ``flat_timing`` shift       fail: slow setup -177.8 ps on 1,180, hold -72.5 ps on 181; fast setup
                             +187.3 ps, hold -53.6 ps on 954
