@@ -95,9 +95,17 @@ top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,do-finish do-gds)
 
 # Timing ECO on the routed top. It writes the eco variant's 6_1_fill.odb, from which the stock
-# final report and GDS steps make that variant's 6_final.odb and 6_final.gds.
+# final report and GDS steps make that variant's 6_final.odb and 6_final.gds. Its detailed route
+# runs as the route stage does, on jemalloc at 14 threads: on glibc's allocator at eight threads,
+# the first ECO run on run 074 held 46.8 GB with 12 GB swapped at 30% of its first round.
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_top/flow.sdc ECO_PORT_BUFFERS='scan_out*' && cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics,LD_PRELOAD=$(TOP_ROUTE_MALLOC) $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SDC=constraints/wmu_top/flow.sdc ECO_PORT_BUFFERS='scan_out*' ECO_VT_SWAP_KEEPS_WIRES=1 && cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+
+# TOP_SIGNOFF_VARIANT names the top's database that is signed off, base or eco, as flow_variant in
+# signoff/wmu_top.toml. It stays base while the top's ECO stage has not yet run to its end.
+TOP_SIGNOFF_VARIANT := base
+.PHONY: top-signoff-db
+top-signoff-db: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final)
 
 # Slow-corner timing by unit and by interface, congestion, the nets across the spine and two pictures
 TOP_REPORT := $(CURDIR)/$(TOP_WORK)/report

@@ -4,15 +4,18 @@ name = "wmu_top-$variant"
 design = "designs/wmu_top.json"
 patience = 4
 
+# flow_variant names the routed database, base or eco (the ECO stage's), and follows
+# TOP_SIGNOFF_VARIANT in mk/flow_top.mk.
 [vars]
 variant = "peak"
+flow_variant = "base"
 # CI points this at early views of its placed bank
 bank_views = "build/views/wmu_bank"
 
 [files]
 synth = "build/flow_top/results/asap7/wmu_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/wmu_top/base/6_final.odb"
-gds = "build/flow_top/results/asap7/wmu_top/base/6_final.gds"
+odb = "build/flow_top/results/asap7/wmu_top/$flow_variant/6_final.odb"
+gds = "build/flow_top/results/asap7/wmu_top/$flow_variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -31,14 +31,26 @@ report_tns
 
 # Pins, masters and places of every net, to find the nets that repair touches
 # A resized cell keeps its name and place, but its pin shapes change under the old wires, so its
-# master counts too.
+# master counts too. With ECO_VT_SWAP_KEEPS_WIRES = 1 a master counts without its threshold
+# voltage: the platform's R, L and SL cells of one name differ only in their implant layers, so a
+# threshold swap leaves the cell in place under its wires. On the top, 4,195 of the repair's 4,644
+# resized cells were such swaps (first ECO run on run 074), and rerouting their nets took the
+# detailed route past the machine's memory. The bank's ECO database was routed without the option
+# and keeps it off.
+proc master_key {master} {
+  if {[info exists ::env(ECO_VT_SWAP_KEEPS_WIRES)] && $::env(ECO_VT_SWAP_KEEPS_WIRES) eq "1"} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t} master
+  }
+  return $master
+}
+
 proc net_signatures {block} {
   set signatures {}
   foreach net [$block getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]:[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend pins "[$inst getName]:[master_key [[$inst getMaster] getName]]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -112,12 +124,13 @@ repair_timing_helper -hold
 set_opt_config -disable_buffer_pruning false
 set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization (with ECO_VT_SWAP_KEEPS_WIRES, a threshold swap
+# is no resize and stays)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[master_key [dict get $masters $name]] ne [master_key [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -132,6 +145,8 @@ dict for {name pins} $after {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
 puts "eco.tcl: $added cells added, [llength $touched] nets touched"
+# The repaired and legalized database, before any wire is taken off, to read the repair by
+orfs_write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 
 proc unroute {block names} {
   foreach name $names {
@@ -158,16 +173,45 @@ if {$reroute eq "all"} {
 puts "eco.tcl: rerouting [llength $touched] nets ($reroute)"
 unroute $block $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The error that detailed_route raises for DRT-1231 carries only the message id, and the router
+# names the pins in its log: in the top's ECO run on run 074 it stopped in its third round, after
+# 1 h 40 min, at two scan pins of the link queues (u_link_rx0.u_queue.g_entry[3].value[502]/SE and
+# u_link_rx1.u_queue.head_inverted[1163]/SI). The pins come from the message when it has them, and
+# otherwise from this run's log, with the brackets that the log escapes read plain.
+proc pins_without_access {message} {
+  if {[regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name]} {
+    return [list [list $inst_name $pin_name]]
+  }
+  if {![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)]} { return {} }
+  flush stdout
+  # tee writes the log behind this process
+  after 2000
+  set file [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {line inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
+    lappend pins [list [string map {\\[ [ \\] ]} $inst_name] $pin_name]
+  }
+  return [lsort -unique $pins]
+}
+
 if {[llength $touched]} {
   for {set attempt 1} {1} {incr attempt} {
     if {![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message]} break
-    if {$attempt >= 3 || ![regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name]} { error $message }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error $message }
-    set iterm [$inst findITerm $pin_name]
-    puts "eco.tcl: detailed route stopped at $inst_name/$pin_name, which is unrouted and routed again"
+    set pins [pins_without_access $message]
+    if {$attempt >= 3 || ![llength $pins]} { error $message }
+    set nets {}
+    foreach pin $pins {
+      lassign $pin inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { error "$message at $inst_name/$pin_name, which the design does not have" }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL"} { lappend nets [$net getName] }
+      puts "eco.tcl: detailed route stopped at $inst_name/$pin_name, whose net is unrouted and routed again"
+    }
     global_route -start_incremental
-    unroute $block [list [[$iterm getNet] getName]]
+    unroute $block [lsort -unique $nets]
     global_route -end_incremental
   }
 }
