@@ -177,7 +177,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # names the pins in its log: in the top's ECO run on run 074 it stopped in its third round, after
 # 1 h 40 min, at two scan pins of the link queues (u_link_rx0.u_queue.g_entry[3].value[502]/SE and
 # u_link_rx1.u_queue.head_inverted[1163]/SI). The pins come from the message when it has them, and
-# otherwise from this run's log, with the brackets that the log escapes read plain.
+# otherwise from this run's log. The log writes the names as the database holds them, brackets
+# escaped, so they are looked up as written.
 proc pins_without_access {message} {
   if {[regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name]} {
     return [list [list $inst_name $pin_name]]
@@ -191,7 +192,7 @@ proc pins_without_access {message} {
   close $file
   set pins {}
   foreach {line inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
-    lappend pins [list [string map {\\[ [ \\] ]} $inst_name] $pin_name]
+    lappend pins [list $inst_name $pin_name]
   }
   return [lsort -unique $pins]
 }
