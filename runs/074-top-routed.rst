@@ -161,6 +161,6 @@ follow.
 Not run
 -------
 
-The top's ECO stage (``make top-eco``), which would repair setup, hold and slew on extracted
-parasitics and reroute the touched nets, has never run; it and a sign-off after it do not fit in
-one session after the detailed route.
+The top's ECO stage (``make top-eco``), which repairs setup, hold and slew on extracted
+parasitics and reroutes the touched nets, did not run in this session; it ran in the next on this
+run's database and did not finish its reroute (record ``runs/075-top-eco.rst``).

@@ -73,3 +73,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 072,wmu_top,trial against early views of run 071's placed bank with the scan head rule and the shift delays; stopped in its tree stage (scan_shift_top on its placement: the four top chains one cycle early),,,,,,,071-scan-head-and-shift-phases.rst
 073,wmu_top,on run 071's views with the scan head rule and the shift delays; stopped in its tree stage (shift offsets 305.6 ps apart before and 21.2 after),,,,,,,071-scan-head-and-shift-phases.rst
 074,wmu_top,synthesis to GDS on run 071's views with the start registers out of the top's chains and the shift delays (global route in one session and the rest in the next; 259 router violations; final report setup and hold; whole sign-off and own checks on the routed top),-305.1,-638671,-36.9,1000,259,20056,074-top-routed.rst
+075,wmu_top,ECO stage on run 074 four times (repair to -115.8 ps by its own estimate; no run finished its reroute: memory in the first and DRT-1231 in round 2 of the second and fourth; the retry stopped at landing),,,,,,,075-top-eco.rst

@@ -29,6 +29,7 @@ The worst path starts at a register of the top that the tree clocks 833 ps after
 Run 074's whole sign-off (`signoff run signoff/wmu_top.toml --record -j 8`) passes lock, size, design, structure, equivalence, bench, placement, coverage, the RTL comparison, gate-level simulation, grid, crossings, macros, power, parasitics, corners, mutants, SDC, exceptions and constrained, and leaves slack, electrical, clocks, DRC and LVS open with the figures in `signoff/pending` (clock slew at TT 148.0 ps on 66 pins, against run 067's 420.7 ps on 84; 38 LVS shorts and 68 DRC markers where the router left its violations).
 It was stopped at landing, after 3 h 50 min, while its routing check was still running, so levels, goals, faults and the record have not reported on run 074. Its peak IR did report, 6.21% on VDD and 6.45% on VSS against 2.0%, as in run 067, and its routing check, run alone in the next session, reads 242 markers in 20 rules and 68 shorts with no open net, all in the router's two groups.
 The top's shift IR variant reads 1.47% on VDD and 1.53% on VSS against 2.0%, with each bank counted at the power of its own shift run (31.09 mW, run 071); signoff calls that figure an estimate, since the banks' shift power is stated in the configuration and not taken from a whole run of theirs.
+The top's ECO stage (`make top-eco`) ran for the first time on run 074, four times in one session (run 075, record `runs/075-top-eco.rst`). Its repair, on the extracted wires, takes setup from -305.1 ps to -115.8 ps at SS by its own estimate (TNS -611.3 to -182.7 ns), mostly by threshold swaps, and leaves the dispatch paths into the banks, whose top part takes about 940 ps against the 600 ps that the bank's `in_*` budget leaves it. None of the four runs finished its reroute: the first outgrew the machine's memory, the second and the fourth stopped in round 2 of the route (after about 50 minutes) on the same two scan pins without an access point (DRT-1231), and the fourth's retry, which takes those nets' wires off and routes again, was stopped at landing. So no ECO database exists yet, and the top is still signed off on its base database (`TOP_SIGNOFF_VARIANT` in `mk/flow_top.mk`).
 On the routed top, `scan_shift_top` passes all 36 chains at their four phases, `mbist_flat` passes through the TAP, and the own flat checks time every register in func, mbist and shift: -327.2 ps of setup and -54.3 ps of hold at slow in func and mbist, and each phase's two banks within 44 ps of each other in shift (about 200 ps apart in run 070).
 
 Closed:
@@ -59,14 +60,14 @@ Closed:
 
 Open:
 
-- the top's timing in run 074's sign-off: setup -305.1 ps at SS in func and capture, -155.8 ps in shift on the same functional path, -135.5 ps on 14 scan outputs; hold -36.8 ps at FF in func and shift into a writeback flit register's scan input, -25.3 ps at SS on the client-link input registers, and -49.4 ps at SS in shift from `scan_in[33]` into the head of a top chain. The tree (the top's registers up to 833 ps deep at SS against the banks' pins at about 510 ps) and a repair that sees the routed wires (the top's ECO stage, `make top-eco`, which has never run) are the next work;
+- the top's timing in run 074's sign-off: setup -305.1 ps at SS in func and capture, -155.8 ps in shift on the same functional path, -135.5 ps on 14 scan outputs; hold -36.8 ps at FF in func and shift into a writeback flit register's scan input, -25.3 ps at SS on the client-link input registers, and -49.4 ps at SS in shift from `scan_in[33]` into the head of a top chain. The ECO stage's repair reaches -115.8 ps by its own estimate (run 075), and its reroute has not yet run to its end; what is left is the dispatch path into the banks, over the bank's 600 ps `in_*` budget, and the credit returns out of them;
 - the top's slew (790 pins at SS, worst 574.2 ps), DRC (68 markers in five rules at the router's 259 violations) and the items of run 074's sign-off that had not reported at landing, listed in `signoff/pending` and the run record;
 - the top's own flat checks: flat timing and port skew fail on run 074 in every mode with the figures in `signoff/pending`;
 - the bank's setup (-20.9 ps on 26 endpoints) and slew (10 pins) on the ECO database (runs 068 and 069);
 - `scan_en` reaches its 15,300 scan-enable pins through a 3.7 ns repeater chain, which no sign-off mode times, although the two capture pulses follow its fall within a few cycles (run 010);
 - two mutants of the top survive (bank e0's `snoop_empty` stuck at 1 in `drained`, and its `accepting` stuck at 1; the MBIST fail bit 9 and link 1's credit occupancy, which survived in run 067, are caught by the extended `test=mbist` and `test=links`), and one of the bank's (`m_tag_write` with its reset stuck off); the plan, section Verification, explains why no port shows them at the level where they survive.
 
-CI (`.ci/run`, which calls `make ci`) ran at commit c071ad3 in a fresh clone with an empty HOME, and all six steps pass. The later commits change records, documents and the top's sign-off configuration (the banks' power reports and the shift workload, which CI's steps read but whose power and IR checks they do not run); CI has not run on them.
+CI (`.ci/run`, which calls `make ci`) ran at commit 9d0ca27 in a fresh clone with an empty HOME, and all six steps pass (20 minutes). The later commits change records and documents only.
 
 The figures below come from the runs named in the last column, on main at the commits that the run records name; the run records are in `runs/`.
 
@@ -103,6 +104,7 @@ The figures below come from the runs named in the last column, on main at the co
 | `make bank-place`, `make bank-check`, `make bank-report` | the bank through global placement, its floorplan check and timing report |
 | `make bank-handoff`, `make bank-eco` | the bank to GDS and its hand-off views (LEF, GDS, netlist, SDC, and SPEF and Liberty per corner); the scripted ECO stage on the routed bank |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final`, `make top-report` | the top's stages on the bank's hand-off views, and its timing by interface |
+| `make top-eco` | the scripted ECO stage on the routed top (repair on extracted wires, reroute of the touched nets) |
 | `make top-report-skew` | the clock arrival and slack at the queue heads' clock gates and the late-pop registers after the tree, and the first failing endpoints by group |
 | `make proof-credit` | the induction proof that the receivers' credit return, with the pop picking between two precomputed values, equals its plain expressions |
 | `make proof-forward` | the induction proof that the bank's old quarter, picked by a copy of the M select after the quarter mux, equals the quarter of the line's forward mux |
