@@ -213,7 +213,7 @@ if {[llength $touched]} {
     }
     global_route -start_incremental
     unroute $block [lsort -unique $nets]
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry.rpt
   }
 }
 
